@@ -228,7 +228,7 @@ Taking a pass header starts a pass. The block accepts word 0 of a header at once
 
 A tile request that was accepted before replay closed is served in full first. You must present the next pass header only after every core has received every tile it needs from the previous pass, because the block cannot tell which tiles are still wanted.
 
-Words 1 and 2 are then accepted. When word 2 has been transferred the block:
+Words 1 and 2 are then accepted. A header whose ``tlast`` comes before word 2 starts no pass: the packet ends there, and replay stays closed until a later pass completes. When word 2 has been transferred the block:
 
 - copies the configuration named by word 2 (grid width, grid height, ``base_version``, ``restart_versions``) into pass registers used by this pass's binning and replay. If the entry is not valid, the pass has no configuration: its grid is 0 x 0, every draw of the pass is dropped before lookup, its state writes are still applied, and it completes with the no-configuration flag.
 - clears the heads-and-tails table in a sweep of 256 cycles. ``s_axis_tready`` stays low during the sweep.
@@ -266,7 +266,7 @@ Overflow
 A pass overflows when a draw would need:
 
 - a draw number beyond 255 (draws),
-- more links than remain of the 2,048 in the link pool, counted over the whole rectangle before the draw is looked up (links), or
+- more links than remain of the 2,048 in the link pool, counted as the number of bins that the draw covers, before the draw is looked up (links), or
 - a version that cannot be allocated (versions).
 
 The draw that overflows is not stored and is not binned, and neither is any later draw of the pass. A draw that overflows for links or draws, and every draw after the overflow, is dropped before any of its blocks are looked up, so its blocks stay dirty. A draw that overflows for versions is compacted in full: each of its lookups behaves as specified in `Versions`_, a miss that cannot allocate changes nothing, and the draw is dropped when its compaction ends. State writes go on being applied until ``tlast``. Tiles of an overflowed pass replay what was binned.

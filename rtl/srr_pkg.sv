@@ -44,13 +44,10 @@ package srr_pkg;
     KIND_TILE_END = 8'h21
   } kind_t;
 
-  // Completion codes
-  typedef enum logic [7:0] {
-    RESULT_OK          = 8'h00,
-    RESULT_OVERFLOW    = 8'h01,
-    RESULT_NO_CONFIG   = 8'h02,
-    RESULT_BAD_RECORD  = 8'h03
-  } result_t;
+  // Completion result flags, word 2
+  parameter int RESULT_OVERFLOW = 0;
+  parameter int RESULT_NO_CONFIG = 1;
+  parameter int RESULT_BAD_RECORD = 2;
 
   // Overflow causes, status record word 7
   parameter int OVERFLOW_DRAWS = 0;
