@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the plan and :doc:`interface`, and the bench run, model or flow run that covers it. Bench runs are named by their ``+test=`` argument (see tb/README.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Pass N completes while the header of pass N+1 already waits. No engine holds a tile yet, so an "engines idle" rule alone takes the header, the sweep erases pass N's chains, and the cores' later requests are served from pass N+1 without an error.
+     - high
+     - A header is taken only after the previous completion response has been transferred, replay has been closed for a cycle, every engine is idle and no request is held. The command processor presents the next header only after every core has finished the previous pass.
+     - Bench ``review`` (header right after a completion, with requests waiting) and ``backpressure`` (status stream held across a pass boundary); Murphi message model.
+   * - DR2
+     - A miss's writes wait in the write queue and lose to reads. An equal block read a few cycles later finds the stale index entry and allocates a duplicate, and with reclaimed versions a stale version can hit. A short queue also stalls capture on a draw of 32 misses.
+     - high
+     - Every index and block-store read checks the queue by address and takes the newest entry. The queue is sized for a 32-miss draw without a stall, and completion waits for it to drain.
+     - Murphi pipeline model; bench ``review`` (equal blocks at every spacing, across a draw boundary, a 32-miss draw) and ``workload`` (``capture_blocks_per_cycle``).
+   * - DR3
+     - A block written once and never again keeps a reference to an old version. When the driver moves ``base_version`` past it and the ring wraps, the block's version is reused and every later draw sends another block's content.
+     - high (ECO)
+     - Every pass header marks all 32 blocks dirty, so the first draw of each pass looks up every block.
+     - Bench ``review`` (moved ``base_version`` with blocks never rewritten); Murphi message model. The refusal itself is part of the first ECO.
+   * - DR4
+     - With a pipelined reset tree, ``tready`` stays high for some cycles after ``rst_n`` is sampled low, and after ``fabric_rst_n`` rises a read return is dropped while the valid flops are still in reset.
+     - high
+     - The pass-through valid flops and every port handshake flop take the reset pin through one gate. The exact edges are specified.
+     - Bench ``reset_core`` and ``reset_fabric`` (an access on every port in the cycle of assertion and in the first cycle after release).
+   * - DR5
+     - A core reset in mid-binning leaves half-written chains, and a request after the index sweep walks stale links. From unknown memories the core-link ``tvalid`` can go unknown.
+     - medium
+     - Replay stays closed after a core reset until the next pass completes. A core reset abandons the pass, its replay and the configuration table, and the reset sweep clears the index and the state store.
+     - Bench ``reset_core`` (a tile request in the first cycle after the sweep is held); four-state simulation after reset.
+   * - DR6
+     - Ascending allocation with bank = v[1:0] puts draws that change blocks 4, 8 and 12 into one bank, so six engines get 0.39 words per cycle whatever the prefetch depth.
+     - high
+     - Bank = XOR of the version's five 2-bit fields, one read serves every engine waiting on that version, and the demand is recomputed (2.9 of 4 reads). :doc:`interface` states the spread under which one word per cycle holds.
+     - Bench ``workload`` (stride pattern in the versions) and ``samebank`` (measured rate, printed).
+   * - DR7
+     - An engine takes the next request only after a tile end, so a two-draw tile gives 0.56 words per cycle, while a figure counted per tile from the first block word reads 1.0.
+     - medium
+     - Each engine holds one queued request and walks it while the current tile drains. The figure counts from each engine's first block word to its last over back-to-back tiles.
+     - Bench ``workload`` (``replay_beats_per_cycle``).
+   * - DR8
+     - Fields packed into shared words parse out of step with a command processor or core built to the requirement that every field starts on a fresh word.
+     - medium
+     - Every field, the kind included, starts on a fresh 128-bit word. A three-block draw is 9 words on a core link.
+     - Bench: every run compares every word of every record.
+   * - DR9
+     - The second ECO adds a priority level and six long nets in front of a grant path that closure leaves near zero slack, so the ECO revision fails setup.
+     - medium
+     - The bank-grant and hit-decision paths keep at least 60 ps of setup slack at the slow corner, each reported as a path group.
+     - Placement and routing runs report both path groups (runs/).
+   * - DR10
+     - West to east, the macro columns and their channels use 202 of the 220 um width and leave 18 um for the output slices.
+     - high
+     - The width is budgeted (54, 91, 37 and 38 um in the first estimate) and six of the nine 256x32 macros fill spare height in the index and block-store columns.
+     - First floorplan and placement runs, with density per region in runs/.
+
+Spare cells were dropped from the plan because every cell must serve the function. The ECOs add new cells into room reserved at their two sites instead.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR11
+     - The first ECO compares the candidate with ``base_version`` alone. With versions 0 to 699 allocated and the base moved to 700, candidate 100 is stale, yet a wrap-aware compare gives (100 - 700) mod 1024 = 424 and accepts it. After 424 more misses version 100 is overwritten and earlier draws replay another block.
+     - high (ECO)
+     - A hit is refused when ``(candidate - base) mod 1024 >= (next - base) mod 1024``. The second operand is part of the ECO's timing allowance and of the reference model.
+     - Not built yet: the first ECO. Its bench case moves the base by more than 512.
+   * - DR12
+     - Block 3 is written A, drawn, written B and drawn, then the next header marks it dirty with no new write. Compaction reads its pending slot, which holds A.
+     - high
+     - A header exchanges the slots of each clean block as it marks it dirty, so its pending slot holds its latest data. Blocks already dirty are left alone.
+     - Bench ``review``; Murphi message model.
+   * - DR13
+     - Two differing blocks that share a bucket replace each other's index entry at every pass, so unchanging state uses two versions a pass and the base revision runs out of versions for good after about 500 passes.
+     - high
+     - A configuration flag, ``restart_versions``, clears the index during the header's sweep and restarts allocation at ``base_version``. The status record reports the versions still free, so the driver can set the flag in time.
+     - Bench ``review`` (exhaustion and its cure) and ``overflow``.
+   * - DR14
+     - State writes after an overflow, or in a pass without a configuration, are dropped with the draws, so the next pass draws with stale state and completes without an error.
+     - high
+     - State writes are applied until ``tlast`` in every pass. Only draws are dropped.
+     - Bench ``overflow`` and ``config_errors`` (the next pass's draws carry the state written after the overflow).
+   * - DR15
+     - A configuration packet between passes redefines the grid of the id in use while its tiles are still being replayed, so a request can fall outside the new grid.
+     - medium
+     - The grid is copied into pass registers when the header is taken and used for binning and replay until the next header.
+     - Bench ``config_errors``.
+   * - DR16
+     - With a pipelined reset and a one-cycle ``rst_n`` pulse, the ports reopen before the internal reset has acted, so a beat is accepted and then discarded.
+     - medium
+     - A port-open register keeps every core handshake flop closed from the sampled pin until the last reset stage has released.
+     - Bench ``reset_core`` (a one-cycle reset with an access in every cycle).

@@ -1,0 +1,222 @@
+Malaga-SRR plan
+===============
+
+Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's stream, stores one copy of every distinct version of the 32 state blocks, and records for each bin the chain of draws that touch it. During replay six engines walk those chains for the tiles that their shader cores request, and send each core only the state blocks that changed since the last draw that it saw. The block also carries the L2 read-return bus across itself in two register stages.
+
+It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with about 85,000 cells and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``capture``
+     - Input port, record parser, configuration table (4 entries), pass registers, state store with merge, dirty and current-slot bits, compaction of one dirty block per cycle, draw numbering, link and draw overflow, reset and header sweeps
+     - state store: 1 x fakeram7_64x256
+   * - ``dictionary``
+     - Bucket hash, index lookup, candidate compare, hit or allocation, write queue with forwarding, current reference vector (32 x 10 bits), pass counters
+     - index: 4 x fakeram7_256x32
+   * - ``block_store``
+     - Four banks of 256 versions x 256 bits, one arbiter per bank, bank registers, return crossbar to six engines and the dictionary
+     - 8 x fakeram_256x128
+   * - ``bin_writer``
+     - Reference-vector store, link allocation and per-bin chains, table read ports for the engines
+     - reference store: 3 x fakeram_256x128; link pool: 8 x fakeram7_256x32; heads and tails: 1 x fakeram7_256x32
+   * - ``replay_walk`` (x6)
+     - Tile request port, chain walk, sent vector, changed mask, draw tokens, block fetches
+     - none
+   * - ``replay_out`` (x6)
+     - Prefetch buffer of ``PREFETCH_DEPTH`` x 256 bits, output sequencer, core-link register with skid stage
+     - none
+   * - ``status``
+     - Status record and completion response, replay open and idle tracking
+     - none
+   * - ``passthrough``
+     - L2 read return, 577 bits, two register stages on ``fabric_clk``
+     - none
+   * - ``reset_ctrl``
+     - Core reset pipeline and port-open register
+     - none
+
+Each SRAM type has a wrapper (``sram_64x256``, ``sram_256x32``, ``sram_256x128``), and every clock gate is a ``clock_gate`` wrapper around the ASAP7 ICG cell. The macro count is 1 + 4 + 8 + 3 + 8 + 1 = 25, at every prefetch depth.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Words x bits
+     - Address
+     - Entry
+   * - State store
+     - 64 x 256
+     - {slot, block}
+     - one block; the current-slot and dirty bits of each block are flops
+   * - Index
+     - 1,024 x 32
+     - macro = bucket[1:0], word = bucket[9:2]
+     - [31] valid, [9:0] version
+   * - Block store
+     - 1,024 x 256
+     - bank = v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8], word = v[9:2]
+     - one block, low half in ``u_low``, high half in ``u_high``
+   * - Reference store
+     - 256 x 320
+     - draw
+     - 32 versions of 10 bits, over three macros (128 + 128 + 64 bits used)
+   * - Link pool
+     - 2,048 x 32
+     - macro = link[2:0], word = link[10:3]
+     - [7:0] draw, [18:8] next, [19] last
+   * - Heads and tails
+     - 256 x 32
+     - bin
+     - [31] valid, [10:0] head, [21:11] tail, [29:22] tail draw
+
+The bank function is one-to-one with the word address, because v[1:0] can be recovered from the bank and v[9:2]. It spreads the power-of-two strides of ascending allocation over all four banks, which a plain v[1:0] does not (draws that change blocks 4, 8 and 12 would otherwise land in one bank).
+
+The tail draw is kept in the heads word so that appending a link rewrites the old tail link without reading it first. Binning one bin is then one heads read and, in the next cycle, one heads write and at most two link writes.
+
+Throughput and latency
+----------------------
+
+A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version.
+
+The request-to-first-word latency is set by registered stages: request (0), heads read (1), heads word (2), link read (3), link word (4), reference read (5), reference word (6), compare and token (7), token in the output register (8), so the first word is transferred at edge 9 with ``tready`` high. Arbiters grant in the cycle of the request, so an uncontended read adds no cycle.
+
+Each engine holds one queued request and walks it while the current tile drains, and the walk runs at least one draw ahead of the output, so tile boundaries cost no output cycle. The prefetch buffer covers the two-cycle fetch latency and bank contention. At 1 entry every fetch waits for the previous block to be sent, and bank conflicts stall words.
+
+The dictionary runs one lookup per cycle. Same-bucket and same-version hazards are forwarded from the pipeline registers and from the write queue, which holds the index and block-store writes of misses until their macro has a cycle without a read. The queue is sized so that a draw of 32 misses never stalls capture, and a pass completes only after it has drained.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 851 ps
+     - everything but the pass-through
+   * - ``fabric_clk``
+     - 952 ps
+     - the 1,154 pass-through flops
+
+The two clocks are asynchronous and no signal crosses between them. In scan shift both run at 10 ns.
+
+Resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The pass-through's two valid flops and every port handshake flop take their reset pin through one gate. Inside the core, ``rst_n`` passes two register stages before it resets the control logic, and a port-open register keeps every core port closed until the last stage has released. The exact edges are in :doc:`interface`.
+
+Every flop is a scan flop on one of 18 chains: 16 on ``clk`` and 2 on ``fabric_clk``, so that no chain mixes clocks. Every multi-bit register with an enable sits behind a ``clock_gate`` whose test enable is ``scan_en``.
+
+Port budgets
+------------
+
+Every port is registered at the block edge. The budgets below are the outside delays, counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside delay
+     - Left inside the block (851 or 952 ps, less 25 ps uncertainty)
+   * - ``s_axis_*``
+     - west
+     - 425 ps
+     - 401 ps
+   * - ``tile_req_*``
+     - west
+     - 340 ps
+     - 486 ps
+   * - ``m_status_*``
+     - west
+     - 380 ps
+     - 446 ps
+   * - ``m_coreN_*``
+     - east, core 0 at the south
+     - 460 ps
+     - 366 ps
+   * - ``l2_in_*``, ``l2_out_*``
+     - south, north
+     - 430 ps
+     - 497 ps
+   * - resets, ``scan_en``, scan
+     - west (fabric at the south)
+     - 50% of the period
+     - 50% less uncertainty
+
+The core links have the tightest budget, so their output registers sit at the east edge in each engine's slice. The pass-through's stage-1 and stage-2 flops are fenced in bands beside their pins, and the 577 wires between the bands cross the macro field on M7. Because the latency is fixed at two stages, no stage can be added to absorb the wire.
+
+Floorplan
+---------
+
+The die is a rectangle 1.25 times as tall (south to north) as wide. The core is sized at the floorplan from the synthesized area with scan flops and the macros at 56% utilization, and is fixed at RTL freeze.
+
+.. code-block:: text
+
+             north: l2_out pins, stage-2 band
+    +----------------------------------------------------+
+    | capture   | index | BS  xbar  BS | ref store | out |
+    | state     |       | lo  and   hi | links     | 5   |
+    | store     | dict  | bank logic   | heads     | ... |
+ W  | status    |       | BS  xbar  BS | walks x6  | out | E
+    | tile req  |       | lo        hi |           | 0   |
+    +----------------------------------------------------+
+             south: l2_in pins, stage-1 band
+
+Data flows west to east. The capture unit and the state store sit behind the west pins, with the index macros between them and the block store. The eight block-store macros stand in two mirrored column pairs with their pin edges facing the channels that hold the bank registers and arbiters, and the crossbar and the dictionary compare sit in the middle of that field, where the banks' outputs meet. East of it, the reference store, link pool and heads-and-tails table stand beside the six walk units, and the six output slices stack along the east edge behind their core-link pins.
+
+Macros are placed by script from queries on their instance names, on the placement grid, in R0 or MY only. Every pin edge faces a channel of at least 12 um, and no macro comes within 10 um of the south or north edge, where the pass-through bands lie. Signals route on M1 to M7. The pass-through pins sit at a uniform pitch over the middle of the south and north edges, with bit n at the same x on both.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9, and it connects each macro's M4 supply pins through a macro grid. Static drop is held to 3% per rail, with the SRAMs taken as 3.0 mW per 256x128, 2.5 mW for the 64x256 and 1.2 mW per 256x32, 32.5 mW in all. LVT is the base flavour for the flops and the clock tree, and SLVT cells are held to 28% of all cells.
+
+ECO readiness
+-------------
+
+Two functional changes will come after netlist freeze as ECOs on the routed base, with macros, pins and the clock tree frozen and at most 1% of instances added or moved.
+
+- Cross-pass references: a dictionary hit is refused when its candidate version is no longer live, so that the driver can reclaim versions by moving ``base_version``. A compare of the candidate with ``base_version`` alone cannot decide this, because up to 1,023 versions are live around a ring of 1,024. The rule is therefore to refuse a hit when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``. It adds two 10-bit subtractions, a compare and a 10-bit register into the hit decision.
+- Bank arbitration: each bank arbiter grants first to an engine whose prefetch buffer is empty, which adds a priority level and six long nets in front of the grant.
+
+The hit decision and the bank-grant paths therefore keep at least 60 ps of setup slack at the slow corner, each in its own path group, and the arbiters in the crossbar's middle keep local placement density below 70% so that about 100 new gates fit there.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``replay_out`` x6 at depth 6 (9,216 prefetch flops, read muxes, skid stages)
+     - 26,000
+   * - ``replay_walk`` x6 (sent and reference vectors, compares, queues)
+     - 20,000
+   * - ``block_store`` (bank and crossbar registers, 256-bit 4:1 muxes, arbiters)
+     - 9,000
+   * - ``dictionary`` (hash, compare, pipeline, forwarding, write queue)
+     - 8,000
+   * - ``capture``
+     - 5,000
+   * - ``bin_writer``
+     - 4,000
+   * - ``passthrough`` (1,154 flops and buffers)
+     - 2,500
+   * - ``status``, configuration, reset
+     - 2,500
+   * - Total
+     - 77,000
+
+Each prefetch entry adds about 3,500 cells over the six engines. The cells are counted at the first synthesis with scan flops and clock gates, and ``PREFETCH_DEPTH`` is then set within 1 to 7 to come nearest to 85,000. The record of that count is in runs/.
