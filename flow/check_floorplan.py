@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed DEF."""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+WEST = ("s_axis_", "tile_req_", "m_status_", "clk", "rst_n", "scan_en", "scan_in", "scan_out")
+EAST = ("m_core",)
+SOUTH = ("l2_in_", "fabric_clk", "fabric_rst_n")
+NORTH = ("l2_out_",)
+PASS_BITS = [f"data[{bit}]" for bit in range(512)] + [f"tag[{bit}]" for bit in range(64)] + ["valid"]
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+ROW_HEIGHT = 0.27
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+
+failures = []
+
+
+def say(message):
+    print(f"check_floorplan: {message}", flush=True)
+
+
+def expect(condition, message):
+    if condition:
+        say(f"ok    {message}")
+    else:
+        say(f"MISS  {message}")
+        failures.append(message)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class and pin directions and shapes of each master."""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "shapes": []}
+                elif name is None:
+                    continue
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                elif words[0] == "DIRECTION" and pin:
+                    masters[name]["pins"][pin]["direction"] = words[1]
+                elif words[0] == "USE" and pin:
+                    masters[name]["pins"][pin]["use"] = words[1]
+                elif words[0] == "RECT" and pin and masters[name]["pins"][pin]["use"] == "SIGNAL":
+                    masters[name]["shapes"].append(float(words[1]))
+                elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "OBS":
+                    pin = None
+    return masters
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    numbers = [int(value) for value in re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text).group(1))]
+    design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x), int(y), int(x) + int(count_x) * int(step_x), int(step_x)))
+    design["rows"] = rows
+
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        location = (int(placed.group(2)), int(placed.group(3)), placed.group(4)) if placed else None
+        components[words[1]] = {"master": words[2], "location": location}
+    design["components"] = components
+
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        if re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (int(placed.group(1)), int(placed.group(2))) if placed else None,
+            "direction": direction.group(1) if direction else "INPUT",
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        body = statement.split("+")[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+    design["nets"] = nets
+    return design
+
+
+def check_settings(settings):
+    say("settings")
+    expect(settings.get("MIN_ROUTING_LAYER") == "M2", f"lowest signal layer is M2 ({settings.get('MIN_ROUTING_LAYER')})")
+    expect(settings.get("MAX_ROUTING_LAYER") == "M7", f"highest signal layer is M7 ({settings.get('MAX_ROUTING_LAYER')})")
+
+
+def check_outline(design, masters, settings):
+    say("outline")
+    dbu = design["dbu"]
+    rows = design["rows"]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + round(ROW_HEIGHT * dbu))
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    aspect = height / width
+    target_aspect = float(settings.get("CORE_ASPECT_RATIO", "1.25"))
+    expect(abs(aspect - target_aspect) < 0.01 * target_aspect,
+           f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f} against {target_aspect}")
+
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            failures.append(f"no LEF for {component['master']}")
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        elif not PHYSICAL.match(component["master"]):
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    target = float(settings.get("CORE_UTILIZATION", "56"))
+    expect(abs(utilization - target) <= 3.0,
+           f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2) within 3 points of {target:.0f}%")
+    return core
+
+
+def check_macros(design, masters, settings, core):
+    say("macros")
+    dbu = design["dbu"]
+    die = design["die"]
+    keepout = float(settings.get("MACRO_EDGE_KEEPOUT", "10")) * dbu
+    channel = float(settings.get("MACRO_CHANNEL", "12")) * dbu
+    site_width = design["rows"][0][3]
+    boxes = []
+    for name, component in sorted(design["components"].items()):
+        master = masters.get(component["master"])
+        if master is None or master["class"] != "BLOCK":
+            continue
+        if component["location"] is None:
+            expect(False, f"{plain(name)} is placed")
+            continue
+        x, y, orientation = component["location"]
+        width = round(master["size"][0] * dbu)
+        height = round(master["size"][1] * dbu)
+        pins_left = bool(master["shapes"]) and max(master["shapes"]) < 0.1
+        turned = ORIENTATIONS.get(orientation, orientation)
+        pin_side = ("west" if pins_left else "east") if turned == "R0" else ("east" if pins_left else "west")
+        boxes.append((plain(name), x, y, x + width, y + height, turned, pin_side))
+    expect(len(boxes) == 25, f"{len(boxes)} macros placed, 25 expected")
+
+    wrong = [box[0] for box in boxes if box[5] not in ("R0", "MY")]
+    expect(not wrong, f"every macro in R0 or MY{' (not ' + ', '.join(wrong) + ')' if wrong else ''}")
+    close = [box[0] for box in boxes if box[2] - die[1] < keepout or die[3] - box[4] < keepout]
+    expect(not close, f"every macro at least {keepout / dbu:.0f} um from the south and north edges"
+           f"{' (not ' + ', '.join(close) + ')' if close else ''}")
+    outside = [box[0] for box in boxes if box[1] < core[0] or box[3] > core[2] or box[2] < core[1] or box[4] > core[3]]
+    expect(not outside, f"every macro inside the core{' (not ' + ', '.join(outside) + ')' if outside else ''}")
+    off_grid = [box[0] for box in boxes if (box[1] - core[0]) % site_width or box[2] % (48 * dbu // 1000)]
+    expect(not off_grid, f"every macro on a site column, with its pins on M4 tracks"
+           f"{' (not ' + ', '.join(off_grid) + ')' if off_grid else ''}")
+
+    overlaps = []
+    narrow = []
+    for index, box in enumerate(boxes):
+        for other in boxes[index + 1:]:
+            if box[1] < other[3] and other[1] < box[3] and box[2] < other[4] and other[2] < box[4]:
+                overlaps.append(f"{box[0]} and {other[0]}")
+        # Free space in front of the pin edge, up to the next macro that faces it or the core edge
+        if box[6] == "west":
+            limit = core[0]
+            for other in boxes:
+                if other[3] <= box[1] and other[2] < box[4] and box[2] < other[4]:
+                    limit = max(limit, other[3])
+            gap = box[1] - limit
+        else:
+            limit = core[2]
+            for other in boxes:
+                if other[1] >= box[3] and other[2] < box[4] and box[2] < other[4]:
+                    limit = min(limit, other[1])
+            gap = limit - box[3]
+        if gap < channel - 1:
+            narrow.append(f"{box[0]} ({gap / dbu:.2f} um)")
+    expect(not overlaps, f"no macros overlap{' (' + '; '.join(overlaps) + ')' if overlaps else ''}")
+    expect(not narrow, f"a channel of at least {channel / dbu:.0f} um at every pin edge"
+           f"{' (not ' + ', '.join(narrow) + ')' if narrow else ''}")
+
+
+def pin_side(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design):
+    say("pins")
+    die = design["die"]
+    dbu = design["dbu"]
+    pins = design["pins"]
+    unplaced = [name for name, pin in pins.items() if pin["location"] is None]
+    expect(not unplaced, f"every pin placed{' (not ' + ', '.join(unplaced[:5]) + ')' if unplaced else ''}")
+
+    wrong = []
+    for name, pin in pins.items():
+        if pin["location"] is None:
+            continue
+        side = pin_side(pin["location"], die)
+        base = plain(name)
+        for wanted, prefixes in (("west", WEST), ("east", EAST), ("south", SOUTH), ("north", NORTH)):
+            if base.startswith(prefixes):
+                if side != wanted:
+                    wrong.append(f"{base} on the {side}")
+                break
+        else:
+            wrong.append(f"{base} has no side")
+    expect(not wrong, f"every pin on its side{' (not ' + ', '.join(wrong[:5]) + ')' if wrong else ''}")
+
+    layers = sorted({pin["layer"] for pin in pins.values() if pin["layer"]})
+    expect(all(layer in ("M2", "M3", "M4", "M5", "M6", "M7") for layer in layers), f"pin layers {', '.join(layers)} within M2 to M7")
+
+    # Core links stack from the south, core 0 lowest
+    spans = []
+    for link in range(6):
+        ys = [pin["location"][1] for name, pin in pins.items() if plain(name).startswith(f"m_core{link}_") and pin["location"]]
+        spans.append((min(ys), max(ys)) if ys else (0, 0))
+    ordered = all(spans[link][1] < spans[link + 1][0] for link in range(5))
+    expect(ordered, "core links stacked south to north, core 0 at the south")
+
+    # Pass-through columns
+    xs = []
+    moved = []
+    for bit in PASS_BITS:
+        south = pins.get(f"l2_in_{bit}")
+        north = pins.get(f"l2_out_{bit}")
+        if not south or not north or not south["location"] or not north["location"]:
+            moved.append(bit)
+            continue
+        if south["location"][0] != north["location"][0]:
+            moved.append(bit)
+        xs.append(south["location"][0])
+    expect(not moved, f"pass-through bit n at the same x on both edges{' (not ' + ', '.join(moved[:5]) + ')' if moved else ''}")
+    if len(xs) == len(PASS_BITS):
+        steps = {xs[index + 1] - xs[index] for index in range(len(xs) - 1)}
+        expect(len(steps) == 1 and min(steps) > 0, f"pass-through pitch uniform ({', '.join(f'{step / dbu:.3f}' for step in sorted(steps))} um)")
+        middle = (xs[0] + xs[-1]) / 2
+        centre = (die[0] + die[2]) / 2
+        expect(abs(middle - centre) <= 1 * dbu, f"pass-through columns centred ({(middle - centre) / dbu:+.3f} um)")
+
+
+def check_scan(design, masters, chains, required):
+    say("scan")
+    components = design["components"]
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    plain_flops = [name for name, component in components.items() if re.match(r"^DFF[HL]Q", component["master"])]
+    expect(not plain_flops, f"every flop is a scan flop ({len(flops)} scan flops, {len(plain_flops)} plain)")
+
+    # Pin to net, and the loads and driver of each net
+    net_of = {}
+    loads = {}
+    driver = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            master = masters.get(components.get(instance, {}).get("master"), {"pins": {}})
+            if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+
+    open_inputs = [name for name in flops if (name, "SI") not in net_of]
+    if open_inputs and not required:
+        say(f"skip  chains not stitched yet ({len(open_inputs)} open scan inputs)")
+        return
+    expect(not open_inputs, f"every scan input connected ({len(open_inputs)} open)")
+
+    def through_buffers(net):
+        """Loads reached from a net, past buffers, delay cells and inverters."""
+        found = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                master = components.get(instance, {}).get("master", "")
+                if instance != "PIN" and PASS_THROUGH.match(master):
+                    output = net_of.get((instance, "Y"))
+                    if output:
+                        stack.append(output)
+                else:
+                    found.append((instance, pin))
+        return found
+
+    def clock_root(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return plain(pin)
+            master = components[source]["master"]
+            net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
+        return None
+
+    seen = set()
+    good_chains = 0
+    for chain in range(chains):
+        clock_wanted = "clk" if chain < chains - 2 else "fabric_clk"
+        start = net_of.get(("PIN", f"scan_in[{chain}]"))
+        members = []
+        reached_out = False
+        net = start
+        while net is not None:
+            targets = [(instance, pin) for instance, pin in through_buffers(net)
+                       if pin == "SI" or (instance == "PIN" and plain(pin) == f"scan_out[{chain}]")]
+            if len(targets) != 1:
+                break
+            instance, pin = targets[0]
+            if instance == "PIN":
+                reached_out = True
+                break
+            if instance in seen:
+                break
+            seen.add(instance)
+            members.append(instance)
+            net = net_of.get((instance, "QN"))
+        clocks = {clock_root(instance) for instance in members}
+        whole = reached_out and members
+        if whole and clocks == {clock_wanted}:
+            good_chains += 1
+        else:
+            say(f"MISS  chain {chain}: {len(members)} flops, reaches scan_out {reached_out}, clocks {sorted(map(str, clocks))}")
+    expect(good_chains == chains, f"{good_chains} of {chains} chains run from scan_in to scan_out on one clock each")
+    left_out = len(flops - seen)
+    expect(left_out == 0, f"every scan flop in a chain ({left_out} left out)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk"))
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF files")
+    parser.add_argument("--chains", type=int, default=18)
+    parser.add_argument("--scan", action="store_true", help="require stitched chains")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(platform, f"{master}.lef") for master in settings.get("SRAM_MASTERS", "").split()]
+    say(f"reading {len(lefs) + len(arguments.lef)} LEF files and {arguments.def_file}")
+    masters = read_lefs(lefs + arguments.lef)
+    design = read_def(arguments.def_file)
+    say(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
+
+    check_settings(settings)
+    core = check_outline(design, masters, settings)
+    check_macros(design, masters, settings, core)
+    check_pins(design)
+    check_scan(design, masters, arguments.chains, arguments.scan)
+
+    if failures:
+        say(f"FAIL, {len(failures)} misses")
+        return 1
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,53 @@
+# Malaga-SRR layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = srr
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/srr.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/srr_func.sdc
+export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/srr_shift.sdc
+
+# Libraries, LVT first for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export SRAM_MASTERS = fakeram7_64x256 fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# The platform sets its own list after this file, so the list is held with override.
+# DFFHQx4 is barred because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 1.25
+export CORE_MARGIN = 2.16
+export MACRO_EDGE_KEEPOUT = 10
+export MACRO_CHANNEL = 12
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Keep cells 2 um off the macros, as the rows are, so that the channels hold the bank logic and
+# the edge bands stay free for the pass-through fences
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export SCAN_CORE_CHAINS = 16
+export SCAN_FABRIC_CHAINS = 2
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
