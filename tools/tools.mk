@@ -38,3 +38,16 @@ floorplan: $(SYNTH_NETLIST)
 
 place: $(SYNTH_NETLIST)
 	$(LAYOUT_MAKE) place
+
+# Placed layout as DEF, since only the layout tool reads its own database
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srr/base
+PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
+
+$(LAYOUT_RESULTS)/3_place.odb: $(SYNTH_NETLIST)
+	$(LAYOUT_MAKE) place
+
+$(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit $(TOOLS_DIR)/write_def.tcl > $(LAYOUT_DIR)/write_def.log 2>&1
+
+.PHONY: placed_def
+placed_def: $(PLACED_DEF)
