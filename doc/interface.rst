@@ -228,7 +228,7 @@ Taking a pass header starts a pass. The block accepts word 0 of a header at once
 
 A tile request that was accepted before replay closed is served in full first. You must present the next pass header only after every core has received every tile it needs from the previous pass, because the block cannot tell which tiles are still wanted.
 
-Words 1 and 2 are then accepted. A header whose ``tlast`` comes before word 2 starts no pass: the packet ends there, and replay stays closed until a later pass completes. When word 2 has been transferred the block:
+Words 1 and 2 are then accepted. A header whose ``tlast`` comes on word 0 or word 1 is taken as a pass without a configuration: it is taken when the conditions hold, runs the sweep, marks all blocks dirty and completes with the bad-record and no-configuration flags. Its pass id is word 1, or 0 when word 1 was not sent. When word 2 has been transferred the block:
 
 - copies the configuration named by word 2 (grid width, grid height, ``base_version``, ``restart_versions``) into pass registers used by this pass's binning and replay. If the entry is not valid, the pass has no configuration: its grid is 0 x 0, every draw of the pass is dropped before lookup, its state writes are still applied, and it completes with the no-configuration flag.
 - clears the heads-and-tails table in a sweep of 256 cycles. ``s_axis_tready`` stays low during the sweep.

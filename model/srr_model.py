@@ -293,9 +293,16 @@ class SrrModel:
     def _header_word(self, last):
         words = self.record
         if len(words) < 3:
-            if last:
-                raise ModelError("pass header cut short by tlast")
-            return []
+            if not last:
+                return []
+
+            # A header cut short is a pass without a configuration and with a bad record
+            pass_id = words[1] & 0xFFFFFFFF if len(words) == 2 else 0
+            self._take_header(pass_id, None)
+            self.active.bad_record = True
+            self.mode = "idle"
+            self.record = []
+            return self._complete()
 
         self._take_header(words[1] & 0xFFFFFFFF, words[2] & 3)
         self.mode = "pass"
@@ -330,7 +337,7 @@ class SrrModel:
     # Pass start and end
 
     def _take_header(self, pass_id, config_id):
-        config = self.configs[config_id]
+        config = None if config_id is None else self.configs[config_id]
         if config is not None:
             self.base_version = config.base_version
             if config.restart:
