@@ -50,8 +50,8 @@ set_dont_touch $clock_gates
 # Constrain
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesize
-synthesize
+# Synthesize, keeping the inner stages that guide the equivalence check
+synthesize -stages $out_dir/stages
 report_results
 report_design_area
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -51,3 +51,187 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb
 
 .PHONY: placed_def
 placed_def: $(PLACED_DEF)
+
+# Stages after placement. Each stamp holds the checksums of a stage's inputs and is rewritten only
+# when they differ, and the flow's do- targets run a stage without looking at dates, so a stage
+# is redone only when the content of its inputs changes. The stage databases stay, so each stage
+# starts from the last one.
+STAMP_DIR = $(LAYOUT_DIR)/stamps
+LAYOUT_SETTINGS = $(FLOW_CONFIG) $(filter-out flow/abstract.tcl flow/clock_report.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
+  $(wildcard constraints/*.sdc)
+
+define write_stamp
+	mkdir -p $(STAMP_DIR)
+	sha256sum $(filter-out FORCE,$^) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+define run_stage
+	$(LAYOUT_MAKE) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
+	grep -h -E "^(worst slack|tns)|GRT-901[01]|Number of violations =|Total wire length =|IR drop" \
+	  $(LAYOUT_DIR)/$(1).log | tail -8 || true
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) FORCE
+	$(write_stamp)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call run_stage,cts,do-cts)
+
+$(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) FORCE
+	$(write_stamp)
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
+	$(call run_stage,grt,do-5_1_grt)
+
+$(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) FORCE
+	$(write_stamp)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(STAMP_DIR)/route
+	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(STAMP_DIR)/final: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) FORCE
+	$(write_stamp)
+
+# The final report and the GDS merge of the flow
+$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_RESULTS)/6_final.gds &: \
+    $(STAMP_DIR)/final
+	$(call run_stage,final,do-finish do-gds)
+
+.PHONY: cts grt route final final_def
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.gds
+
+# Final layout as DEF, for sign-off and the open tools
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+
+$(FINAL_DEF): $(LAYOUT_RESULTS)/6_final.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit $(TOOLS_DIR)/write_def.tcl > $(LAYOUT_DIR)/final_def.log 2>&1
+
+final_def: $(FINAL_DEF)
+
+# Libraries of a corner, as the flow lists them
+corner_libs = $$($(LAYOUT_MAKE) -s --no-print-directory print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+# Hand-off views, one session a corner, so that no view takes another corner's delays
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_CORNERS = slow fast
+
+$(VIEWS_DIR)/srr_%.lib $(VIEWS_DIR)/srr_%.spef &: $(LAYOUT_RESULTS)/6_final.odb $(VIEWS_DIR)/srr_views.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$(if $(filter slow,$*),SLOW,FAST))" \
+	  VIEW_DB=$< VIEW_SDC=$(VIEWS_DIR)/srr_views.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+	grep -h "^views:" $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/srr.lef: $(LAYOUT_RESULTS)/6_final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_DB=$< VIEW_LEF=$@ $(LAYPNR) -exit flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+# Clock insertion delay and skew of the last stage with a tree, one session a corner
+CLOCK_STAGE ?= $(lastword $(wildcard $(addprefix $(LAYOUT_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)))
+
+.PHONY: clock-report
+clock-report:
+	test -n "$(CLOCK_STAGE)" || (echo "clock-report: no stage with a clock tree yet"; exit 1)
+	for corner in slow fast; do \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(CLOCK_STAGE) CLOCK_REPORT_SDC=$(SYNTH_SDC) \
+	    CLOCK_REPORT_LIBS="$(call corner_libs,$$(echo $$corner | tr a-z A-Z))" \
+	    CLOCK_REPORT_SPEF=$(if $(filter %6_final.odb,$(CLOCK_STAGE)),$(LAYOUT_RESULTS)/6_final.spef) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report_$$corner.log 2>&1 \
+	    || (tail -20 $(LAYOUT_DIR)/clock_report_$$corner.log; exit 1); \
+	  sed -n '/^clock report/,$$p' $(LAYOUT_DIR)/clock_report_$$corner.log; \
+	done
+
+# Equivalence of the last netlist of the flow with the RTL. eqcheck refuses paths through links
+# and inputs in its own folder, so it runs in the real build folder with the inputs one below.
+EQCHECK ?= eqcheck
+LAST_STAGE ?= $(lastword $(wildcard $(addprefix $(LAYOUT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+EQUIV_STAGE ?= $(LAST_STAGE)
+EQUIV_WALL_S ?= 3600
+
+.PHONY: eqcheck
+eqcheck:
+	test -n "$(EQUIV_STAGE)" || (echo "eqcheck: no layout stage yet"; exit 1)
+	test -f $(SYNTH_DIR)/stages/hints.lec || (echo "eqcheck: no synthesis stages in $(SYNTH_DIR)"; exit 1)
+	set -e; dir=$$(realpath -m $(BUILD_DIR)/equiv); rm -rf $$dir; mkdir -p $$dir/inputs; \
+	libs="$(call corner_libs,SLOW)"; \
+	echo "eqcheck: $(notdir $(EQUIV_STAGE)) against the RTL in $$dir"; \
+	LAYOUT_DB=$(abspath $(EQUIV_STAGE)) LAYOUT_NETLIST=$$dir/inputs/stage.v \
+	  $(LAYPNR) -exit $(TOOLS_DIR)/write_netlist.tcl > $$dir/write_netlist.log 2>&1; \
+	$(PYTHON) flow/remove_ports.py $$dir/inputs/stage.v $$dir/inputs/net.v --port scan_out; \
+	$(GATESYN) ref --top srr $$(for lib in $$libs; do echo --lib $$lib; done) --remove-port scan_out \
+	  --findings $$dir/findings.txt -o $$dir/inputs/ref.v $(RTL_FILES) > $$dir/ref.log 2>&1 \
+	  || (tail -20 $$dir/ref.log; exit 1); \
+	cp -r $(SYNTH_DIR)/stages $$dir/inputs/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'srr'"; \
+	  echo "verilog_design2_top: 'srr'"; \
+	  echo "liberty_files: [$$(echo $$libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'fabric_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$dir/job.yaml; \
+	status=0; (cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1) || status=$$?; \
+	tail -5 $$dir/run.log; echo "eqcheck: exit $$status"; exit $$status
+
+# Shift through every scan chain of the last netlist of the flow, with cell models from the
+# libraries and an own model of the clock gate, which the libraries leave without a function
+POPPY ?= poppy
+SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
+SCAN_STAGE ?= $(LAST_STAGE)
+SCAN_NETLIST ?= $(SCAN_SIM_DIR)/netlist.v
+SCAN_CHAINS ?= $(LAYOUT_RESULTS)/scan_chains.txt
+SRAM_MODELS = rtl/models/fakeram7_64x256.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+
+$(SCAN_SIM_DIR)/cells.v:
+	mkdir -p $(SCAN_SIM_DIR)
+	$(GATESYN) models $$(for lib in $(call corner_libs,SLOW); do echo --lib $$lib; done) -o $@ \
+	  > $(SCAN_SIM_DIR)/cells.log 2>&1
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_SIM_DIR)/cells.v
+	test -n "$(SCAN_STAGE)" || (echo "scan-sim: no layout stage yet"; exit 1)
+	if [ "$(SCAN_NETLIST)" = "$(SCAN_SIM_DIR)/netlist.v" ]; then \
+	  echo "scan-sim: netlist of $(notdir $(SCAN_STAGE))"; \
+	  LAYOUT_DB=$(SCAN_STAGE) LAYOUT_NETLIST=$(SCAN_NETLIST) $(LAYPNR) -exit $(TOOLS_DIR)/write_netlist.tcl \
+	    > $(SCAN_SIM_DIR)/netlist.log 2>&1; \
+	fi
+	$(PYTHON) tests/scan/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --out $(SCAN_SIM_DIR)/scan_chains.svh
+	status=0; $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 2 +incdir+$(SCAN_SIM_DIR) \
+	  $(SCAN_SIM_DIR)/cells.v tests/models/asap7_clock_gates.sv $(SRAM_MODELS) $(SCAN_NETLIST) \
+	  tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_SIM_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E "scan:|SCAN|rror" $(SCAN_SIM_DIR)/sim.log | tail -40; exit $$status
+
+
+# Four-state simulation of the RTL, memories starting unknown, that fails on any unknown control
+# output after reset
+XCHECK_DIR = $(BUILD_DIR)/xcheck
+XCHECK_SEED ?= 1
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	status=0; $(POPPY) sim --timescale 1ns/1ps --seed $(XCHECK_SEED) --threads 2 $(RTL_FILES) $(SRAM_MODELS) \
+	  tests/models/asap7_clock_gates.sv tests/xcheck/xcheck_tb.sv --top xcheck_tb +seed=$(XCHECK_SEED) \
+	  > $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E "xcheck:|XCHECK|rror" $(XCHECK_DIR)/sim.log | tail -40; exit $$status
