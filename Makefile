@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/srr.toml
 
-.PHONY: all ci lint model-test cases bench function early check-floorplan model signoff clean
+.PHONY: all ci lint model-test cases bench function early check-floorplan model signoff clean views
 all: place
 
 include tools/tools.mk
@@ -43,6 +43,31 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) flow/check_floorplan.py --scan $(PLACED_DEF)
+
+# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF for each corner
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,srr.gds srr.lef srr.v srr_func.sdc srr_shift.sdc srr_views.sdc \
+  $(foreach corner,$(VIEW_CORNERS),srr_$(corner).lib srr_$(corner).spef))
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/srr.gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/srr.v: $(LAYOUT_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/srr_func.sdc $(VIEWS_DIR)/srr_shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Write the timing views without the driving cell of the inputs, which the model would otherwise
+# add to every arc from the clock port
+$(VIEWS_DIR)/srr_views.sdc: constraints/srr_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
 # Everything that CI runs
 ci: lint model-test bench early check-floorplan

@@ -48,6 +48,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 2
 
+# Clock trees in LVT BUFx12, with the SRAM clock pins taken off before and hung on the leaves
+# after. One call builds both trees, each from its own port, so that the gated branches are
+# balanced against the rest. The skew limit keeps the tree from spending skew on data paths.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 30 -no_inverters
+
+# Repair after the trees, in the hook, against the SDC read again. The flow unsets SDC_FILE after
+# the floorplan, so the hook takes the path under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FUNC_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,5 @@
+# Abstract of the final layout
+
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+puts "views: wrote $::env(VIEW_LEF)"
