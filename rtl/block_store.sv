@@ -1,0 +1,195 @@
+// Block store
+
+module block_store
+  import srr_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 core_rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 dict_read_valid,
+  input  logic [VERSION_BITS-1:0]              dict_read_version,
+  output logic                                 dict_read_grant,
+  output logic [BLOCK_BITS-1:0]                dict_read_data,
+  input  logic                                 dict_write_valid,
+  input  logic [VERSION_BITS-1:0]              dict_write_version,
+  input  logic [BLOCK_BITS-1:0]                dict_write_data,
+  output logic                                 dict_write_grant,
+  input  logic [ENGINES-1:0]                   fetch_valid,
+  input  logic [ENGINES-1:0][VERSION_BITS-1:0] fetch_version,
+  output logic [ENGINES-1:0]                   fetch_grant,
+  output logic [ENGINES-1:0]                   fill_valid,
+  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data
+);
+
+  localparam int BANKS = 4;
+  localparam int HALF_BITS = BLOCK_BITS / 2;
+
+  function automatic logic [1:0] bank_of(input logic [VERSION_BITS-1:0] version);
+    return version[1:0] ^ version[3:2] ^ version[5:4] ^ version[7:6] ^ version[9:8];
+  endfunction
+
+  // Bank of every request
+  logic [1:0]              dict_read_bank;
+  logic [1:0]              dict_write_bank;
+  logic [ENGINES-1:0][1:0] fetch_bank;
+
+  assign dict_read_bank = bank_of(dict_read_version);
+  assign dict_write_bank = bank_of(dict_write_version);
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_fetch_bank
+    assign fetch_bank[e] = bank_of(fetch_version[e]);
+  end
+
+  // Engines waiting on one version share its read
+  logic [ENGINES-1:0][ENGINES-1:0] same_version;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_same
+    for (genvar j = 0; j < ENGINES; j++) begin : g_other
+      assign same_version[e][j] = fetch_version[e] == fetch_version[j];
+    end
+  end
+
+  // Banks
+  logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
+  logic [BANKS-1:0]                 bank_write;
+  logic [BANKS-1:0][BLOCK_BITS-1:0] bank_read_data;
+  logic [BANKS-1:0][BLOCK_BITS-1:0] bank_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic                  dict_read_here;
+    logic                  dict_write_here;
+    logic [ENGINES-1:0]    request;
+    logic                  engine_read;
+    logic [7:0]            engine_address;
+    logic                  enable;
+    logic [7:0]            address;
+    logic                  read_done;
+    logic                  data_gclk;
+    logic [BLOCK_BITS-1:0] data;
+
+    assign dict_read_here = dict_read_valid & (dict_read_bank == b);
+    assign dict_write_here = dict_write_valid & (dict_write_bank == b);
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_request
+      assign request[e] = fetch_valid[e] & (fetch_bank[e] == b);
+    end
+
+    // Dictionary read, then engines, then dictionary write
+    table_arbiter u_arbiter (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .hold       (dict_read_here),
+      .request    (request),
+      .grant      (bank_grant[b])
+    );
+
+    assign engine_read = |request;
+    assign bank_write[b] = dict_write_here & ~dict_read_here & ~engine_read;
+    assign enable = dict_read_here | engine_read | dict_write_here;
+
+    always_comb begin
+      engine_address = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        engine_address = engine_address | (fetch_version[e][VERSION_BITS-1:2] & {8{bank_grant[b][e]}});
+      end
+    end
+
+    always_comb begin
+      if (dict_read_here) begin
+        address = dict_read_version[VERSION_BITS-1:2];
+      end else if (engine_read) begin
+        address = engine_address;
+      end else begin
+        address = dict_write_version[VERSION_BITS-1:2];
+      end
+    end
+
+    sram_256x128 u_low (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (bank_write[b]),
+      .address    (address),
+      .write_data (dict_write_data[HALF_BITS-1:0]),
+      .read_data  (bank_read_data[b][HALF_BITS-1:0])
+    );
+
+    sram_256x128 u_high (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (bank_write[b]),
+      .address    (address),
+      .write_data (dict_write_data[BLOCK_BITS-1:HALF_BITS]),
+      .read_data  (bank_read_data[b][BLOCK_BITS-1:HALF_BITS])
+    );
+
+    // Bank register, loaded after engine reads only
+    always_ff @(posedge clk) begin
+      read_done <= engine_read & ~dict_read_here;
+    end
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (data_gclk)
+    );
+
+    always_ff @(posedge data_gclk) begin
+      data <= bank_read_data[b];
+    end
+
+    assign bank_data[b] = data;
+  end
+
+  // Grants
+  logic [ENGINES-1:0] winner;
+
+  always_comb begin
+    winner = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      winner = winner | bank_grant[b];
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_grant
+    assign fetch_grant[e] = fetch_valid[e] & (|(winner & same_version[e]));
+  end
+
+  assign dict_read_grant = dict_read_valid;
+  assign dict_write_grant = |bank_write;
+
+  // Return crossbar, two cycles after the grant
+  logic [ENGINES-1:0]      granted;
+  logic [ENGINES-1:0][1:0] read_bank;
+  logic [ENGINES-1:0][1:0] fill_bank;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      granted <= '0;
+      fill_valid <= '0;
+    end else begin
+      granted <= fetch_grant;
+      fill_valid <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank <= fetch_bank;
+    fill_bank <= read_bank;
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_fill
+    assign fill_data[e] = bank_data[fill_bank[e]];
+  end
+
+  // Dictionary reads take the macro outputs directly
+  logic [1:0] dict_bank;
+
+  always_ff @(posedge clk) begin
+    dict_bank <= dict_read_bank;
+  end
+
+  assign dict_read_data = bank_read_data[dict_bank];
+
+endmodule
