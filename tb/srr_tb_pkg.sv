@@ -258,7 +258,13 @@ package srr_tb_pkg;
         record_kind = 0;
         record_word = 0;
         dropping = !(packet_kind == 8'h01 || packet_kind == 8'h02);
-        word.pass_start = (packet_kind == 8'h02);
+        if (packet_kind == 8'h02) begin
+          word.pass_start = 1;
+          word.pass_index = passes;
+          passes++;
+          pass_configured = 0;
+          dirty = '1;
+        end
       end
 
       if (!dropping) begin
@@ -271,9 +277,6 @@ package srr_tb_pkg;
           end
         end else if (word_index == 2) begin
           pass_configured = config_valid[word.data[1:0]];
-          dirty = '1;
-          word.pass_index = passes;
-          passes++;
         end else if (word_index > 2) begin
           if (record_word == 0) begin
             record_kind = word.data[7:0];
