@@ -63,6 +63,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Buffer every switching input that reaches logic directly, since placement can leave a port
+# on a clock gate or a gate with no buffer between
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+  if {[$port getName] in {clk fabric_clk scan_en}} continue
+  set net [$port getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName]
+    puts "post cts: buffered input [$port getName]"
+  }
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
