@@ -398,6 +398,7 @@ module srr_tb;
     if (tready_deadline >= 0) begin
       if (s_axis_tready) begin
         tready_deadline = -1;
+        $display("s_axis_tready high again at edge R + %0d", edge_count - reset_release);
       end else if (edge_count > tready_deadline) begin
         fail("s_axis_tready still low 260 cycles after the core reset ended");
       end
@@ -460,9 +461,15 @@ module srr_tb;
 
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (transfers[engine]) begin
+        // A probe may be taken only at edge 0 of a core reset
         if (request_probe[engine]) begin
-          fail($sformatf("engine %0d accepted a probe request", engine));
-          return;
+          if (rst_n) begin
+            fail($sformatf("engine %0d accepted a probe request", engine));
+            return;
+          end
+          request_presenting[engine] = 0;
+          request_probe[engine] = 0;
+          continue;
         end
         accepted[engine].push(requests[engine].pop());
         request_presenting[engine] = 0;
@@ -767,6 +774,18 @@ module srr_tb;
     end
   endfunction
 
+  // A request waits for the command words before it in the case, so that
+  // the previous pass's replay, still open, cannot take it.
+  function automatic bit request_ready_to_go(int engine);
+    request_t request;
+
+    if (requests[engine].size() == 0) begin
+      return 0;
+    end
+    request = requests[engine].front();
+    return command_words_sent >= request.after_commands;
+  endfunction
+
   function automatic void drive_request(int engine);
     request_t request;
 
@@ -774,7 +793,7 @@ module srr_tb;
       return;
     end
     if (request_probe[engine]) begin
-      if (requests[engine].size() == 0 && probe_active) begin
+      if (!request_ready_to_go(engine) && probe_active) begin
         return;
       end
       request_presenting[engine] = 0;
@@ -786,7 +805,7 @@ module srr_tb;
       tile_req_valid[engine] = 1'b0;
       return;
     end
-    if (requests[engine].size() != 0) begin
+    if (request_ready_to_go(engine)) begin
       request = requests[engine].front();
       tile_req_bin[engine * 8 +: 8] = request.bin;
       tile_req_valid[engine] = 1'b1;
@@ -996,6 +1015,7 @@ module srr_tb;
     expected_word_t want;
     request_t       request;
     int             stream;
+    longint         commands_read;
 
     file = new(path);
     if (!file.load()) begin
@@ -1005,6 +1025,7 @@ module srr_tb;
     $display("case %s: %0d lines of stimulus and expectations", path, file.items.size());
 
     abort = 0;
+    commands_read = 0;
     command_words_sent = 0;
     requests_accepted = 0;
     parser.reset();
@@ -1031,10 +1052,12 @@ module srr_tb;
           word.line = file.items[index].line;
           parser.tag(word);
           commands.push_back(word);
+          commands_read++;
         end
         "Q": begin
           request.bin = file.items[index].data[7:0];
           request.line = file.items[index].line;
+          request.after_commands = commands_read;
           requests[file.items[index].engine].push(request);
           segment_engines |= 1 << file.items[index].engine;
         end
@@ -1158,10 +1181,19 @@ module srr_tb;
     longint blocks;
     longint cycles;
     int     draws;
+    longint extra;
+    longint extra_min;
+    longint extra_max;
+    real    mean_blocks;
+    real    mean_cycles;
+    real    covariance;
+    real    variance;
 
     blocks = 0;
     cycles = 0;
     draws = 0;
+    extra_min = 0;
+    extra_max = 0;
     foreach (capture_dirty[index]) begin
       if (capture_dirty[index] == 0 || capture_final[index]) begin
         continue;
@@ -1169,14 +1201,41 @@ module srr_tb;
       if (capture_pass[index] < expected_flags.size() && expected_flags[capture_pass[index]] != 0) begin
         continue;
       end
+      extra = capture_cycles[index] - capture_dirty[index];
+      if (draws == 0 || extra < extra_min) begin
+        extra_min = extra;
+      end
+      if (draws == 0 || extra > extra_max) begin
+        extra_max = extra;
+      end
       blocks += capture_dirty[index];
       cycles += capture_cycles[index];
       draws++;
     end
-    $display("compaction: %0d draws, %0d dirty blocks, %0d cycles of s_axis_tready low", draws, blocks, cycles);
+    $display("compaction: %0d draws, %0d dirty blocks, %0d cycles of s_axis_tready low, %0d to %0d cycles per draw beyond one per block",
+             draws, blocks, cycles, extra_min, extra_max);
     if (cycles == 0) begin
       fail("no compaction burst was seen at the command input");
       return;
+    end
+
+    // Fit burst length against dirty blocks, for the rate without the fixed part
+    mean_blocks = real'(blocks) / draws;
+    mean_cycles = real'(cycles) / draws;
+    covariance = 0.0;
+    variance = 0.0;
+    foreach (capture_dirty[index]) begin
+      if (capture_dirty[index] == 0 || capture_final[index]) begin
+        continue;
+      end
+      if (capture_pass[index] < expected_flags.size() && expected_flags[capture_pass[index]] != 0) begin
+        continue;
+      end
+      covariance += (capture_dirty[index] - mean_blocks) * (capture_cycles[index] - mean_cycles);
+      variance += (capture_dirty[index] - mean_blocks) * (capture_dirty[index] - mean_blocks);
+    end
+    if (variance > 0.0 && covariance > 0.0) begin
+      $display("compaction: incremental rate %.3f blocks per cycle of burst", variance / covariance);
     end
     $display("FIGURE capture_blocks_per_cycle %.3f", rate(blocks, cycles));
   endfunction
@@ -1306,6 +1365,7 @@ module srr_tb;
       test = text;
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if ($value$plusargs("case=%s", text)) begin
       case_override = text;

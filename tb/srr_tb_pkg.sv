@@ -33,10 +33,11 @@ package srr_tb_pkg;
     int           line;
   } expected_word_t;
 
-  // Tile request
+  // Tile request, with the number of command words that must be sent first
   typedef struct {
     logic [7:0] bin;
     int         line;
+    longint     after_commands;
   } request_t;
 
   // First-in first-out store
