@@ -57,12 +57,17 @@ placed_def: $(PLACED_DEF)
 # is redone only when the content of its inputs changes. The stage databases stay, so each stage
 # starts from the last one.
 STAMP_DIR = $(LAYOUT_DIR)/stamps
-LAYOUT_SETTINGS = $(FLOW_CONFIG) $(filter-out flow/abstract.tcl flow/clock_report.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
-  $(wildcard constraints/*.sdc)
+LAYOUT_SETTINGS = $(FLOW_CONFIG) $(wildcard constraints/*.sdc)
 
+# Settings count without their comments and blank lines, so that a reworded comment redoes nothing
 define write_stamp
 	mkdir -p $(STAMP_DIR)
-	sha256sum $(filter-out FORCE,$^) > $@.new
+	for file in $(filter-out FORCE,$^); do \
+	  case $$file in \
+	    *.mk|*.tcl|*.sdc) echo "$$(grep -v -E '^[[:space:]]*(#|$$)' $$file | sha256sum | cut -d' ' -f1)  $$file" ;; \
+	    *) sha256sum $$file ;; \
+	  esac; \
+	done > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -75,13 +80,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) FORCE
+$(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) \
+    flow/clock_tree.tcl flow/post_cts.tcl FORCE
 	$(write_stamp)
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts
+$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc &: $(STAMP_DIR)/cts
 	$(call run_stage,cts,do-cts)
 
-$(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) FORCE
+$(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYOUT_SETTINGS) flow/global_route.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
@@ -93,7 +99,7 @@ $(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) FORCE
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(STAMP_DIR)/final: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) FORCE
+$(STAMP_DIR)/final: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/final_report.tcl FORCE
 	$(write_stamp)
 
 # The final report and the GDS merge of the flow
