@@ -60,6 +60,8 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf B
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
+
+# Repair hold to 10 ps, because sign-off read the fast corner up to 6 ps worse than the flow did
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -56,6 +56,11 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Free scan_en in the flow, so that the repairs see its buffer tree and fix its slew. Its paths
+# are timed by the shift constraints at sign-off, so they are false here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Report the slack that the repair starts from
@@ -79,6 +84,9 @@ foreach port [$block getBTerms] {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName]
     puts "post cts: buffered input [$port getName]"
   }
+
+  # Keep later repairs from hanging a critical load back on the port
+  set_dont_touch [get_nets [$net getName]]
 }
 
 # Repair setup and hold at both corners
