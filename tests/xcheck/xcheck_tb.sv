@@ -63,7 +63,8 @@ module xcheck_tb;
   string names [CONTROLS];
 
   initial begin
-    int index = CONTROLS;
+    int index;
+    index = CONTROLS;
     names[--index] = "s_axis_tready";
     for (int engine = ENGINES - 1; engine >= 0; engine--) names[--index] = $sformatf("tile_req_ready[%0d]", engine);
     names[--index] = "m_status_tvalid";
