@@ -163,11 +163,8 @@ module replay_out
     end
   end
 
-  // Every grant reserves an entry, so space is judged after this cycle's grant.
-  logic [USED_BITS:0] used_after_grant;
-
-  assign used_after_grant = {1'b0, used} + 1'b1;
-  assign fetch_space = fetch_grant ? (used_after_grant < (USED_BITS + 1)'(PREFETCH_DEPTH)) : (used < USED_BITS'(PREFETCH_DEPTH));
+  // Space is judged after this cycle's grant and free, because the walk registers its request.
+  assign fetch_space = (fetch_grant & ~free) ? (used < USED_BITS'(PREFETCH_DEPTH - 1)) : (free | (used < USED_BITS'(PREFETCH_DEPTH)));
 
   // Block at the read slot
   logic                  block_ready;
