@@ -3,7 +3,7 @@
 package srr_pkg;
 
   // Sizing
-  parameter int PREFETCH_DEPTH = 6;
+  parameter int PREFETCH_DEPTH = 7;
 
   // Engines and state
   parameter int ENGINES = 6;
