@@ -1,0 +1,85 @@
+#!/bin/bash
+# Protocol models: check both, then check that each rule is needed
+#
+# Usage: model/murphi/run.sh [output folder] [model ...]
+# Models: messages, pipeline (both by default). Exits non-zero on any error.
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+out=${1:-$here/../../build/murphi}
+shift || true
+models=${*:-messages pipeline}
+threads=${MODEL_THREADS:-4}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+failures=0
+
+# Build one verifier from a model file
+build() {
+  local source=$1 name=$2
+  rumur --threads "$threads" --deadlock-detection stuck --pack-state off \
+    --output "$out/$name.c" "$source" || return 1
+  cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+}
+
+# Run a verifier, keep its log, print the summary
+check() {
+  local name=$1 start=$SECONDS
+  "$out/$name" > "$out/$name.log" 2>&1
+  local status=$?
+  local states
+  states=$(grep -E '^\s+[0-9]+ states' "$out/$name.log" | tail -1 | awk '{print $1}')
+  local error
+  error=$(grep -A2 'error trace for the error' "$out/$name.log" | sed -n 3p | sed 's/^\s*//')
+  printf '%-44s %8s states %5ss  %s\n' "$name" "${states:-?}" $((SECONDS - start)) \
+    "${error:-no error}"
+  return $status
+}
+
+# Rules that each check must catch when removed (NAME), and sizes too
+# small for the design (NAME=VALUE)
+declare -A variants
+variants[messages]="MARK_DIRTY_AT_HEADER EXCHANGE_CLEAN_SLOTS LIMIT_ALLOCATION COMPARE_CANDIDATE
+  INVALIDATE_SENT COMPARE_SENT_VERSION HEADER_WAITS_COMPLETION HEADER_WAITS_CLOSED
+  HEADER_WAITS_ENGINES DRIVER_KEEPS_BASE"
+variants[pipeline]="FORWARD_INDEX_QUEUE FORWARD_STORE_QUEUE FORWARD_RECENT_BUCKET
+  FORWARD_RECENT_VERSION READ_WINS_WRITE_BANK STORE_QUEUE=1 DRAIN_CYCLES=2"
+
+for model in $models; do
+  echo "== $model: full model"
+  if build "$here/$model.m" "$model" && check "$model"; then
+    :
+  else
+    echo "FAIL: $model"
+    failures=$((failures + 1))
+  fi
+
+  echo "== $model: each rule removed"
+  for rule in ${variants[$model]}; do
+    constant=${rule%%=*}
+    value=0
+    name="${model}_without_${rule,,}"
+    if [ "$constant" != "$rule" ]; then
+      value=${rule#*=}
+      name="${model}_with_${constant,,}_${value}"
+    fi
+    sed "s/^\(  $constant\): [0-9]*;/\1: $value;/" "$here/$model.m" > "$out/$name.m"
+    if cmp -s "$here/$model.m" "$out/$name.m"; then
+      echo "FAIL: $constant is not a constant of $model"
+      failures=$((failures + 1))
+      continue
+    fi
+    build "$out/$name.m" "$name" || { failures=$((failures + 1)); continue; }
+    if check "$name"; then
+      echo "FAIL: $name passes, so no check covers $rule"
+      failures=$((failures + 1))
+    fi
+  done
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "model: $failures failure(s)"
+  exit 1
+fi
+echo "model: every check passed"
