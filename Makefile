@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/srr.toml
 
-.PHONY: all ci lint model-test cases bench function early check-floorplan model signoff clean views
+.PHONY: all ci lint model-test cases bench function early check-floorplan model signoff picture clean views
 all: place
 
 include tools/tools.mk
@@ -68,6 +68,11 @@ $(VIEWS_DIR)/srr_func.sdc $(VIEWS_DIR)/srr_shift.sdc: $(VIEWS_DIR)/%.sdc: constr
 $(VIEWS_DIR)/srr_views.sdc: constraints/srr_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+
+# Layout picture of the placed block for the README
+picture: $(PLACED_DEF)
+	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # Everything that CI runs
 ci: lint model-test bench early check-floorplan

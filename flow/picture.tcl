@@ -11,7 +11,7 @@ foreach master {fakeram7_64x256 fakeram7_256x32 fakeram_256x128} {
 read_def $::env(PICTURE_DEF)
 
 # Show cells and macros, leave out the supply grid
-save_image -resolution 0.25 \
+save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
