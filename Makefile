@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/srr.toml
 
-.PHONY: all ci lint model-test cases bench function early check-floorplan model signoff picture clean views
+.PHONY: all ci lint model-test cases bench mutants function early check-floorplan model signoff picture clean views
 all: place
 
 include tools/tools.mk
@@ -31,6 +31,10 @@ model:
 # Testbench on the RTL
 bench:
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench --out build/signoff/bench
+
+# Mutants against the testbench
+mutants:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Testbench, coverage and mutants
 function:
@@ -75,7 +79,7 @@ picture: $(PLACED_DEF)
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # Everything that CI runs
-ci: lint model-test bench early check-floorplan
+ci: lint model-test bench mutants xcheck early check-floorplan scan-sim eqcheck
 
 # Full sign-off of the built layout
 signoff:
