@@ -26,7 +26,8 @@ cases:
 
 # Protocol models, outside CI
 model:
-	$(MAKE) -C model/murphi
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	model/murphi/run.sh build/murphi
 
 # Testbench on the RTL
 bench:
