@@ -15,6 +15,16 @@ NORTH = ("l2_out_",)
 PASS_BITS = [f"data[{bit}]" for bit in range(512)] + [f"tag[{bit}]" for bit in range(64)] + ["valid"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 ROW_HEIGHT = 0.27
+# Macro obstructions cover M1 to M4 to their edges, so two macros abut or keep the M4 spacing to wide metal
+MACRO_GAP = 0.072
+# Wire from a scan pin to the end of its chain. The south-west of the core holds macros and no
+# flops, so the two southern chains turn about 125 um from the west edge.
+SCAN_PIN_REACH = 150.0
+SLVT_SHARE = 28.0
+PIN_TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
@@ -122,9 +132,19 @@ def read_def(path):
         direction = re.search(r"\+ DIRECTION (\S+)", statement)
         if re.search(r"\+ USE (POWER|GROUND)", statement):
             continue
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        orientation = re.search(r"\+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) (\S+)", statement)
+        box = None
+        if placed and shape:
+            turn = PIN_TURNS[orientation.group(1) if orientation else "N"]
+            corners = [turn(int(shape.group(1 + 2 * corner)), int(shape.group(2 + 2 * corner))) for corner in range(2)]
+            x, y = int(placed.group(1)), int(placed.group(2))
+            box = (min(c[0] for c in corners) + x, min(c[1] for c in corners) + y,
+                   max(c[0] for c in corners) + x, max(c[1] for c in corners) + y)
         pins[name] = {
             "layer": layer.group(1) if layer else None,
             "location": (int(placed.group(1)), int(placed.group(2))) if placed else None,
+            "box": box,
             "direction": direction.group(1) if direction else "INPUT",
         }
     design["pins"] = pins
@@ -233,6 +253,16 @@ def check_macros(design, masters, settings, core):
         if gap < channel - 1:
             narrow.append(f"{box[0]} ({gap / dbu:.2f} um)")
     expect(not overlaps, f"no macros overlap{' (' + '; '.join(overlaps) + ')' if overlaps else ''}")
+
+    tight = []
+    for index, box in enumerate(boxes):
+        for other in boxes[index + 1:]:
+            gap_x = max(other[1] - box[3], box[1] - other[3])
+            gap_y = max(other[2] - box[4], box[2] - other[4])
+            gap = max(gap_x, gap_y)
+            if 0 < gap < MACRO_GAP * dbu:
+                tight.append(f"{box[0]} and {other[0]} ({gap / dbu:.3f} um)")
+    expect(not tight, f"macros abut or stand at least {MACRO_GAP} um apart{' (not ' + '; '.join(tight[:4]) + ')' if tight else ''}")
     expect(not narrow, f"a channel of at least {channel / dbu:.0f} um at every pin edge"
            f"{' (not ' + ', '.join(narrow) + ')' if narrow else ''}")
 
@@ -265,6 +295,10 @@ def check_pins(design):
         else:
             wrong.append(f"{base} has no side")
     expect(not wrong, f"every pin on its side{' (not ' + ', '.join(wrong[:5]) + ')' if wrong else ''}")
+
+    outside = [plain(name) for name, pin in pins.items()
+               if pin["box"] and (pin["box"][0] < die[0] or pin["box"][1] < die[1] or pin["box"][2] > die[2] or pin["box"][3] > die[3])]
+    expect(not outside, f"every pin inside the die{' (not ' + ', '.join(outside[:5]) + f', {len(outside)} in all)' if outside else ''}")
 
     layers = sorted({pin["layer"] for pin in pins.values() if pin["layer"]})
     expect(all(layer in ("M2", "M3", "M4", "M5", "M6", "M7") for layer in layers), f"pin layers {', '.join(layers)} within M2 to M7")
@@ -362,8 +396,16 @@ def check_scan(design, masters, chains, required):
             net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
         return None
 
+    def reach(pin_name, instance):
+        pin = design["pins"].get(pin_name, {}).get("location")
+        cell = components[instance]["location"]
+        if pin is None or cell is None:
+            return math.inf
+        return (abs(pin[0] - cell[0]) + abs(pin[1] - cell[1])) / design["dbu"]
+
     seen = set()
     good_chains = 0
+    far = []
     for chain in range(chains):
         clock_wanted = "clk" if chain < chains - 2 else "fabric_clk"
         start = net_of.get(("PIN", f"scan_in[{chain}]"))
@@ -386,6 +428,10 @@ def check_scan(design, masters, chains, required):
             net = net_of.get((instance, "QN"))
         clocks = {clock_root(instance) for instance in members}
         whole = reached_out and members
+        if whole:
+            ends = (reach(f"scan_in[{chain}]", members[0]), reach(f"scan_out[{chain}]", members[-1]))
+            if max(ends) > SCAN_PIN_REACH:
+                far.append(f"{chain} ({ends[0]:.0f} and {ends[1]:.0f} um)")
         if whole and clocks == {clock_wanted}:
             good_chains += 1
         else:
@@ -393,6 +439,26 @@ def check_scan(design, masters, chains, required):
     expect(good_chains == chains, f"{good_chains} of {chains} chains run from scan_in to scan_out on one clock each")
     left_out = len(flops - seen)
     expect(left_out == 0, f"every scan flop in a chain ({left_out} left out)")
+    expect(not far, f"every chain starts and ends within {SCAN_PIN_REACH:.0f} um of its scan pins"
+           f"{' (not chain ' + ', '.join(far[:4]) + f', {len(far)} in all)' if far else ''}")
+
+
+def check_flavours(design):
+    say("flavours")
+    counts = {"L": 0, "R": 0, "SL": 0}
+    off = []
+    for name, component in design["components"].items():
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", component["master"])
+        if not match or PHYSICAL.match(component["master"]):
+            continue
+        counts[match.group(1)] += 1
+        if match.group(1) != "L" and re.match(r"^(SDF|DFF|ICG)", component["master"]):
+            off.append(f"{plain(name)} ({component['master']})")
+    expect(not off, f"every flop and clock gate LVT{' (not ' + ', '.join(off[:3]) + f', {len(off)} in all)' if off else ''}")
+    total = sum(counts.values())
+    share = 100.0 * counts["SL"] / total if total else 0.0
+    expect(share <= SLVT_SHARE, f"SLVT {share:.1f}% of {total} cells (LVT {counts['L']}, RVT {counts['R']}, "
+           f"SLVT {counts['SL']}), at most {SLVT_SHARE:.0f}%")
 
 
 def main():
@@ -418,6 +484,7 @@ def main():
     check_macros(design, masters, settings, core)
     check_pins(design)
     check_scan(design, masters, arguments.chains, arguments.scan)
+    check_flavours(design)
 
     if failures:
         say(f"FAIL, {len(failures)} misses")

@@ -52,6 +52,10 @@ proc put_macro {inst x y orientation} {
     [[$inst getMaster] getName] $orientation [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
+# Macros that stand back to back keep this gap, the M4 spacing to wide metal, because their
+# obstructions cover M1 to M4 to the edge and a gap under one site broke the spacing rules
+set back_gap 0.072
+
 # Name separator after flattening, either / or .
 set sep {[./]}
 
@@ -99,7 +103,7 @@ foreach {orientation gap} {MY 0 R0 1 MY 0 R0 1} {
   if {$gap} {
     set x [snap_up [expr {$x + $channel}] $core_left $site_width]
   } else {
-    set x [snap_up $x $core_left $site_width]
+    set x [snap_up [expr {$x + $back_gap}] $core_left $site_width]
   }
   lappend columns [list $x $orientation]
   set x [expr {$x + $bank_width}]
@@ -132,7 +136,7 @@ foreach column $columns {
 }
 
 # Reference store facing east across a channel to the last link-pool macros and the heads and tails
-set x [snap_up $x $core_left $site_width]
+set x [snap_up [expr {$x + $back_gap}] $core_left $site_width]
 set reference_column {}
 for {set index 0} {$index < 3} {incr index} {
   lappend reference_column [find_macro fakeram_256x128 u_bin_writer${sep}g_reference\\\[$index\\\]${sep}u_sram${sep}u_macro]

@@ -1,7 +1,8 @@
 # Scan flops and chains
 #
 # Sourced twice: after the floorplan it turns every flop into its scan twin, and after the first
-# global placement it stitches the chains by location and buffers scan_en.
+# global placement it stitches the chains by location, moves the scan pins to the chain ends and
+# buffers scan_en.
 
 proc scan_block {} {
   return [ord::get_db_block]
@@ -242,6 +243,117 @@ proc scan_buffer_tree {net master fanout prefix} {
   }
 }
 
+# Order instances in stripes of equal count from south to north, west to east in one stripe and
+# back in the next. The stripes are about stripe_height high and even in number, so each pair of
+# stripes turns at the west side. The order starts at the westmost of these turns and wraps round
+# from the last stripe to the first, so that both of its ends lie at the west.
+proc scan_stripe_order {insts stripe_height} {
+  set located [lmap inst $insts { list $inst {*}[$inst getLocation] }]
+  set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
+  set height [expr {[lindex $located end 2] - [lindex $located 0 2]}]
+  set stripes [expr {2 * max(1, round($height / (2.0 * $stripe_height)))}]
+  set count [llength $located]
+  set parts {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set part [lrange $located [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
+    if {$stripe % 2} {
+      lappend parts [lsort -integer -decreasing -index 1 $part]
+    } else {
+      lappend parts [lsort -integer -index 1 $part]
+    }
+  }
+
+  # Pick the turn at the west side that lies furthest west
+  set start 0
+  set best ""
+  for {set stripe 0} {$stripe < $stripes} {incr stripe 2} {
+    set first [lindex $parts $stripe 0]
+    set last [lindex $parts [expr {($stripe + $stripes - 1) % $stripes}] end]
+    if {$first eq "" || $last eq ""} continue
+    set west [expr {max([lindex $first 1], [lindex $last 1])}]
+    if {$best eq "" || $west < $best} {
+      set best $west
+      set start $stripe
+    }
+  }
+
+  set order {}
+  foreach part [concat [lrange $parts $start end] [lrange $parts 0 [expr {$start - 1}]]] {
+    lappend order {*}[lmap item $part { lindex $item 0 }]
+  }
+  return [list $stripes $order]
+}
+
+# Centre of an instance
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a port onto the M4 track of the west edge nearest to y that lies two tracks clear of every
+# other pin there and 2 um from the corners
+proc scan_place_west_pin {name y} {
+  set block [scan_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  set pitch [$layer getPitch]
+
+  # Stay clear by the snap to a track as well
+  set clearance [expr {2 * $pitch + [$layer getWidth]}]
+
+  set taken {}
+  foreach port [$block getBTerms] {
+    if {[$port getName] eq $name} continue
+    foreach pin [$port getBPins] {
+      set box [$pin getBBox]
+      if {[$box xMin] == [$die xMin]} {
+        lappend taken [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  set low [expr {[$die yMin] + 2 * $dbu}]
+  set high [expr {[$die yMax] - 2 * $dbu}]
+  for {set step 0} {$step * $pitch < [$die dy]} {incr step} {
+    foreach candidate [list [expr {$y + $step * $pitch}] [expr {$y - $step * $pitch}]] {
+      if {$candidate < $low || $candidate > $high} continue
+      set free 1
+      foreach span $taken {
+        lassign $span bottom top
+        if {$candidate > $bottom - $clearance && $candidate < $top + $clearance} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      place_pin -pin_name [scan_plain_name $name] -layer M4 -force_to_die_boundary \
+        -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($candidate) / $dbu}]]
+      set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  error "scan: no free track on the west edge for $name"
+}
+
+# Put the buffers on a port's own net beside its pin, for detailed placement to legalize, since
+# global placement left them by the pin's first place
+proc scan_pull_port_buffers {name} {
+  set block [scan_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} return
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[scan_is_buffer $inst]} {
+      $inst setLocation [$core xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 proc scan_stitch_chains {} {
   set block [scan_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -258,21 +370,28 @@ proc scan_stitch_chains {} {
     dict lappend flops $root $inst
   }
 
-  # Cut each clock's sweep into chains of equal length
+  # Cut each clock's flops, from south to north, into bands of equal count, one chain each. Each
+  # chain runs east and back in stripes of about 2 um, so that both of its ends lie at the west
+  # edge beside its scan pins.
   set chain 0
   set description {}
+  set pins {}
   dict for {clock count} $chains_per_clock {
     if {![dict exists $flops $clock]} {
       error "scan: no flops on $clock"
     }
-    set ordered [scan_sweep_order [dict get $flops $clock] [expr {10 * $dbu}]]
+    set located [lmap inst [dict get $flops $clock] { list $inst {*}[$inst getLocation] }]
+    set ordered [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $located]] { lindex $item 0 }]
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
-      set members [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+      set band [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+      lassign [scan_stripe_order $band [expr {2 * $dbu}]] stripes members
 
       # Link scan input, flops and scan output
       set previous [scan_input_net scan_in\[$chain\]]
       set position 0
+      set wire 0
+      set last ""
       foreach inst $members {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -281,14 +400,36 @@ proc scan_stitch_chains {} {
           set previous [odb::dbNet_create $block scan_link_${chain}_$position]
           $output connect $previous
         }
+        if {$last ne ""} {
+          lassign [$last getLocation] last_x last_y
+          lassign [$inst getLocation] x y
+          incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        }
+        set last $inst
         incr position
       }
       scan_drive_output scan_out\[$chain\] $previous
 
+      lappend pins [list $chain [lindex $members 0] [lindex $members end]]
       lappend description [list $chain $clock [llength $members] [lmap inst $members { scan_plain_name [$inst getName] }]]
-      puts "scan: chain $chain on $clock has [llength $members] flops"
+      puts [format "scan: chain %d on %s has %d flops in %d stripes, %.0f um between flops" \
+        $chain $clock [llength $members] $stripes [expr {double($wire) / $dbu}]]
       incr chain
     }
+  }
+
+  # Move the scan pins beside the first and last flop of their chains
+  foreach entry $pins {
+    lassign $entry chain first last
+    set ends {}
+    foreach {name inst} [list scan_in\[$chain\] $first scan_out\[$chain\] $last] {
+      lassign [scan_centre $inst] x y
+      set pin_y [scan_place_west_pin $name $y]
+      scan_pull_port_buffers $name
+      lappend ends [expr {double($x - [[$block getDieArea] xMin] + abs($pin_y - $y)) / $dbu}]
+    }
+    puts [format "scan: chain %d pins at the west edge, %.1f um from the first flop and %.1f um from the last" \
+      $chain {*}$ends]
   }
 
   # Buffer scan_en by location wherever one net still drives too many scan enables
