@@ -17,8 +17,10 @@ export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(
 export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 
 # The platform sets its own list after this file, so the list is held with override.
-# DFFHQx4 is barred because it has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 is barred because it has no scan twin, and the RVT and SLVT flops so that every flop
+# stays LVT. Scan flops and clock gates are barred in every flavour, so no repair resizes them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 # Corners
 export CORNERS = slow fast
@@ -48,9 +50,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 2
 
-# Clock trees in LVT BUFx12, with the SRAM clock pins taken off before and hung on the leaves
-# after. One call builds both trees, each from its own port, so that the gated branches are
-# balanced against the rest. The skew limit keeps the tree from spending skew on data paths.
+# Clock trees in LVT BUFx12. One call builds both trees, each from its own port, so that the gated
+# branches and the SRAM clock pins are balanced against the registers. The skew limit keeps the
+# tree from spending skew on data paths.
+#
+# The SRAM clock pins stay on the tree. Hung after it on the nearest leaf without a clock gate, the
+# block-store and state-store SRAMs, whose registers are all gated, were clocked up to 270 ps late.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 30 -no_inverters

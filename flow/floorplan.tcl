@@ -48,3 +48,7 @@ puts [format "floorplan: core %.3f x %.3f um (%d sites, %d rows, %.0f um2), aspe
   $core_width $core_height $sites $rows $core_area [expr {$core_height / $core_width}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "floorplan: die %.3f x %.3f um, margin %.2f um" $die_width $die_height $margin]
+
+# Bar the cells of DONT_USE_CELLS already here. The timing repair that the flow runs after the
+# floorplan sets no bar of its own, and it swapped the flops to RVT where setup failed.
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,56 +1,19 @@
-# SRAM clocks and timing repair after the clock trees
+# Timing repair after the clock trees
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# List the tree buffers that drive register clock pins directly, by clock port
-proc leaf_buffers {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set source [clock_source $net]
-    if {$source ne ""} {
-      dict lappend leaves $source $driver
-    }
+# Keep the tree's LVT buffers out of the repairs, so that none of them is swapped to another
+# flavour
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+    incr tree_buffers
   }
-  return $leaves
 }
-
-# Hang each SRAM clock pin on the nearest leaf buffer of its clock, so that the SRAM is clocked
-# with the registers around it
-set leaves [leaf_buffers]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst source
-  if {![dict exists $leaves $source]} {
-    error "clock tree: no leaf buffer of $source for [$inst getName]"
-  }
-  set pin [$inst findITerm clk]
-  set pin_x [[$pin getBBox] xCenter]
-  set pin_y [[$pin getBBox] yCenter]
-  set best ""
-  set best_distance 0
-  foreach buffer [dict get $leaves $source] {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  set leaf_net [[$best findITerm Y] getNet]
-  $pin connect $leaf_net
-  puts [format "clock tree: %s on %s, %.1f um from its buffer" [$inst getName] [$leaf_net getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
+puts "post cts: $tree_buffers clock tree buffers kept as built"
 
 # Read the functional constraints again, so that the port budgets count from the built trees
 set ::clock_tree_built 1
@@ -101,3 +64,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Check the flavours after the repair
+source [file join [file dirname [info script]] flavours.tcl]
