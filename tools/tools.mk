@@ -73,7 +73,7 @@ endef
 
 define run_stage
 	$(LAYOUT_MAKE) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
-	grep -h -E "^(worst slack|tns)|GRT-901[01]|Number of violations =|Total wire length =|IR drop" \
+	grep -h -E "^(worst slack|tns|flavours:)|GRT-901[01]|Number of violations =|Total wire length =|IR drop" \
 	  $(LAYOUT_DIR)/$(1).log | tail -8 || true
 endef
 
@@ -81,7 +81,7 @@ endef
 FORCE:
 
 $(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) \
-    flow/clock_tree.tcl flow/post_cts.tcl FORCE
+    flow/clock_tree.tcl flow/post_cts.tcl flow/flavours.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc &: $(STAMP_DIR)/cts
@@ -99,7 +99,7 @@ $(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) FORCE
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(STAMP_DIR)/final: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/final_report.tcl FORCE
+$(STAMP_DIR)/final: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/final_report.tcl flow/flavours.tcl FORCE
 	$(write_stamp)
 
 # The final report and the GDS merge of the flow
