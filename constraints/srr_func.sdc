@@ -6,9 +6,9 @@ create_clock -name clk -period 851 [get_ports clk]
 # Fabric clock
 create_clock -name fabric_clk -period 952 [get_ports fabric_clk]
 
-# The pass-through is the only logic on fabric_clk and no signal crosses between the two domains,
-# so no path between them is timed.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks fabric_clk]
+# The two clocks are asynchronous but share no path, because the pass-through is the only logic on
+# fabric_clk. They carry no clock groups, which would match no path, so a crossing added later is
+# timed and shows.
 
 # Uncertainty
 set_clock_uncertainty -setup 25 [all_clocks]

@@ -6,9 +6,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 # Fabric clock
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 
-# Every chain stays on the clock of its own flops, so shifting crosses no domain and no path between
-# the two clocks is timed.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks fabric_clk]
+# Every chain stays on the clock of its own flops, so shifting crosses no domain. No clock groups are
+# set, since they would match no path.
 
 # Uncertainty
 set_clock_uncertainty -setup 25 [all_clocks]
