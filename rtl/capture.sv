@@ -72,26 +72,38 @@ module capture
     STATE_WRITE_LOW,
     STATE_WRITE_HIGH,
     STATE_DRAW_RECT,
-    STATE_DRAW_SIZE,
-    STATE_DRAW_AREA,
-    STATE_DRAW_CHECK,
-    STATE_DRAW_DECIDE,
-    STATE_COMPACT,
     STATE_END_WAIT
   } state_t;
 
+  // A draw runs beside the parser from its rectangle to its marker
+  typedef enum logic [2:0] {
+    DRAW_IDLE,
+    DRAW_COUNT,
+    DRAW_DECIDE,
+    DRAW_COMPACT,
+    DRAW_MARKER
+  } draw_state_t;
+
   localparam int LANES = BLOCK_BITS / 32;
   localparam int WORD_LANES = WORD_BITS / 32;
+  localparam logic [11:0] LINK_POOL = 12'(LINKS);
 
   // Bins of one axis inside both the rectangle and the grid
   function automatic logic [4:0] span(input logic [3:0] low, input logic [3:0] high, input logic [4:0] size);
-    logic [4:0] stop;
-    stop = ({1'b0, high} < size) ? {1'b0, high} + 5'd1 : size;
-    return (stop > {1'b0, low}) ? stop - {1'b0, low} : 5'd0;
+    logic [4:0] to_high;
+    logic [4:0] to_edge;
+    to_high = {1'b0, high} - {1'b0, low} + 5'd1;
+    to_edge = size - {1'b0, low};
+    if (low > high || {1'b0, low} >= size) begin
+      return 5'd0;
+    end
+    return ({1'b0, high} < size) ? to_high : to_edge;
   endfunction
 
   state_t state;
   state_t state_next;
+  draw_state_t draw_state;
+  draw_state_t draw_state_next;
 
   // Input port
   logic                   ready_q;
@@ -156,7 +168,9 @@ module capture
   logic [BLOCKS-1:0]      current;
   logic [BLOCKS-1:0]      dirty;
   logic                   dirty_any;
+  logic                   dirty_several;
   logic [BLOCKS-1:0]      lower_dirty;
+  logic [BLOCKS-1:0]      lowest_dirty;
   logic [BLOCKS-1:0]      compact_select;
   logic [4:0]             compact_code;
   logic [BLOCKS-1:0]      commit_select;
@@ -164,6 +178,7 @@ module capture
   logic [4:0]             block_index;
   logic                   block_current;
   logic                   block_dirty;
+  logic                   block_free;
   logic                   mask_clk;
   logic [LANES-1:0]       write_mask;
   logic                   write_read;
@@ -171,27 +186,36 @@ module capture
   logic                   write_commit;
   logic [LANES-1:0][31:0] write_buffer;
   logic                   compact_clk;
+  logic                   compact_pick;
   logic                   compact_read;
+  logic                   compact_issue;
   logic [4:0]             compact_block;
   logic                   compact_slot;
+  logic                   compact_valid;
+  logic                   compact_more;
+  logic                   lookup_last;
   logic                   store_enable;
   logic                   store_write;
   logic [5:0]             store_address;
   logic [BLOCK_BITS-1:0]  store_read_data;
 
   // Draws
+  logic                   rect_take;
   logic                   rect_clk;
-  logic                   span_clk;
   logic                   area_clk;
-  logic                   total_clk;
+  logic                   left_clk;
   logic                   figures_clk;
   logic [4:0]             span_x;
   logic [4:0]             span_y;
   logic [8:0]             covered;
-  logic [12:0]            links_total;
+  logic [11:0]            links_left;
   logic                   draws_over;
   logic                   links_over;
+  logic                   draw_fits;
+  logic                   decide;
+  logic                   draw_go;
   logic                   draw_drop;
+  logic                   versions_drop;
   logic                   draw_stored;
   logic                   draw_outstanding;
 
@@ -257,7 +281,15 @@ module capture
   assign sweep_end = sweep_address == 8'hff;
   assign header_go = status_idle & replay_idle;
 
-  // Take a word
+  // A write may name its block once the draw ahead has read its last block
+  assign block_free = (draw_state == DRAW_IDLE)
+                    | (draw_state == DRAW_MARKER)
+                    | (draw_state == DRAW_COMPACT & !compact_more)
+                    | (decide & !compact_more);
+
+  // Take a word. The next record is held while a draw of several blocks is
+  // counted: taking it at once would not shorten the stall, and holding it
+  // makes the stall start with the compaction reads.
   always_comb begin
     case (state)
       STATE_IDLE,
@@ -268,13 +300,13 @@ module capture
       STATE_CONFIG_FLAGS,
       STATE_HEADER_ID,
       STATE_HEADER_CONFIG,
-      STATE_RECORD,
       STATE_DROP_PASS,
-      STATE_WRITE_BLOCK,
       STATE_WRITE_MASK,
       STATE_WRITE_LOW,
       STATE_WRITE_HIGH: word_take = word_valid;
-      STATE_DRAW_RECT: word_take = word_valid & !draw_valid;
+      STATE_RECORD: word_take = word_valid & !(draw_state == DRAW_COUNT & dirty_several);
+      STATE_WRITE_BLOCK: word_take = word_valid & block_free;
+      STATE_DRAW_RECT: word_take = word_valid & (draw_state == DRAW_IDLE);
       default: word_take = 1'b0;
     endcase
   end
@@ -351,7 +383,7 @@ module capture
         end
       end
       STATE_RECORD: begin
-        if (word_valid) begin
+        if (word_take) begin
           if (word_last) begin
             state_next = STATE_END_WAIT;
           end else if (kind_write) begin
@@ -369,7 +401,7 @@ module capture
         end
       end
       STATE_WRITE_BLOCK: begin
-        if (word_valid) begin
+        if (word_take) begin
           state_next = word_last ? STATE_END_WAIT : STATE_WRITE_MASK;
         end
       end
@@ -390,36 +422,11 @@ module capture
       end
       STATE_DRAW_RECT: begin
         if (word_take) begin
-          state_next = STATE_DRAW_SIZE;
-        end
-      end
-      STATE_DRAW_SIZE: begin
-        state_next = STATE_DRAW_AREA;
-      end
-      STATE_DRAW_AREA: begin
-        state_next = STATE_DRAW_CHECK;
-      end
-      STATE_DRAW_CHECK: begin
-        if (!draw_outstanding) begin
-          state_next = STATE_DRAW_DECIDE;
-        end
-      end
-      STATE_DRAW_DECIDE: begin
-        if (!draw_drop) begin
-          state_next = STATE_COMPACT;
-        end else if (record_last) begin
-          state_next = STATE_END_WAIT;
-        end else begin
-          state_next = STATE_RECORD;
-        end
-      end
-      STATE_COMPACT: begin
-        if (!dirty_any & !compact_read) begin
-          state_next = record_last ? STATE_END_WAIT : STATE_RECORD;
+          state_next = word_last ? STATE_END_WAIT : STATE_RECORD;
         end
       end
       STATE_END_WAIT: begin
-        if (!draw_outstanding & drain_idle) begin
+        if ((draw_state == DRAW_IDLE) & !draw_outstanding & drain_idle) begin
           state_next = STATE_IDLE;
         end
       end
@@ -628,7 +635,7 @@ module capture
     end
   end
 
-  // Latch the block and its slot bits with word 1
+  // Latch the block with word 1
   clock_gate u_block_gate (
     .clk         (clk),
     .enable      (state == STATE_WRITE_BLOCK & word_take),
@@ -638,9 +645,10 @@ module capture
 
   always_ff @(posedge block_clk) begin
     block_index <= word_data[4:0];
-    block_current <= current[word_data[4:0]];
-    block_dirty <= dirty[word_data[4:0]];
   end
+
+  assign block_current = current[block_index];
+  assign block_dirty = dirty[block_index];
 
   clock_gate u_mask_gate (
     .clk         (clk),
@@ -700,7 +708,52 @@ module capture
     assign write_buffer[lane] = buffer;
   end
 
-  // Pick the lowest dirty block each cycle of compaction
+  // Hold the rectangle for the marker and clip it to the grid
+  assign rect_take = state == STATE_DRAW_RECT & word_take;
+
+  clock_gate u_rect_gate (
+    .clk         (clk),
+    .enable      (rect_take),
+    .test_enable (scan_en),
+    .gated_clk   (rect_clk)
+  );
+
+  always_ff @(posedge rect_clk) begin
+    draw_rect <= {word_data[27:24], word_data[19:16], word_data[11:8], word_data[3:0]};
+    span_x <= span(word_data[3:0], word_data[19:16], pass_grid_width);
+    span_y <= span(word_data[11:8], word_data[27:24], pass_grid_height);
+  end
+
+  // Count covered bins: clipped width times clipped height
+  clock_gate u_area_gate (
+    .clk         (clk),
+    .enable      (draw_state == DRAW_COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (area_clk)
+  );
+
+  always_ff @(posedge area_clk) begin
+    covered <= {4'd0, span_x} * {4'd0, span_y};
+  end
+
+  // Links and draws are charged to every draw that went ahead. A draw still
+  // unresolved can only be dropped for versions, which drops the next one too.
+  assign draws_over = pass_draws[8] | (draw_outstanding & &pass_draws[DRAW_BITS-1:0]);
+  assign links_over = {3'd0, covered} > links_left;
+  assign draw_fits = pass_config & !(|pass_overflow) & !draws_over & !links_over;
+
+  // Decide once the draw ahead has resolved, in the cycle of its draw_done
+  assign versions_drop = draw_done & draw_dropped;
+  assign decide = (draw_state == DRAW_DECIDE) & (!draw_outstanding | draw_done);
+  assign draw_go = decide & draw_fits & !versions_drop;
+  assign draw_drop = decide & !draw_go;
+
+  // Pick the lowest dirty block, first while the draw is counted, then in
+  // every cycle that reads a block with another one behind it. A draw that is
+  // dropped leaves its first block compacted without a lookup. Every later
+  // draw of the pass is dropped too, and the next header exchanges the slots
+  // of a clean block, so its latest data is pending again as if it had stayed
+  // dirty.
   assign dirty_any = |dirty;
 
   // Prefix OR of the blocks below, in log2(BLOCKS) levels
@@ -711,34 +764,58 @@ module capture
     end
   end
 
-  assign compact_select = dirty & ~lower_dirty & {BLOCKS{state == STATE_COMPACT}};
+  assign lowest_dirty = dirty & ~lower_dirty;
 
-  clock_gate u_compact_gate (
-    .clk         (clk),
-    .enable      (state == STATE_COMPACT & dirty_any),
-    .test_enable (scan_en),
-    .gated_clk   (compact_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      dirty_several <= 1'b0;
+    end else begin
+      dirty_several <= |(dirty & lower_dirty);
+    end
+  end
 
   always_comb begin
     compact_code = '0;
     for (int block = 0; block < BLOCKS; block++) begin
-      compact_code = compact_code | ({5{compact_select[block]}} & 5'(block));
+      compact_code = compact_code | ({5{lowest_dirty[block]}} & 5'(block));
     end
   end
 
+  // The first block is read in the deciding cycle and looked up only if the draw goes
+  assign compact_issue = (draw_go & compact_valid) | (draw_state == DRAW_COMPACT);
+  assign compact_read = (decide & compact_valid) | (draw_state == DRAW_COMPACT);
+  assign compact_pick = (draw_state == DRAW_COUNT) | (compact_issue & compact_more);
+  assign compact_select = lowest_dirty & {BLOCKS{compact_pick}};
+
+  clock_gate u_compact_gate (
+    .clk         (clk),
+    .enable      (compact_pick),
+    .test_enable (scan_en),
+    .gated_clk   (compact_clk)
+  );
+
   always_ff @(posedge compact_clk) begin
-    compact_slot <= ~|(current & compact_select);
+    compact_slot <= ~|(current & lowest_dirty);
     compact_block <= compact_code;
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      compact_read <= 1'b0;
+      compact_valid <= 1'b0;
+      compact_more <= 1'b0;
+    end else if (compact_pick) begin
+      compact_valid <= dirty_any;
+      compact_more <= |(dirty & lower_dirty);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       lookup_valid <= 1'b0;
+      lookup_last <= 1'b0;
     end else begin
-      compact_read <= state == STATE_COMPACT & dirty_any;
-      lookup_valid <= compact_read;
+      lookup_valid <= compact_issue;
+      lookup_last <= compact_issue & !compact_more;
     end
   end
 
@@ -746,9 +823,13 @@ module capture
     lookup_block <= compact_block;
   end
 
-  // Slot and dirty bits
-  assign commit_select = {{(BLOCKS-1){1'b0}}, write_commit} << block_index;
+  always_comb begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      commit_select[block] = write_commit & (block_index == 5'(block));
+    end
+  end
 
+  // Slot and dirty bits
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       current <= '0;
@@ -762,19 +843,19 @@ module capture
     end
   end
 
-  // One port: sweep, write read, write commit and compaction never overlap
+  // One port: sweep, the write's accesses and compaction never overlap
   assign store_enable = (sweep & sweep_clear) | write_read | write_commit | compact_read;
   assign store_write = (sweep & sweep_clear) | write_commit;
 
   always_comb begin
-    if (compact_read) begin
-      store_address = {compact_slot, compact_block};
-    end else if (write_commit) begin
+    if (write_commit) begin
       store_address = {~block_current, block_index};
     end else if (write_read) begin
       store_address = {block_current ^ block_dirty, block_index};
-    end else begin
+    end else if (sweep) begin
       store_address = sweep_address[5:0];
+    end else begin
+      store_address = {compact_slot, compact_block};
     end
   end
 
@@ -789,76 +870,73 @@ module capture
 
   assign lookup_data = store_read_data;
 
-  // Hold the rectangle for the marker
-  clock_gate u_rect_gate (
-    .clk         (clk),
-    .enable      (state == STATE_DRAW_RECT & word_take),
-    .test_enable (scan_en),
-    .gated_clk   (rect_clk)
-  );
-
-  always_ff @(posedge rect_clk) begin
-    draw_rect <= {word_data[27:24], word_data[19:16], word_data[11:8], word_data[3:0]};
+  // Draw steps
+  always_comb begin
+    draw_state_next = draw_state;
+    case (draw_state)
+      DRAW_IDLE: begin
+        if (rect_take) begin
+          draw_state_next = DRAW_COUNT;
+        end
+      end
+      DRAW_COUNT: begin
+        draw_state_next = DRAW_DECIDE;
+      end
+      DRAW_DECIDE: begin
+        if (draw_go) begin
+          draw_state_next = compact_more ? DRAW_COMPACT : DRAW_MARKER;
+        end else if (draw_drop) begin
+          draw_state_next = DRAW_IDLE;
+        end
+      end
+      DRAW_COMPACT: begin
+        if (!compact_more) begin
+          draw_state_next = DRAW_MARKER;
+        end
+      end
+      DRAW_MARKER: begin
+        if (draw_valid & draw_ready) begin
+          draw_state_next = DRAW_IDLE;
+        end
+      end
+      default: begin
+        draw_state_next = DRAW_IDLE;
+      end
+    endcase
   end
 
-  // Count covered bins: clipped width times clipped height
-  clock_gate u_span_gate (
-    .clk         (clk),
-    .enable      (state == STATE_DRAW_SIZE),
-    .test_enable (scan_en),
-    .gated_clk   (span_clk)
-  );
-
-  always_ff @(posedge span_clk) begin
-    span_x <= span(draw_rect[3:0], draw_rect[11:8], pass_grid_width);
-    span_y <= span(draw_rect[7:4], draw_rect[15:12], pass_grid_height);
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      draw_state <= DRAW_IDLE;
+    end else begin
+      draw_state <= draw_state_next;
+    end
   end
 
-  clock_gate u_area_gate (
-    .clk         (clk),
-    .enable      (state == STATE_DRAW_AREA),
-    .test_enable (scan_en),
-    .gated_clk   (area_clk)
-  );
-
-  always_ff @(posedge area_clk) begin
-    covered <= {4'd0, span_x} * {4'd0, span_y};
-  end
-
-  // Add the links once the previous draw has resolved
-  clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      (state == STATE_DRAW_CHECK & !draw_outstanding),
-    .test_enable (scan_en),
-    .gated_clk   (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
-    links_total <= {1'b0, pass_links} + {4'd0, covered};
-  end
-
-  // Drop without lookups after an overflow or without configuration
-  assign draws_over = pass_draws[8];
-  assign links_over = links_total[12] | (links_total[11] & |links_total[10:0]);
-  assign draw_drop = !pass_config | (|pass_overflow) | draws_over | links_over;
-
-  // Raise the marker after the last lookup
+  // Raise the marker after the last lookup, or at once for a clean draw
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       draw_valid <= 1'b0;
       draw_outstanding <= 1'b0;
     end else begin
-      if (state == STATE_COMPACT & !dirty_any & !compact_read) begin
-        draw_valid <= 1'b1;
-        draw_outstanding <= 1'b1;
-      end else begin
-        if (draw_ready) begin
-          draw_valid <= 1'b0;
-        end
-        if (draw_done) begin
-          draw_outstanding <= 1'b0;
-        end
-      end
+      draw_valid <= (lookup_valid & lookup_last) | (draw_go & !compact_valid) | (draw_valid & !draw_ready);
+      draw_outstanding <= draw_go | (draw_outstanding & !draw_done);
+    end
+  end
+
+  // Links left in the pool after every draw that went ahead
+  clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (start_pass | draw_go),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    if (start_pass) begin
+      links_left <= LINK_POOL;
+    end else begin
+      links_left <= links_left - {3'd0, covered};
     end
   end
 
@@ -879,7 +957,7 @@ module capture
       pass_links <= '0;
     end else begin
       pass_draws <= pass_draws + 9'd1;
-      pass_links <= links_total[11:0];
+      pass_links <= LINK_POOL - links_left;
     end
   end
 
@@ -891,11 +969,11 @@ module capture
       pass_overflow <= '0;
       pass_bad <= !start_header;
     end else begin
-      if (state == STATE_DRAW_DECIDE & pass_config & !(|pass_overflow)) begin
+      if (draw_drop & pass_config & !(|pass_overflow) & !versions_drop) begin
         pass_overflow[OVERFLOW_DRAWS] <= draws_over;
         pass_overflow[OVERFLOW_LINKS] <= links_over;
       end
-      if (draw_done & draw_dropped) begin
+      if (versions_drop) begin
         pass_overflow[OVERFLOW_VERSIONS] <= 1'b1;
       end
       if (bad_record) begin
@@ -911,7 +989,7 @@ module capture
     if (!core_rst_n) begin
       pass_end <= 1'b0;
     end else begin
-      pass_end <= state == STATE_END_WAIT & !draw_outstanding & drain_idle;
+      pass_end <= state == STATE_END_WAIT & (draw_state == DRAW_IDLE) & !draw_outstanding & drain_idle;
     end
   end
 
