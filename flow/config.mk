@@ -66,8 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
 
-# Repair hold to 10 ps, because sign-off read the fast corner up to 6 ps worse than the flow did
+# Repair hold to 10 ps, because sign-off read the fast corner up to 6 ps worse than the flow did.
+# The route stage drops HOLD_SLACK_MARGIN, so its repair takes the margin under a name of its own.
 export HOLD_SLACK_MARGIN = 10
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing
 export MIN_ROUTING_LAYER = M2
