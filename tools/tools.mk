@@ -24,12 +24,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# Layout with the flow scripts, taking the netlist as it is
+# Layout with the flow scripts, taking the netlist as it is, and with laypnr's repair of the routed
+# layout after detailed routing
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)/post_route.tcl) \
   NUM_CORES=$(THREADS)
 
 .PHONY: floorplan place
@@ -73,7 +75,7 @@ endef
 
 define run_stage
 	$(LAYOUT_MAKE) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
-	grep -h -E "^(worst slack|tns|flavours:)|GRT-901[01]|Number of violations =|Total wire length =|IR drop" \
+	grep -h -E "^(worst slack|tns|flavours:)|GRT-901[01]|RCX-091[01]|Number of violations =|Total wire length =|IR drop" \
 	  $(LAYOUT_DIR)/$(1).log | tail -8 || true
 endef
 
@@ -93,7 +95,7 @@ $(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYO
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
 	$(call run_stage,grt,do-5_1_grt)
 
-$(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) FORCE
+$(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(TOOLS_DIR)/post_route.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMP_DIR)/route
