@@ -187,17 +187,21 @@ Contents
    * - Stage
      - Work
    * - S1
-     - Lookup registered with its bucket. Index read. Bucket and data compared with the three lookups ahead (in S2, S3 and S4).
+     - Lookup registered with its bucket. Index read. Bucket and data compared with the three lookups ahead (in S2, S3 and S4). The bucket's entry in the index queue or in the index write register is looked up, the register first.
    * - S2
-     - Candidate from the index word, or from the index queue when the bucket is queued, or from the index write of the allocation decided in the cycle before, the newest first.
+     - Candidate from the index word, or from the queued index write found in S1, or from the index write of the allocation decided in the cycle before, the newest first.
    * - S3
-     - Block store read of the candidate, which makes its bank busy. Content compared with the candidate's entry when the version is in the block store queue. The candidate is compared with ``next``, the version that the lookup two ahead may allocate now.
+     - Block store read of the candidate, which makes its bank busy. The block store queue slot that holds the candidate's version, if any, is registered. The candidate is compared with ``next``, the version that the lookup two ahead may allocate now.
    * - S4
-     - 256-bit compare with the read data, registered. The candidate is compared with ``next`` for the lookup one ahead.
+     - 256-bit compare with the read data, or with the content of the queue slot found in S3, registered as 32 partial results. The candidate is compared with ``next`` for the lookup one ahead.
    * - S5
-     - Hit decision. An allocation of the three lookups ahead in the same bucket replaces the candidate, the newest first, and the S1 data compare decides the hit. An allocation of the candidate's own version by the lookup one or two ahead replaces the stored content in the same way. A miss allocates while ``(next + 1) mod N != base`` and queues a block store write. Its index write is held in a register for one cycle and then queued.
+     - Hit decision on the AND of the 32 partial results. An allocation of the three lookups ahead in the same bucket replaces the candidate, the newest first, and the S1 data compare decides the hit. An allocation of the candidate's own version by the lookup one or two ahead replaces the stored content in the same way. A miss allocates while ``(next + 1) mod N != base`` and queues a block store write. Its index write is held in a register for one cycle and then queued.
 
-The index write waits one cycle in a register because the 32 slots of the index queue would otherwise load from the hit decision, which must keep its timing margin. S2 forwards from that register as well as from the queue. The index queue holds each bucket once: an allocation in a queued bucket replaces the queued version. A write slot chosen in the cycle before writes its macro unless S1 reads that macro, and a slot written in a cycle can take a new entry at the same edge. The block store queue writes the lowest slot whose bank is not busy with the S3 read, and a freed slot takes a new entry in the next cycle.
+The index write waits one cycle in a register because the 32 slots of the index queue would otherwise load from the hit decision, which must keep its timing margin. The index queue holds each bucket once: an allocation in a queued bucket replaces the queued version. A write slot chosen in the cycle before writes its macro unless S1 reads that macro, and a slot written in a cycle can take a new entry at the same edge. S1 can therefore look up the queue for S2: the queue never writes the macro that S1 reads, so the entry of the bucket in S2 is either the one found in S1 or the allocation registered in between.
+
+The block store queue writes through two write registers that are loaded in the cycle before the write. The first holds the lowest slot that stays after this cycle's write, or the allocation of this cycle when no slot stays. The other holds the lowest remaining slot of another bank, or the allocation when it is of another bank and no slot is. In the same cycle S2's candidate gives the bank that S3 will read, and a registered select offers the other register when that bank is the first register's. A write therefore leaves whenever a queued entry's bank is not read, and the write port is driven from registers through one 2:1 multiplexer. A slot freed by a write takes a new entry in the next cycle.
+
+The content of the queue slot found in S3 is read in S4. The slot still holds the same entry then, because a slot takes a new entry only when it was free at the start of a cycle. The model compares the content in S3, which gives the same result.
 
 Checks
 ~~~~~~
@@ -212,6 +216,8 @@ Checks
      - Every decision equals the result of the same lookup applied to a sequential dictionary at the time the lookup arrived (hit and version, allocation and version, or failed allocation).
    * - Collisions
      - No index macro and no block store bank is read and written in one cycle.
+   * - Write rate
+     - A block store write leaves in every cycle in which a queued entry's bank is not read, which the queue depths below assume. The write registers hold the content of their slots.
    * - Overflow
      - No allocation finds its queue full. Capture cannot be stalled, so the model has no stall.
    * - Drain
@@ -271,34 +277,42 @@ Results
      - Result
    * - Full model
      - 18,950,984
-     - 176 s
+     - 205 s
      - no error
    * - Without forwarding from the index queue and its register
-     - 2,453
-     - 0 s
+     - 87,776
+     - 1 s
      - failed allocation differs from sequential lookup
    * - Without forwarding from the block store queue
-     - 147,282
+     - 183,564
      - 1 s
-     - read of a version whose content is only queued
+     - read of a version never written
    * - Without the same-bucket window
-     - 12,294
+     - 870
      - 0 s
-     - failed allocation differs from sequential lookup
+     - allocation differs from sequential lookup
    * - Without the same-version window
-     - 3,811,312
-     - 29 s
+     - 4,374,340
+     - 36 s
      - hit differs from sequential lookup
    * - Writes ignoring the read macro or bank
-     - 317
+     - 684
      - 0 s
      - index macro read and written in one cycle
+   * - Without the write register of another bank
+     - 173,796
+     - 1 s
+     - block store write held back with its bank free
+   * - Without the allocation in the write registers
+     - 263
+     - 0 s
+     - block store write held back with its bank free
    * - Block store queue of one slot
-     - 700
+     - 423
      - 0 s
      - block store write queue overflows
    * - Drain bound of two cycles
-     - 18,067
+     - 12,383
      - 0 s
      - queues not drained
 

@@ -56,6 +56,8 @@ module dictionary
   localparam int INDEX_QUEUE_DEPTH = BLOCKS;
   localparam int STORE_QUEUE_DEPTH = 10;
   localparam int WINDOW = 3;
+  localparam int PARTS = 32;
+  localparam int PART_BITS = BLOCK_BITS / PARTS;
 
   typedef logic [BUCKET_BITS-1:0] bucket_t;
   typedef logic [VERSION_BITS-1:0] version_t;
@@ -91,6 +93,8 @@ module dictionary
   bucket_t             s2_bucket_q;
   logic [WINDOW:1]     s2_same_bucket_q;
   logic [WINDOW:1]     s2_same_data_q;
+  logic                s2_forward_hit_q;
+  version_t            s2_forward_version_q;
   logic [4:0]          s3_block_q;
   block_t              s3_data_q;
   bucket_t             s3_bucket_q;
@@ -98,7 +102,6 @@ module dictionary
   logic [WINDOW:1]     s3_same_data_q;
   logic                s3_candidate_valid_q;
   version_t            s3_candidate_q;
-  logic [1:0]          s3_candidate_bank_q;
   logic [4:0]          s4_block_q;
   block_t              s4_data_q;
   bucket_t             s4_bucket_q;
@@ -107,7 +110,7 @@ module dictionary
   logic                s4_candidate_valid_q;
   version_t            s4_candidate_q;
   logic                s4_forwarded_q;
-  logic                s4_forward_equal_q;
+  logic [STORE_QUEUE_DEPTH-1:0] s4_forward_slot_q;
   logic                s4_version_match_q;
   logic [4:0]          s5_block_q;
   block_t              s5_data_q;
@@ -116,7 +119,7 @@ module dictionary
   logic [WINDOW:1]     s5_same_data_q;
   logic                s5_candidate_valid_q;
   version_t            s5_candidate_q;
-  logic                s5_equal_q;
+  logic [PARTS-1:0]    s5_equal_q;
   logic [2:1]          s5_version_match_q;
 
   // Decisions of the last three cycles, age 1 the newest
@@ -132,16 +135,19 @@ module dictionary
 
   // Allocation and draw state
   version_t            next_q;
+  version_t            next_plus_q;
   logic                restart_q;
   logic                draw_failed_q;
   logic                marker_held_q;
   logic [DRAW_BITS-1:0] marker_draw_q;
   logic [15:0]         marker_rect_q;
   logic                bin_valid_q;
+  logic                bin_port_q;
   logic                draw_done_q;
   logic                draw_dropped_q;
   logic [10:0]         versions_q;
   logic [15:0]         hits_q;
+  logic                hits_full_q;
 
   // Index macros
   logic [3:0]          index_enable;
@@ -165,7 +171,7 @@ module dictionary
   bucket_t             index_queue_bucket;
   version_t            index_queue_version;
   logic                index_queue_empty;
-  logic                store_forward_hit;
+  logic [STORE_QUEUE_DEPTH-1:0] store_forward_match;
   block_t              store_forward_data;
   logic                store_queue_empty;
 
@@ -179,6 +185,7 @@ module dictionary
   logic                pipeline_empty;
   logic                resolve;
   logic                bin_taken;
+  logic                bin_valid_next;
 
   // S1: lookup and its bucket
   logic s1_clk;
@@ -196,8 +203,14 @@ module dictionary
     s1_bucket_q <= bucket_of(lookup_data);
   end
 
-  // S1 to S2: index read issued, compare with the three lookups ahead
+  // S1 to S2: index read issued, compare with the three lookups ahead, and
+  // the queued index write of the bucket taken now. The queue never writes
+  // the macro that S1 reads, so the bucket's queued entry in S2 is the one
+  // found here or the allocation registered now.
   logic s2_clk;
+  logic s1_pushed_hit;
+
+  assign s1_pushed_hit = index_push_q & (index_push_bucket_q == s1_bucket_q);
 
   clock_gate u_s2_gate (
     .clk         (clk),
@@ -216,6 +229,8 @@ module dictionary
     s2_same_data_q[1] <= s2_valid_q & (s2_data_q == s1_data_q);
     s2_same_data_q[2] <= s3_valid_q & (s3_data_q == s1_data_q);
     s2_same_data_q[3] <= s4_valid_q & (s4_data_q == s1_data_q);
+    s2_forward_hit_q <= s1_pushed_hit | index_forward_hit;
+    s2_forward_version_q <= s1_pushed_hit ? index_push_version_q : index_forward_version;
   end
 
   // S2 to S3: candidate from the index word or the queued index write
@@ -227,15 +242,28 @@ module dictionary
   assign index_hit = index_read_data[s2_bucket_q[1:0]][31];
   assign index_version = index_read_data[s2_bucket_q[1:0]][VERSION_BITS-1:0];
   assign pushed_hit = index_push_q & (index_push_bucket_q == s2_bucket_q);
-  assign candidate_valid = pushed_hit | index_forward_hit | index_hit;
+  assign candidate_valid = pushed_hit | s2_forward_hit_q | index_hit;
 
   always_comb begin
     if (pushed_hit) begin
       candidate = index_push_version_q;
-    end else if (index_forward_hit) begin
-      candidate = index_forward_version;
+    end else if (s2_forward_hit_q) begin
+      candidate = s2_forward_version_q;
     end else begin
       candidate = index_version;
+    end
+  end
+
+  // Bank of the next block store read, from each source before the pick
+  logic [1:0] next_read_bank;
+
+  always_comb begin
+    if (pushed_hit) begin
+      next_read_bank = bank_of(index_push_version_q);
+    end else if (s2_forward_hit_q) begin
+      next_read_bank = bank_of(s2_forward_version_q);
+    end else begin
+      next_read_bank = bank_of(index_version);
     end
   end
 
@@ -254,7 +282,6 @@ module dictionary
     s3_same_data_q <= s2_same_data_q;
     s3_candidate_valid_q <= candidate_valid;
     s3_candidate_q <= candidate;
-    s3_candidate_bank_q <= bank_of(candidate);
   end
 
   // S3 to S4: block store read, or the candidate's queued content
@@ -278,12 +305,13 @@ module dictionary
     s4_same_data_q <= s3_same_data_q;
     s4_candidate_valid_q <= s3_candidate_valid_q;
     s4_candidate_q <= s3_candidate_q;
-    s4_forwarded_q <= store_forward_hit;
-    s4_forward_equal_q <= store_forward_data == s3_data_q;
+    s4_forwarded_q <= |store_forward_match;
+    s4_forward_slot_q <= store_forward_match;
     s4_version_match_q <= s3_candidate_valid_q & (s3_candidate_q == next_q);
   end
 
-  // S4 to S5: compare with the stored block
+  // S4 to S5: compare with the stored block or the queued content in 32
+  // parts, ANDed in S5
   logic s5_clk;
 
   clock_gate u_s5_gate (
@@ -301,7 +329,11 @@ module dictionary
     s5_same_data_q <= s4_same_data_q;
     s5_candidate_valid_q <= s4_candidate_valid_q;
     s5_candidate_q <= s4_candidate_q;
-    s5_equal_q <= s4_candidate_valid_q & (s4_forwarded_q ? s4_forward_equal_q : (read_data == s4_data_q));
+    for (int part = 0; part < PARTS; part++) begin
+      s5_equal_q[part] <= s4_candidate_valid_q & (s4_forwarded_q
+                        ? (store_forward_data[part*PART_BITS +: PART_BITS] == s4_data_q[part*PART_BITS +: PART_BITS])
+                        : (read_data[part*PART_BITS +: PART_BITS] == s4_data_q[part*PART_BITS +: PART_BITS]));
+    end
     s5_version_match_q[2] <= s4_version_match_q;
     s5_version_match_q[1] <= s4_candidate_valid_q & (s4_candidate_q == next_q);
   end
@@ -312,7 +344,7 @@ module dictionary
   always_comb begin
     decide_candidate_valid = s5_candidate_valid_q;
     decide_candidate = s5_candidate_q;
-    decide_equal = s5_equal_q;
+    decide_equal = &s5_equal_q;
     for (int age = 2; age >= 1; age--) begin
       if (recent_allocated_q[age] & s5_version_match_q[age]) begin
         decide_equal = s5_same_data_q[age];
@@ -328,22 +360,26 @@ module dictionary
   end
 
   assign hit = s5_valid_q & decide_candidate_valid & decide_equal;
-  assign room = (next_q + 1'b1) != pass_base_version;
+  assign room = next_plus_q != pass_base_version;
   assign allocate = s5_valid_q & ~hit & room;
 
-  // Decision history and next version
+  // Decision history and next version. The version after next is kept in a
+  // register to keep the increment off the hit decision.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       recent_allocated_q <= '0;
       next_q <= '0;
+      next_plus_q <= 10'd1;
       restart_q <= 1'b0;
     end else begin
       recent_allocated_q <= {recent_allocated_q[WINDOW-1:1], allocate};
       restart_q <= pass_start & pass_restart;
       if (restart_q) begin
         next_q <= pass_base_version;
-      end else begin
-        next_q <= next_q + {9'b0, allocate};
+        next_plus_q <= pass_base_version + 1'b1;
+      end else if (allocate) begin
+        next_q <= next_plus_q;
+        next_plus_q <= next_plus_q + 1'b1;
       end
     end
   end
@@ -405,19 +441,22 @@ module dictionary
     assign bin_refvec[block*VERSION_BITS +: VERSION_BITS] = version;
   end
 
+  // Hit count saturates at 65,535, flagged one count ahead
   always_ff @(posedge clk) begin
     if (!core_rst_n || pass_start) begin
       versions_q <= '0;
       hits_q <= '0;
+      hits_full_q <= 1'b0;
     end else begin
       versions_q <= versions_q + {10'b0, s6_allocate_q};
-      hits_q <= hits_q + {15'b0, s6_hit_q & ~&hits_q};
+      hits_q <= hits_q + {15'b0, s6_hit_q & ~hits_full_q};
+      hits_full_q <= hits_full_q | (s6_hit_q & (hits_q == 16'hfffe));
     end
   end
 
   assign pass_versions = versions_q;
   assign pass_hits = hits_q;
-  assign versions_free = pass_base_version - next_q - 1'b1;
+  assign versions_free = pass_base_version - next_plus_q;
 
   // Stage valid bits
   always_ff @(posedge clk) begin
@@ -445,7 +484,7 @@ module dictionary
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
-    .forward_bucket  (s2_bucket_q),
+    .forward_bucket  (s1_bucket_q),
     .forward_hit     (index_forward_hit),
     .forward_version (index_forward_version),
     .push            (index_push_q),
@@ -491,14 +530,15 @@ module dictionary
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .forward_version (s3_candidate_q),
-    .forward_hit     (store_forward_hit),
+    .forward_match   (store_forward_match),
+    .forward_slot    (s4_forward_slot_q),
     .forward_data    (store_forward_data),
     .push_valid      (s5_valid_q),
     .push            (allocate),
     .push_version    (next_q),
     .push_data       (s5_data_q),
-    .busy_valid      (read_valid),
-    .busy_bank       (s3_candidate_bank_q),
+    .next_read_valid (s2_valid_q & candidate_valid),
+    .next_read_bank  (next_read_bank),
     .write_valid     (write_valid),
     .write_version   (write_version),
     .write_data      (write_data),
@@ -512,6 +552,7 @@ module dictionary
   assign resolve = marker_held_q & ~bin_valid_q & pipeline_empty
                  & ~index_push_q & index_queue_empty & store_queue_empty;
   assign bin_taken = bin_valid_q & bin_ready;
+  assign bin_valid_next = (resolve & ~draw_failed_q) | (bin_valid_q & ~bin_ready);
   assign draw_ready = ~marker_held_q;
 
   logic marker_clk;
@@ -533,6 +574,7 @@ module dictionary
       marker_held_q <= 1'b0;
       draw_failed_q <= 1'b0;
       bin_valid_q <= 1'b0;
+      bin_port_q <= 1'b0;
       draw_done_q <= 1'b0;
       draw_dropped_q <= 1'b0;
     end else begin
@@ -548,17 +590,16 @@ module dictionary
       end else if (s5_valid_q && !hit && !room) begin
         draw_failed_q <= 1'b1;
       end
-      if (resolve && !draw_failed_q) begin
-        bin_valid_q <= 1'b1;
-      end else if (bin_ready) begin
-        bin_valid_q <= 1'b0;
-      end
+      bin_valid_q <= bin_valid_next;
+      bin_port_q <= bin_valid_next;
     end
   end
 
   assign draw_done = draw_done_q;
   assign draw_dropped = draw_dropped_q;
-  assign bin_valid = bin_valid_q;
+  // The bin writer enables its reference store from bin_valid, so the port
+  // has a register of its own that placement can put beside those macros.
+  assign bin_valid = bin_port_q;
   assign bin_draw = marker_draw_q;
   assign bin_rect = marker_rect_q;
 

@@ -9,7 +9,7 @@ module dictionary_index_queue
   input  logic                    core_rst_n,
   input  logic                    scan_en,
 
-  // Forwarding to the lookup in S2
+  // Forwarding to the lookup in S1
   input  logic [BUCKET_BITS-1:0]  forward_bucket,
   output logic                    forward_hit,
   output logic [VERSION_BITS-1:0] forward_version,

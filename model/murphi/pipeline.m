@@ -17,6 +17,8 @@ const
   FORWARD_RECENT_BUCKET: 1;
   FORWARD_RECENT_VERSION: 1;
   READ_WINS_WRITE_BANK: 1;
+  WRITE_OTHER_BANK: 1;
+  OFFER_ALLOCATION: 1;
 
 type
   content_t: 0..CONTENTS-1;
@@ -27,6 +29,7 @@ type
   age_t: 1..WINDOW;
   index_slot_t: 0..INDEX_QUEUE-1;
   store_slot_t: 0..STORE_QUEUE-1;
+  offer_t: 0..1;
 
   -- Sequential result that a lookup must reach
   outcome_t: enum {HIT, ALLOCATE, FAIL};
@@ -40,6 +43,8 @@ type
     same_data: array [age_t] of boolean;
     index_valid: boolean;
     index_version: version_t;
+    forward_valid: boolean;
+    forward_version: version_t;
     candidate_valid: boolean;
     candidate: version_t;
     forwarded: boolean;
@@ -66,6 +71,14 @@ type
     data: content_t;
   end;
 
+  -- Copy of a queued block store write, with its slot
+  offer_entry_t: record
+    valid: boolean;
+    slot: store_slot_t;
+    version: version_t;
+    data: content_t;
+  end;
+
 var
   -- Pipeline registers S1 to S5, S5 decides
   s1: stage_t;
@@ -88,6 +101,10 @@ var
   index_write_valid: boolean;
   index_write_slot: index_slot_t;
   store_queue: array [store_slot_t] of store_entry_t;
+  -- Write registers: 0 the first entry, 1 the first entry of another bank
+  store_offer: array [offer_t] of offer_entry_t;
+  -- The read of this cycle takes the first write register's bank
+  store_use_other: boolean;
 
   -- Sequential reference
   reference_index_valid: array [bucket_t] of boolean;
@@ -159,6 +176,11 @@ begin
     undefine store_queue[i];
     store_queue[i].valid := false;
   end;
+  for o: offer_t do
+    undefine store_offer[o];
+    store_offer[o].valid := false;
+  end;
+  store_use_other := false;
   index_write_valid := false;
   undefine index_write_slot;
   undefine index_push;
@@ -212,6 +234,10 @@ var
   store_write: store_entry_t;
   index_drained: array [index_slot_t] of boolean;
   store_drained: array [store_slot_t] of boolean;
+  store_stays: array [store_slot_t] of boolean;
+  offer: offer_t;
+  offer_next: array [offer_t] of offer_entry_t;
+  allocated_slot: store_slot_t;
   merged: boolean;
   placed: boolean;
   n1: stage_t;
@@ -223,7 +249,8 @@ begin
   read_macro := 0;
   read_bank := 0;
 
-  -- S1: hash, index read, compare with the three lookups ahead
+  -- S1: hash, index read, compare with the three lookups ahead, queued
+  -- index write of the bucket, the newest first
   clear_stage(n2);
   if s1.valid then
     n2 := s1;
@@ -233,6 +260,19 @@ begin
     if index_macro_valid[k] then
       n2.index_version := index_macro_version[k];
     end;
+    n2.forward_valid := false;
+    if FORWARD_INDEX_QUEUE = 1 then
+      for i: index_slot_t do
+        if index_queue[i].valid & index_queue[i].bucket = k then
+          n2.forward_valid := true;
+          n2.forward_version := index_queue[i].version;
+        end;
+      end;
+      if index_push.valid & index_push.bucket = k then
+        n2.forward_valid := true;
+        n2.forward_version := index_push.version;
+      end;
+    end;
     n2.same_bucket[1] := s2.valid & bucket_of(s2.data) = k;
     n2.same_data[1] := s2.valid & s2.data = s1.data;
     n2.same_bucket[2] := s3.valid & bucket_of(s3.data) = k;
@@ -241,7 +281,8 @@ begin
     n2.same_data[3] := s4.valid & s4.data = s1.data;
   end;
 
-  -- S2: candidate from the index word or the newest queued index write
+  -- S2: candidate from the index word, the queued index write found in S1
+  -- or the allocation registered now, the newest first
   clear_stage(n3);
   if s2.valid then
     n3 := s2;
@@ -249,15 +290,15 @@ begin
     if s2.index_valid then
       n3.candidate := s2.index_version;
     end;
+    if s2.forward_valid then
+      n3.candidate_valid := true;
+      n3.candidate := s2.forward_version;
+    end;
     undefine n3.index_valid;
     undefine n3.index_version;
+    undefine n3.forward_valid;
+    undefine n3.forward_version;
     if FORWARD_INDEX_QUEUE = 1 then
-      for i: index_slot_t do
-        if index_queue[i].valid & index_queue[i].bucket = bucket_of(s2.data) then
-          n3.candidate_valid := true;
-          n3.candidate := index_queue[i].version;
-        end;
-      end;
       if index_push.valid & index_push.bucket = bucket_of(s2.data) then
         n3.candidate_valid := true;
         n3.candidate := index_push.version;
@@ -381,15 +422,31 @@ begin
     index_macro_version[index_write.bucket] := index_write.version;
   end;
 
-  -- Block store write: lowest slot whose bank is not read
+  -- Block store write from the write registers loaded in the cycle before:
+  -- the first entry, or the other one when the read takes the first's bank
   store_write.valid := false;
   for i: store_slot_t do
     store_drained[i] := false;
-    if !store_write.valid & store_queue[i].valid then
-      if READ_WINS_WRITE_BANK = 0 | !store_read | bank_of(store_queue[i].version) != read_bank then
-        store_write := store_queue[i];
-        store_drained[i] := true;
-      end;
+  end;
+  offer := 0;
+  if READ_WINS_WRITE_BANK = 1 & store_use_other then
+    offer := 1;
+  end;
+  if store_offer[offer].valid & (offer = 0 | WRITE_OTHER_BANK = 1) then
+    assert store_queue[store_offer[offer].slot].valid
+      & store_queue[store_offer[offer].slot].version = store_offer[offer].version
+      & store_queue[store_offer[offer].slot].data = store_offer[offer].data
+      "write register differs from its slot";
+    store_write.valid := true;
+    store_write.version := store_offer[offer].version;
+    store_write.data := store_offer[offer].data;
+    store_drained[store_offer[offer].slot] := true;
+  end;
+  -- The queue depths assume that a write leaves whenever a queued entry's
+  -- bank is not read
+  for i: store_slot_t do
+    if store_queue[i].valid & (!store_read | bank_of(store_queue[i].version) != read_bank) then
+      assert store_write.valid "block store write held back with its bank free";
     end;
   end;
   if store_write.valid then
@@ -407,6 +464,7 @@ begin
       undefine store_queue[i];
       store_queue[i].valid := false;
     end;
+    store_stays[i] := store_queue[i].valid;
   end;
 
   -- Queue the index write of the allocation one cycle after the decision,
@@ -445,11 +503,56 @@ begin
         store_queue[i].valid := true;
         store_queue[i].version := next;
         store_queue[i].data := s5.data;
+        allocated_slot := i;
         placed := true;
       end;
     end;
     assert placed "block store write queue overflows";
   end;
+
+  -- Write registers of the next cycle: the lowest slot that stays, else the
+  -- allocation of this cycle, and then the lowest entry of another bank
+  for o: offer_t do
+    undefine offer_next[o];
+    offer_next[o].valid := false;
+  end;
+  for i: store_slot_t do
+    if !offer_next[0].valid & store_stays[i] then
+      offer_next[0].valid := true;
+      offer_next[0].slot := i;
+      offer_next[0].version := store_queue[i].version;
+      offer_next[0].data := store_queue[i].data;
+    end;
+  end;
+  if offer_next[0].valid then
+    for i: store_slot_t do
+      if !offer_next[1].valid & store_stays[i]
+         & bank_of(store_queue[i].version) != bank_of(offer_next[0].version) then
+        offer_next[1].valid := true;
+        offer_next[1].slot := i;
+        offer_next[1].version := store_queue[i].version;
+        offer_next[1].data := store_queue[i].data;
+      end;
+    end;
+  end;
+  if allocate & OFFER_ALLOCATION = 1 then
+    if !offer_next[0].valid then
+      offer_next[0].valid := true;
+      offer_next[0].slot := allocated_slot;
+      offer_next[0].version := next;
+      offer_next[0].data := s5.data;
+    elsif !offer_next[1].valid & bank_of(next) != bank_of(offer_next[0].version) then
+      offer_next[1].valid := true;
+      offer_next[1].slot := allocated_slot;
+      offer_next[1].version := next;
+      offer_next[1].data := s5.data;
+    end;
+  end;
+  store_offer := offer_next;
+
+  -- Whether the read of the next cycle takes the first write register's bank
+  store_use_other := n3.valid & n3.candidate_valid & offer_next[0].valid
+    & bank_of(n3.candidate) = bank_of(offer_next[0].version);
 
   -- Decision history
   for a: age_t do
