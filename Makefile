@@ -12,10 +12,15 @@ all: place
 
 include tools/tools.mk
 
-# RTL lint
+# RTL lint, with models of the kit's macros and clock gate
+LINT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v rtl/models/fakeram7_64x256.sv \
+  tests/models/asap7_clock_gates.sv
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl rtl/srr_pkg.sv \
-	  $(filter-out rtl/srr_pkg.sv,$(wildcard rtl/*.sv)) --top-module srr
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP -Irtl tests/lint.vlt rtl/srr_pkg.sv \
+	  $(filter-out rtl/srr_pkg.sv,$(wildcard rtl/*.sv)) --top-module srr \
+	  $(LINT_MODELS:%=-v %)
 
 # Reference model and its generated cases
 model-test:

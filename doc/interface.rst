@@ -301,7 +301,7 @@ Status stream
      - versions allocated in the pass (0 to 1,023)
      - [10:0]
    * - 5
-     - lookups that hit in the pass, saturating at 65,535
+     - lookups that hit in the pass (at most 8,224: 257 draws of 32 blocks)
      - [15:0]
    * - 6
      - versions free: ``(base_version - next - 1) mod 1024``

@@ -24,7 +24,6 @@ BINS = 256
 GRID = 16
 CONFIGS = 4
 ENGINES = 6
-HITS_MAX = 65535
 
 KIND_CONFIG = 0x01
 KIND_PASS = 0x02
@@ -352,7 +351,7 @@ class SrrModel:
     def _complete(self):
         active = self.active
         status = [KIND_STATUS, active.pass_id, active.draws, active.links, active.versions,
-                  min(active.hits, HITS_MAX), self.dictionary.free(active.base_version), active.overflow]
+                  active.hits, self.dictionary.free(active.base_version), active.overflow]
         completion = [KIND_COMPLETE, active.pass_id, active.result_flags()]
 
         self.completed.append(active)

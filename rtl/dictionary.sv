@@ -146,8 +146,7 @@ module dictionary
   logic                draw_done_q;
   logic                draw_dropped_q;
   logic [10:0]         versions_q;
-  logic [15:0]         hits_q;
-  logic                hits_full_q;
+  logic [13:0]         hits_q;
 
   // Index macros
   logic [3:0]          index_enable;
@@ -441,21 +440,19 @@ module dictionary
     assign bin_refvec[block*VERSION_BITS +: VERSION_BITS] = version;
   end
 
-  // Hit count saturates at 65,535, flagged one count ahead
+  // Pass counters; at most 257 draws of 32 lookups each, so 14 bits of hits never wrap
   always_ff @(posedge clk) begin
     if (!core_rst_n || pass_start) begin
       versions_q <= '0;
       hits_q <= '0;
-      hits_full_q <= 1'b0;
     end else begin
       versions_q <= versions_q + {10'b0, s6_allocate_q};
-      hits_q <= hits_q + {15'b0, s6_hit_q & ~hits_full_q};
-      hits_full_q <= hits_full_q | (s6_hit_q & (hits_q == 16'hfffe));
+      hits_q <= hits_q + {13'b0, s6_hit_q};
     end
   end
 
   assign pass_versions = versions_q;
-  assign pass_hits = hits_q;
+  assign pass_hits = {2'b0, hits_q};
   assign versions_free = pass_base_version - next_plus_q;
 
   // Stage valid bits
