@@ -105,10 +105,14 @@ class Case:
 
     # Stimulus
 
-    def fresh(self):
-        """Return a new block content, in a bucket of its own unless the case wants collisions."""
+    def fresh(self, low_bits=None):
+        """Return a new block content, in a bucket of its own unless the case wants collisions.
+
+        With low_bits, the bucket's bits [1:0] take that value."""
         while True:
             data = self.rng.getrandbits(256)
+            if low_bits is not None and bucket_of(data) & 3 != low_bits:
+                continue
             if not self.unique or bucket_of(data) not in self.buckets:
                 break
             expect(len(self.buckets) < 1000, f"{self.name}: out of buckets")
@@ -443,6 +447,21 @@ def case_overflow_links(seed):
     case.tiles([(3, 0xF0), (4, 0x33), (5, 0x1F)])
     case.wait()
     follow_up_pass(case, 0, late, "overflow_links")
+
+    # Odd grid sides with every rectangle one bin past both edges, so that clipping decides the links used
+    case.comment("5 x 13 grid filled to 2015 links by rectangles of 6 x 14 bins, then refused")
+    case.config(1, 5, 13, 0)
+    builder = case.new_pass(1)
+    for number in range(31):
+        builder.write(number, case.fresh())
+        builder.draw((0, 0, 5, 13))
+    builder.draw((1, 1, 15, 15))
+    builder.write(31, case.fresh())
+    builder.draw((4, 12, 4, 12))
+    active, _ = case.run(builder)
+    expect(active.links == 2015 and active.draws == 31 and active.overflow == 2, "overflow_links: odd grid")
+    case.tiles([(0, 0x00), (1, 0xC4), (2, 0x05), (3, 0xD0), (4, 0x63), (5, 0x00)])
+    case.wait()
     return case
 
 
@@ -571,6 +590,29 @@ def case_config_errors(seed):
     active, _ = case.run(builder)
     expect(active.width == 4 and active.links == 16, "config_errors: new grid")
     case.tiles([(0, 0x55), (1, 0x33), (2, 0x04)])
+    case.wait()
+
+    # Pass headers cut short on word 0 and on word 1
+    case.comment("pass headers cut short by tlast on word 0 and on word 1")
+    for last_at in (0, 1):
+        header = case.new_pass(0).records[0]
+        status = case.command(header, last_at)
+        pass_id = header[1] if last_at else 0
+        expect(status[1][1] == pass_id and status[-1][1] == 6, f"config_errors: header cut at word {last_at}")
+
+        # Wait for the completion first, because a request right after a lone word 0 can still be taken by the last pass
+        case.wait()
+        case.tiles([(last_at, 0x00), (last_at + 2, 0x33)])
+        case.wait()
+
+    # Early tlast on the block word of a state write
+    builder = case.new_pass(0)
+    builder.write(17, case.fresh()).draw((1, 1, 1, 1))
+    builder.cut_short(write_words(17, dropped), 2)
+    active, status = case.run(builder)
+    expect(active.draws == 1 and status[-1][1] == 4, "config_errors: write cut at word 1")
+    expect(case.model.state.latest(17) != dropped, "config_errors: write cut at word 1 applied")
+    case.tiles([(4, 0x11), (5, 0x00)])
     case.wait()
     return case
 
@@ -755,6 +797,130 @@ def case_review(seed):
     return case
 
 
+def twin_of(data):
+    """Return a different content in the same bucket."""
+    return data ^ 1 ^ 1 << 10
+
+
+def case_queues(seed):
+    case = Case("queues", seed, "dictionary write queues held full by back-to-back lookups")
+    case.config(0, 16, 16, 0)
+
+    # One collision per pass behind 0 to 23 misses, on buckets equal in bits [1:0]. Restart each
+    # pass at a base that puts the first block's version at 7 mod 8, so that the second block's
+    # version, four on, lacks one of its bits.
+    for first in range(24):
+        low_bits = first % 4
+        second = first + 4
+        case.config(1, 16, 16, (7 - first) % 8, restart=True)
+        case.comment(f"32 misses with bucket bits [1:0] of {low_bits}, block {second} collides with "
+                     f"block {first} and block 31 repeats block {second}")
+        contents = [case.fresh(low_bits=low_bits) for _ in range(BLOCKS)]
+        contents[second] = contents[31] = twin_of(contents[first])
+        builder = case.new_pass(1)
+        for block, data in enumerate(contents):
+            builder.write(block, data)
+        builder.draw((0, 0, 3, 3))
+        active, _ = case.run(builder)
+        references = active.references[0]
+        expect(active.versions == 31 and active.hits == 1, f"queues: one hit among 32 lookups behind {first}")
+        expect(references[31] == references[second] != references[first], f"queues: block 31 must hit behind {first}")
+        expect(references[first] | references[second] != references[second], f"queues: versions nest behind {first}")
+        if first % 8 == 0:
+            case.tiles([(first // 8, 0x00), (first // 8 + 3, 0x33)])
+        case.wait()
+
+    # Versions in every bank, from draws that cover no bin
+    case.comment("six draws of fresh blocks that cover no bin, from version 0")
+    case.config(1, 16, 16, 0, restart=True)
+    builder = case.new_pass(1)
+    written = []
+    for _ in range(6):
+        for block in range(BLOCKS):
+            data = case.fresh()
+            written.append(data)
+            builder.write(block, data)
+        builder.draw(EMPTY)
+    case.run(builder)
+    case.wait()
+
+    # Contents after the first draw whose indexed version lies in bank 0
+    dictionary = case.model.dictionary
+    pool = [data for data in written[BLOCKS:]
+            if dictionary.valid[bucket_of(data)]
+            and dictionary.store[dictionary.index[bucket_of(data)]] == data
+            and bank_of(dictionary.index[bucket_of(data)]) == 0]
+    expect(len(pool) >= BLOCKS, f"queues: pool of {len(pool)}")
+
+    # Misses while every lookup reads bank 0
+    case.comment("32 misses, each on a bucket whose indexed version lies in bank 0")
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, twin_of(pool[block]))
+    builder.draw((4, 4, 5, 5))
+    active, _ = case.run(builder)
+    waiting = sum(1 for version in active.references[0] if bank_of(version) == 0)
+    expect(active.versions == 32 and active.hits == 0, "queues: 32 misses")
+    expect(waiting >= 6, f"queues: only {waiting} new versions in bank 0")
+    case.comment(f"{waiting} of the new versions lie in bank 0")
+    case.tiles([(0, 0x44), (3, 0x55), (0, 0x45)])
+    case.wait()
+
+    # Read back the versions stored before the queues were busy
+    case.comment("contents of the first of the six draws again, versions 0 to 31")
+    builder = case.new_pass(0)
+    for block, data in enumerate(written[:BLOCKS]):
+        builder.write(block, data)
+    builder.draw((0, 0, 0, 0))
+    active, _ = case.run(builder)
+    expect(active.hits == BLOCKS and sorted(active.references[0]) == list(range(BLOCKS)), "queues: read back")
+    case.tiles([(5, 0x00)])
+    case.wait()
+    return case
+
+
+def engine_matchings():
+    """Split the engines into three pairs in five ways, so that every two engines meet once."""
+    matchings = []
+    for turn in range(ENGINES - 1):
+        matchings.append([(ENGINES - 1, turn), ((turn + 1) % 5, (turn + 4) % 5), ((turn + 2) % 5, (turn + 3) % 5)])
+    return matchings
+
+
+def case_tables(seed):
+    case = Case("tables", seed, "engines reading one link table in one cycle, for every pair of engines and table")
+    case.config(0, 16, 15, 0)
+
+    # Draws of 16 bins each, so that bins x and x + 8 of rows 0 and 1 take links 8 apart
+    case.comment("draws on row 0, on columns 0 to 7 of rows 0 and 1, and on columns 8 to 15 of rows 0 and 1")
+    rectangles = [(0, 0, 15, 0), (0, 0, 7, 1), (8, 0, 15, 1)]
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    for number in range(6):
+        builder.draw(rectangles[number % 3])
+    active, _ = case.run(builder)
+    expect(active.links == 16 * 6, "tables: every draw must cover 16 bins")
+
+    # Start the follower of each pair one to four tiles out of the grid (row 15) behind its leader.
+    # The leader reads its first links a few cycles apart, and one of these delays makes the
+    # follower's first link read meet one of them.
+    case.comment("three pairs at a time, leader on bin x + 8, follower on bin x after empty tiles")
+    for matching in engine_matchings():
+        for flip in (False, True):
+            pairs = [(second, first) if flip else (first, second) for first, second in matching]
+            for turn in range(8):
+                for count in range(1, 5):
+                    requests = []
+                    for number, (leader, follower) in enumerate(pairs):
+                        column = (turn + 3 * number) % 8
+                        requests += [(follower, 0xF0 | column)] * count
+                        requests += [(leader, column + 8), (follower, column)]
+                    case.tiles(requests)
+                    case.wait()
+    return case
+
+
 def random_rectangle(rng):
     x_min, x_max = rng.randrange(16), rng.randrange(16)
     y_min, y_max = rng.randrange(16), rng.randrange(16)
@@ -857,7 +1023,7 @@ def case_random(seed, number):
 
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
-         case_overflow_versions, case_config_errors, case_review]
+         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables]
 
 
 def main():

@@ -1379,7 +1379,7 @@ module srr_tb;
       "basic": case_paths = {"tests/cases/basic.txt"};
       "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt"};
       "review": begin
-        case_paths = {"tests/cases/review.txt"};
+        case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt"};
         ready_mode[STATUS] = READY_RANDOM;
         ready_percent[STATUS] = 60;
       end
