@@ -24,6 +24,7 @@ module srr_tb;
   localparam logic [127:0] PROBE_WORD = 128'hff;
   localparam longint STALL_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 400;
+  localparam int FIRST_WORD_EDGES = 9;
 
   // Run options
   string  test = "basic";
@@ -1266,6 +1267,19 @@ module srr_tb;
     end
     $display("tile latency over %0d uncontended requests", latency_samples);
     $display("FIGURE tile_first_beat_cycles %0d", latency_max);
+
+    // Hold the workload to the rate and latency of the specification
+    foreach (class_cycles[size, engine]) begin
+      if (class_cycles[size][engine] != class_words[size][engine]) begin
+        fail($sformatf("core%0d sent %0d words in %0d cycles while %0d engines sent blocks, one word per cycle expected",
+                       engine, class_words[size][engine], class_cycles[size][engine], size));
+        return;
+      end
+    end
+    if (latency_max > FIRST_WORD_EDGES) begin
+      fail($sformatf("first word of an uncontended tile %0d edges after its request, at most %0d expected",
+                     latency_max, FIRST_WORD_EDGES));
+    end
   endfunction
 
   function automatic void report_samebank();
