@@ -11,18 +11,27 @@ module table_arbiter
   output logic [ENGINES-1:0] grant
 );
 
-  logic [ENGINES-1:1] after_last;
-  logic [ENGINES-1:0] masked;
-  logic [ENGINES-1:0] candidates;
-  logic [ENGINES-1:0] pick;
+  // One-hot pointer to the engine served first
+  logic [ENGINES-1:0] first;
 
-  // Prefer engines after the last grant
-  assign masked = request & {after_last, 1'b0};
-  assign candidates = (|masked) ? masked : request;
-  assign pick = candidates & (~candidates + 1'b1);
+  // Grant an engine that no earlier requester precedes, counting from the pointer. The order
+  // comes from the registered pointer alone, so a request passes three gate levels to its grant.
+  for (genvar j = 0; j < ENGINES; j++) begin : g_grant
+    logic [ENGINES-1:0] ahead;
 
-  // The owner's own access takes the table
-  assign grant = hold ? '0 : pick;
+    for (genvar k = 0; k < ENGINES; k++) begin : g_other
+      logic [ENGINES-1:0] starts;
+
+      for (genvar p = 0; p < ENGINES; p++) begin : g_start
+        assign starts[p] = ((k - p + ENGINES) % ENGINES) < ((j - p + ENGINES) % ENGINES);
+      end
+
+      assign ahead[k] = |(first & starts);
+    end
+
+    // The owner's own access takes the table
+    assign grant[j] = ~hold & request[j] & ~|(request & ahead);
+  end
 
   // Move the pointer past each grant
   logic pointer_enable;
@@ -39,9 +48,9 @@ module table_arbiter
 
   always_ff @(posedge pointer_gclk) begin
     if (!core_rst_n) begin
-      after_last <= '0;
+      first <= ENGINES'(1);
     end else begin
-      after_last <= ~(ENGINES - 1)'((grant | (grant - 1'b1)) >> 1);
+      first <= {grant[ENGINES-2:0], grant[ENGINES-1]};
     end
   end
 
