@@ -25,8 +25,6 @@ module replay_out
   output logic                  idle
 );
 
-  localparam int TOKEN_DEPTH = 2;
-  localparam int TOKEN_COUNT_BITS = $clog2(TOKEN_DEPTH + 1);
   localparam int USED_BITS = $clog2(PREFETCH_DEPTH + 1);
   localparam int HALF_BITS = BLOCK_BITS / 2;
 
@@ -43,80 +41,75 @@ module replay_out
   logic  pop;
   logic  free;
 
-  // Token queue
-  logic [TOKEN_DEPTH-1:0]                     token_write;
-  logic [TOKEN_DEPTH-1:0]                     token_read;
-  logic [TOKEN_COUNT_BITS-1:0]                token_count;
-  logic                                       token_push;
-  logic [TOKEN_DEPTH-1:0]                     entry_end;
-  logic [TOKEN_DEPTH-1:0][DRAW_BITS-1:0]      entry_field;
-  logic [TOKEN_DEPTH-1:0][BLOCKS-1:0]         entry_mask;
+  // Token queue of two, a head and a spare, so that the sequencer reads the head from registers
+  logic                 token_push;
+  logic [DRAW_BITS-1:0] token_field;
+  logic                 head_valid;
+  logic                 head_end;
+  logic [DRAW_BITS-1:0] head_field;
+  logic [BLOCKS-1:0]    head_mask;
+  logic                 head_load;
+  logic                 head_gclk;
+  logic                 spare_valid;
+  logic                 spare_end;
+  logic [DRAW_BITS-1:0] spare_field;
+  logic [BLOCKS-1:0]    spare_mask;
+  logic                 spare_load;
+  logic                 spare_gclk;
 
-  assign token_ready = token_count != TOKEN_COUNT_BITS'(TOKEN_DEPTH);
+  assign token_ready = ~spare_valid;
   assign token_push = token_valid & token_ready;
 
-  for (genvar i = 0; i < TOKEN_DEPTH; i++) begin : g_token
-    logic                 gclk;
-    logic                 end_flag;
-    logic [DRAW_BITS-1:0] field;
-    logic [BLOCKS-1:0]    mask;
+  // A tile end carries its bin where a token carries its draw
+  assign token_field = token_end ? token_bin : token_draw;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (token_push & token_write[i]),
-      .test_enable (scan_en),
-      .gated_clk   (gclk)
-    );
+  // The head takes the spare as it pops, or a new token when it is free
+  assign head_load = (pop & spare_valid) | (token_push & (~head_valid | pop));
+  assign spare_load = token_push & head_valid & ~pop;
 
-    // A tile end carries its bin where a token carries its draw
-    always_ff @(posedge gclk) begin
-      end_flag <= token_end;
-      field <= token_end ? token_bin : token_draw;
-      mask <= token_mask;
-    end
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_gclk)
+  );
 
-    assign entry_end[i] = end_flag;
-    assign entry_field[i] = field;
-    assign entry_mask[i] = mask;
+  always_ff @(posedge head_gclk) begin
+    head_end <= spare_valid ? spare_end : token_end;
+    head_field <= spare_valid ? spare_field : token_field;
+    head_mask <= spare_valid ? spare_mask : token_mask;
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_end <= token_end;
+    spare_field <= token_field;
+    spare_mask <= token_mask;
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      token_write <= TOKEN_DEPTH'(1);
-      token_read <= TOKEN_DEPTH'(1);
-      token_count <= '0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (token_push) begin
-        token_write <= (token_write << 1) | (token_write >> (TOKEN_DEPTH - 1));
-      end
-      if (pop) begin
-        token_read <= (token_read << 1) | (token_read >> (TOKEN_DEPTH - 1));
-      end
-      token_count <= token_count + TOKEN_COUNT_BITS'(token_push) - TOKEN_COUNT_BITS'(pop);
+      head_valid <= spare_valid | (head_valid & ~pop) | token_push;
+      spare_valid <= (spare_valid & ~pop) | spare_load;
     end
   end
 
   // Head of the queue
-  logic                 head_end;
-  logic [DRAW_BITS-1:0] head_field;
-  logic [BLOCKS-1:0]    head_mask;
-  logic                 queue_empty;
-  logic                 kind_ready;
-  logic                 kind_end;
-
-  always_comb begin
-    head_end = 1'b0;
-    head_field = '0;
-    head_mask = '0;
-    for (int i = 0; i < TOKEN_DEPTH; i++) begin
-      head_end = head_end | (entry_end[i] & token_read[i]);
-      head_field = head_field | (entry_field[i] & {DRAW_BITS{token_read[i]}});
-      head_mask = head_mask | (entry_mask[i] & {BLOCKS{token_read[i]}});
-    end
-  end
+  logic queue_empty;
+  logic kind_ready;
+  logic kind_end;
 
   // An empty queue passes the kind word straight through to save a cycle.
-  assign queue_empty = token_count == '0;
+  assign queue_empty = ~head_valid;
   assign kind_ready = ~queue_empty | token_valid;
   assign kind_end = queue_empty ? token_end : head_end;
 
@@ -125,6 +118,10 @@ module replay_out
   logic [PREFETCH_DEPTH-1:0]                 read_slot;
   logic [PREFETCH_DEPTH-1:0]                 filled;
   logic [USED_BITS-1:0]                      used;
+  logic                                      reserve;
+  logic [USED_BITS-1:0]                      committed;
+  logic                                      space_with_grant;
+  logic                                      space_without_grant;
   logic [PREFETCH_DEPTH-1:0][BLOCK_BITS-1:0] prefetch;
 
   for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_prefetch
@@ -151,6 +148,7 @@ module replay_out
       read_slot <= PREFETCH_DEPTH'(1);
       filled <= '0;
       used <= '0;
+      reserve <= 1'b0;
     end else begin
       if (fill_valid) begin
         fill_slot <= (fill_slot << 1) | (fill_slot >> (PREFETCH_DEPTH - 1));
@@ -159,12 +157,18 @@ module replay_out
         read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
       end
       filled <= (filled | (fill_slot & {PREFETCH_DEPTH{fill_valid}})) & ~(read_slot & {PREFETCH_DEPTH{free}});
-      used <= used + USED_BITS'(fetch_grant) - USED_BITS'(free);
+      used <= used + USED_BITS'(reserve) - USED_BITS'(free);
+      reserve <= fetch_grant;
     end
   end
 
   // Space is judged after this cycle's grant and free, because the walk registers its request.
-  assign fetch_space = (fetch_grant & ~free) ? (used < USED_BITS'(PREFETCH_DEPTH - 1)) : (free | (used < USED_BITS'(PREFETCH_DEPTH)));
+  // The grant is counted a cycle late, and everything but the grant comes from registers, so the
+  // grant only picks between two answers. The committed count never exceeds the depth.
+  assign committed = used + USED_BITS'(reserve);
+  assign space_with_grant = free ? (committed < USED_BITS'(PREFETCH_DEPTH)) : (committed < USED_BITS'(PREFETCH_DEPTH - 1));
+  assign space_without_grant = free | (committed < USED_BITS'(PREFETCH_DEPTH));
+  assign fetch_space = fetch_grant ? space_with_grant : space_without_grant;
 
   // Block at the read slot
   logic                  block_ready;
@@ -219,7 +223,9 @@ module replay_out
   logic              remaining_gclk;
 
   assign push = word_valid & accept;
-  assign free = push & (step == STEP_HIGH);
+
+  // A block is ready from its low word to its high word, so the free needs no readiness
+  assign free = accept & (step == STEP_HIGH);
 
   always_comb begin
     pop = 1'b0;
@@ -257,11 +263,27 @@ module replay_out
     .gated_clk   (remaining_gclk)
   );
 
+  // Clear the lowest block by groups of four, which is shallower than a borrow chain
+  localparam int GROUP = 4;
+  localparam int GROUPS = BLOCKS / GROUP;
+
+  logic [GROUPS-1:0] group_any;
+  logic [BLOCKS-1:0] lowest;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_any[g] = |remaining[g * GROUP +: GROUP];
+
+    for (genvar i = 0; i < GROUP; i++) begin : g_block
+      assign lowest[g * GROUP + i] = remaining[g * GROUP + i] & ~|(remaining[g * GROUP +: GROUP] & GROUP'((1 << i) - 1))
+                                     & ~|(group_any & GROUPS'((1 << g) - 1));
+    end
+  end
+
   always_ff @(posedge remaining_gclk) begin
     if (step == STEP_MASK) begin
       remaining <= head_mask;
     end else begin
-      remaining <= remaining & (remaining - 1'b1);
+      remaining <= remaining & ~lowest;
     end
   end
 
@@ -300,10 +322,18 @@ module replay_out
     .gated_clk   (out_gclk)
   );
 
+  // Hold the word and its last flag inverted, because the kit's flops have an inverted output
+  // only. Each flop then drives its port with no gate between.
+  logic [WORD_BITS-1:0] core_data_inverted;
+  logic                 core_last_inverted;
+
   always_ff @(posedge out_gclk) begin
-    core_tdata <= skid_valid ? skid_data : word_data;
-    core_tlast <= skid_valid ? skid_last : word_last;
+    core_data_inverted <= ~(skid_valid ? skid_data : word_data);
+    core_last_inverted <= ~(skid_valid ? skid_last : word_last);
   end
+
+  assign core_tdata = ~core_data_inverted;
+  assign core_tlast = ~core_last_inverted;
 
   clock_gate u_skid_gate (
     .clk         (clk),
@@ -318,6 +348,19 @@ module replay_out
   end
 
   // Every reserved entry belongs to a queued token, so the queue also covers the prefetch buffer.
-  assign idle = queue_empty & ~core_tvalid & ~skid_valid;
+  // The report passes two registers, so that the wire to the status unit starts and ends at a
+  // register, and it leaves idle two cycles late. That is safe because only an offered token
+  // starts the output.
+  logic idle_near;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      idle_near <= 1'b1;
+      idle <= 1'b1;
+    end else begin
+      idle_near <= queue_empty & ~core_tvalid & ~skid_valid & ~token_valid;
+      idle <= idle_near & ~token_valid;
+    end
+  end
 
 endmodule
