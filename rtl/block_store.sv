@@ -36,8 +36,9 @@ module block_store
   assign dict_read_bank = bank_of(dict_read_version);
   assign dict_write_bank = bank_of(dict_write_version);
 
+  // Engines send their versions in bank form, with the bank in bits [1:0]
   for (genvar e = 0; e < ENGINES; e++) begin : g_fetch_bank
-    assign fetch_bank[e] = bank_of(fetch_version[e]);
+    assign fetch_bank[e] = fetch_version[e][1:0];
   end
 
   // Engines waiting on one version share its read
@@ -62,6 +63,7 @@ module block_store
     logic                  engine_read;
     logic [7:0]            engine_address;
     logic                  enable;
+    logic                  write_select;
     logic [7:0]            address;
     logic                  read_done;
     logic                  data_gclk;
@@ -95,15 +97,11 @@ module block_store
       end
     end
 
-    always_comb begin
-      if (dict_read_here) begin
-        address = dict_read_version[VERSION_BITS-1:2];
-      end else if (engine_read) begin
-        address = engine_address;
-      end else begin
-        address = dict_write_version[VERSION_BITS-1:2];
-      end
-    end
+    // Address by the same priority. The arbiter grants nothing during a dictionary read, so the
+    // three sources merge in one AND-OR.
+    assign write_select = ~dict_read_here & ~engine_read;
+    assign address = engine_address | (dict_write_version[VERSION_BITS-1:2] & {8{write_select}})
+                     | (dict_read_version[VERSION_BITS-1:2] & {8{dict_read_here}});
 
     sram_256x128 u_low (
       .clk        (clk),
@@ -159,10 +157,10 @@ module block_store
   assign dict_read_grant = dict_read_valid;
   assign dict_write_grant = |bank_write;
 
-  // Return crossbar, two cycles after the grant
-  logic [ENGINES-1:0]      granted;
-  logic [ENGINES-1:0][1:0] read_bank;
-  logic [ENGINES-1:0][1:0] fill_bank;
+  // Return crossbar, two cycles after the grant, with the bank selects held one-hot
+  logic [ENGINES-1:0]            granted;
+  logic [ENGINES-1:0][BANKS-1:0] read_bank;
+  logic [ENGINES-1:0][BANKS-1:0] fill_bank;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -175,21 +173,33 @@ module block_store
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= fetch_bank;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_bank[e] <= BANKS'(1) << fetch_bank[e];
+    end
     fill_bank <= read_bank;
   end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_fill
-    assign fill_data[e] = bank_data[fill_bank[e]];
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      fill_data[e] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_data[e] = fill_data[e] | (bank_data[b] & {BLOCK_BITS{fill_bank[e][b]}});
+      end
+    end
   end
 
   // Dictionary reads take the macro outputs directly
-  logic [1:0] dict_bank;
+  logic [BANKS-1:0] dict_bank;
 
   always_ff @(posedge clk) begin
-    dict_bank <= dict_read_bank;
+    dict_bank <= BANKS'(1) << dict_read_bank;
   end
 
-  assign dict_read_data = bank_read_data[dict_bank];
+  always_comb begin
+    dict_read_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      dict_read_data = dict_read_data | (bank_read_data[b] & {BLOCK_BITS{dict_bank[b]}});
+    end
+  end
 
 endmodule

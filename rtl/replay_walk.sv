@@ -54,17 +54,21 @@ module replay_walk
   } walk_t;
 
   walk_t walk_state;
+  walk_t walk_next;
   logic  walk_free;
   logic  take;
   logic  take_head;
   logic  take_end;
   logic  end_place;
   logic  link_full;
+  logic  link_full_next;
 
   // Hold the queued request
   logic                port_valid;
+  logic                port_valid_next;
   logic [BIN_BITS-1:0] port_bin;
   logic                port_in_grid;
+  logic                port_in_grid_next;
   logic                accept;
   logic                request_in_grid;
   logic                port_gclk;
@@ -84,11 +88,14 @@ module replay_walk
     port_in_grid <= request_in_grid;
   end
 
+  assign port_valid_next = (port_valid & ~take) | accept;
+  assign port_in_grid_next = accept ? request_in_grid : port_in_grid;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= (port_valid & ~take) | accept;
+      port_valid <= port_valid_next;
     end
   end
 
@@ -105,34 +112,36 @@ module replay_walk
   logic                 walk_link_gclk;
 
   assign walk_free = (walk_state == WALK_IDLE) | ((walk_state == WALK_END) & ~link_full);
-  assign head_read_valid = walk_free & port_valid & port_in_grid;
   assign head_read_bin = port_bin;
   assign take_head = head_read_valid & head_read_grant;
   assign take_end = walk_free & port_valid & ~port_in_grid;
   assign take = take_head | take_end;
   assign end_place = (walk_state == WALK_END) & ~link_full;
-
-  assign link_read_valid = (walk_state == WALK_LINK) & ~link_full;
   assign link_read_link = walk_link;
+
+  always_comb begin
+    walk_next = walk_state;
+    case (walk_state)
+      WALK_HEAD: walk_next = head_read_data[31] ? WALK_LINK : WALK_END;
+      WALK_LINK: walk_next = link_read_grant ? WALK_NEXT : WALK_LINK;
+      WALK_NEXT: walk_next = link_read_data[19] ? WALK_END : WALK_LINK;
+      default: begin
+        if (take_head) begin
+          walk_next = WALK_HEAD;
+        end else if (take_end) begin
+          walk_next = WALK_END;
+        end else if (walk_free) begin
+          walk_next = WALK_IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       walk_state <= WALK_IDLE;
     end else begin
-      case (walk_state)
-        WALK_HEAD: walk_state <= head_read_data[31] ? WALK_LINK : WALK_END;
-        WALK_LINK: walk_state <= link_read_grant ? WALK_NEXT : WALK_LINK;
-        WALK_NEXT: walk_state <= link_read_data[19] ? WALK_END : WALK_LINK;
-        default: begin
-          if (take_head) begin
-            walk_state <= WALK_HEAD;
-          end else if (take_end) begin
-            walk_state <= WALK_END;
-          end else if (walk_free) begin
-            walk_state <= WALK_IDLE;
-          end
-        end
-      endcase
+      walk_state <= walk_next;
     end
   end
 
@@ -182,17 +191,21 @@ module replay_walk
     link_field <= end_place ? walk_bin : link_read_data[DRAW_BITS-1:0];
   end
 
+  assign link_full_next = (link_full & ~slot_move) | link_load;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       link_full <= 1'b0;
     end else begin
-      link_full <= (link_full & ~slot_move) | link_load;
+      link_full <= link_full_next;
     end
   end
 
   // Read the draw's reference vector
   logic                   slot_wait;
+  logic                   slot_wait_next;
   logic                   slot_full;
+  logic                   slot_full_next;
   logic                   slot_empty;
   logic                   slot_end;
   logic [DRAW_BITS-1:0]   slot_field;
@@ -202,7 +215,6 @@ module replay_walk
   logic                   issue;
 
   assign slot_empty = ~slot_wait & ~slot_full;
-  assign ref_read_valid = link_full & ~link_end & slot_empty;
   assign ref_read_draw = link_field;
   assign slot_move = link_full & slot_empty & (link_end | ref_read_grant);
 
@@ -230,13 +242,62 @@ module replay_walk
   end
 
   // A tile end skips the reference read
+  assign slot_wait_next = slot_move & ~link_end;
+  assign slot_full_next = (slot_full & ~issue) | slot_wait | (slot_move & link_end);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       slot_wait <= 1'b0;
       slot_full <= 1'b0;
     end else begin
-      slot_wait <= slot_move & ~link_end;
-      slot_full <= (slot_full & ~issue) | slot_wait | (slot_move & link_end);
+      slot_wait <= slot_wait_next;
+      slot_full <= slot_full_next;
+    end
+  end
+
+  // Drive the table requests from registers, each worked out a cycle ahead. A request's own
+  // grant only clears it at the last gate, and the link grant does not reach the head request.
+  logic link_taken;
+  logic ref_taken;
+  logic link_kept;
+  logic port_held;
+  logic next_idle;
+  logic next_end;
+  logic tile_end_move;
+  logic link_end_next;
+  logic slot_full_held;
+  logic head_request;
+  logic link_request;
+  logic ref_request;
+
+  assign link_taken = link_read_valid & link_read_grant;
+  assign ref_taken = ref_read_valid & ref_read_grant;
+  assign link_kept = link_full & ~slot_move;
+
+  // The head request as it stands next cycle unless the head read is granted now
+  assign port_held = (port_valid & ~take_end) | accept;
+  assign next_idle = walk_free & ~take_end;
+  assign next_end = ((walk_state == WALK_HEAD) & ~head_read_data[31]) | take_end | ((walk_state == WALK_END) & link_full);
+  assign head_request = port_held & port_in_grid_next & (next_idle | (next_end & ~link_full_next)) & ~take_head;
+
+  // The link register is never loaded in the head and link states
+  assign link_request = (((walk_state == WALK_HEAD) & head_read_data[31]) | ((walk_state == WALK_LINK) & ~link_taken)) & ~link_kept;
+
+  // The reference request as it stands next cycle unless the reference read is granted now
+  assign tile_end_move = link_full & slot_empty & link_end;
+  assign link_end_next = link_load ? end_place : link_end;
+  assign slot_full_held = (slot_full & ~issue) | slot_wait | tile_end_move;
+  assign ref_request = ((link_full & ~tile_end_move) | link_load) & ~link_end_next & ~slot_full_held & ~ref_taken;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      head_read_valid <= 1'b0;
+      link_read_valid <= 1'b0;
+      ref_read_valid <= 1'b0;
+    end else begin
+      head_read_valid <= head_request;
+      link_read_valid <= link_request;
+      ref_read_valid <= ref_request;
     end
   end
 
@@ -250,13 +311,22 @@ module replay_walk
   logic                                sent_gclk;
   logic                                token_gclk;
 
+  // Compare as the reference vector arrives, so that the changed mask is a register when the
+  // token is formed. The sent vector cannot change while the slot waits for its reference.
+  logic [BLOCKS-1:0] incoming_changed;
+
   for (genvar k = 0; k < BLOCKS; k++) begin : g_changed
-    assign changed[k] = ~sent_valid | (sent_version[k] != slot_reference[k]);
+    assign incoming_changed[k] = ~sent_valid | (sent_version[k] != ref_read_data[k * VERSION_BITS +: VERSION_BITS]);
   end
 
-  // Hold the next draw until every changed version of the last one is in a fetch request, because the fetches read their versions from the sent vector.
+  always_ff @(posedge reference_gclk) begin
+    changed <= incoming_changed;
+  end
+
+  // Hold the next draw until every changed version of the last one is staged, because the stage
+  // reads its versions from the sent vector.
   assign token_free = ~token_valid | token_ready;
-  assign issue_draw = slot_full & ~slot_end & token_free & (remaining == '0);
+  assign issue_draw = slot_full & ~slot_end & token_free & remaining_empty;
   assign issue = issue_draw | (slot_full & slot_end & token_free);
 
   clock_gate u_token_gate (
@@ -304,17 +374,32 @@ module replay_walk
     end
   end
 
-  // Fetch changed blocks in ascending order
-  logic [BLOCKS-1:0]       pick;
-  logic [VERSION_BITS-1:0] pick_version;
-  logic                    fetch_loaded;
-  logic                    fetch_take;
-  logic                    fetch_keep;
-  logic                    remaining_enable;
-  logic                    remaining_gclk;
-  logic                    fetch_gclk;
+  // Keep the lowest block still to stage in a register, so that staging only muxes the sent vector.
+  // Both next picks are worked out before the new draw selects one.
+  localparam int GROUP = 4;
+  localparam int GROUPS = BLOCKS / GROUP;
 
-  assign pick = remaining & (~remaining + 1'b1);
+  function automatic logic [BLOCKS-1:0] lowest_block(input logic [BLOCKS-1:0] blocks);
+    logic [GROUPS-1:0] any;
+    logic [BLOCKS-1:0] lowest;
+    for (int g = 0; g < GROUPS; g++) begin
+      any[g] = |blocks[g * GROUP +: GROUP];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < GROUP; i++) begin
+        lowest[g * GROUP + i] = blocks[g * GROUP + i] & ~|(blocks[g * GROUP +: GROUP] & GROUP'((1 << i) - 1))
+                                & ~|(any & GROUPS'((1 << g) - 1));
+      end
+    end
+    return lowest;
+  endfunction
+
+  logic [BLOCKS-1:0]       pick;
+  logic [BLOCKS-1:0]       remaining_after;
+  logic [VERSION_BITS-1:0] pick_version;
+  logic                    remaining_empty;
+
+  assign remaining_after = remaining & ~pick;
 
   always_comb begin
     pick_version = '0;
@@ -323,9 +408,25 @@ module replay_walk
     end
   end
 
-  assign fetch_take = (remaining != '0) & (~fetch_loaded | fetch_grant);
-  assign fetch_keep = fetch_take | (fetch_loaded & ~fetch_grant);
-  assign remaining_enable = issue_draw | fetch_take | ~core_rst_n;
+  // Stage up to two versions ahead of the request register, so that the request register takes
+  // a register's output and can sit by the block store, and so that no grant reaches the stage's
+  // or the pick's clock gates.
+  localparam int STAGES = 2;
+
+  logic [STAGES-1:0]                   stage_full;
+  logic [STAGES-1:0][VERSION_BITS-1:0] stage_version;
+  logic                                stage_write;
+  logic                                stage_read;
+  logic                                stage_load;
+  logic                                fetch_load;
+  logic                                fetch_loaded;
+  logic                                remaining_enable;
+  logic                                remaining_gclk;
+  logic                                fetch_gclk;
+
+  assign stage_load = ~remaining_empty & ~&stage_full;
+  assign fetch_load = stage_full[stage_read] & (~fetch_loaded | fetch_grant);
+  assign remaining_enable = issue_draw | stage_load | ~core_rst_n;
 
   clock_gate u_remaining_gate (
     .clk         (clk),
@@ -337,36 +438,105 @@ module replay_walk
   always_ff @(posedge remaining_gclk) begin
     if (!core_rst_n) begin
       remaining <= '0;
-    end else if (issue_draw) begin
-      remaining <= changed;
+      pick <= '0;
     end else begin
-      remaining <= remaining & ~pick;
+      remaining <= issue_draw ? changed : remaining_after;
+      pick <= issue_draw ? lowest_block(changed) : lowest_block(remaining_after);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      remaining_empty <= 1'b1;
+    end else if (issue_draw) begin
+      remaining_empty <= changed == '0;
+    end else if (stage_load) begin
+      remaining_empty <= remaining_after == '0;
+    end
+  end
+
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    logic                    gclk;
+    logic [VERSION_BITS-1:0] version;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load & (stage_write == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      version <= pick_version;
+    end
+
+    assign stage_version[i] = version;
   end
 
   clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_take),
+    .enable      (fetch_load),
     .test_enable (scan_en),
     .gated_clk   (fetch_gclk)
   );
 
+  // Fetch each version in bank form, with its bank in place of bits [1:0]. Bits [9:2] and the
+  // bank name the version just as well, and the block store then needs no bank logic.
+  logic [VERSION_BITS-1:0] stage_head;
+
+  assign stage_head = stage_version[stage_read];
+
   always_ff @(posedge fetch_gclk) begin
-    fetch_version <= pick_version;
+    fetch_version <= {stage_head[VERSION_BITS-1:2], stage_head[1:0] ^ stage_head[3:2] ^ stage_head[5:4] ^ stage_head[7:6] ^ stage_head[9:8]};
   end
 
-  // Load a version ahead of its space, and request it once an entry is free
+  // Load a version ahead of its space, and request it once an entry is free. The grant picks
+  // between two answers at the last gate.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      stage_full <= '0;
+      stage_write <= 1'b0;
+      stage_read <= 1'b0;
       fetch_loaded <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      fetch_loaded <= fetch_keep;
-      fetch_valid <= fetch_keep & ((fetch_valid & ~fetch_grant) | fetch_space);
+      for (int i = 0; i < STAGES; i++) begin
+        stage_full[i] <= (stage_full[i] & ~(fetch_load & (stage_read == 1'(i)))) | (stage_load & (stage_write == 1'(i)));
+      end
+      stage_write <= stage_write ^ stage_load;
+      stage_read <= stage_read ^ fetch_load;
+      fetch_loaded <= fetch_grant ? stage_full[stage_read] : (stage_full[stage_read] | fetch_loaded);
+      fetch_valid <= fetch_grant ? (stage_full[stage_read] & fetch_space) : ((stage_full[stage_read] | fetch_loaded) & (fetch_valid | fetch_space));
     end
   end
 
-  // Report idle with no request held and no tile in flight
-  assign idle = ~port_valid & (walk_state == WALK_IDLE) & ~link_full & slot_empty & ~token_valid & (remaining == '0) & ~fetch_loaded;
+  // Report idle with no request held and no tile in flight. The walk's registers lie far apart,
+  // so each part of the test is registered where it is formed and the parts meet a cycle later,
+  // with the report registered once more for the wire to the status unit. The report leaves idle
+  // three cycles late, which is safe because only an accepted request starts the walk, and the
+  // two accepts in between are checked.
+  logic control_empty;
+  logic token_empty;
+  logic fetch_empty;
+  logic accepted;
+  logic idle_near;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      control_empty <= 1'b1;
+      token_empty <= 1'b1;
+      fetch_empty <= 1'b1;
+      accepted <= 1'b0;
+      idle_near <= 1'b1;
+      idle <= 1'b1;
+    end else begin
+      control_empty <= ~port_valid & (walk_state == WALK_IDLE) & ~link_full & slot_empty;
+      token_empty <= ~token_valid;
+      fetch_empty <= remaining_empty & ~|stage_full & ~fetch_loaded;
+      accepted <= accept;
+      idle_near <= control_empty & token_empty & fetch_empty & ~accepted & ~accept;
+      idle <= idle_near & ~accept;
+    end
+  end
 
 endmodule
