@@ -29,18 +29,37 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
 failures = []
+listed = set()
+checked = set()
+opened = set()
 
 
 def say(message):
     print(f"check_floorplan: {message}", flush=True)
 
 
-def expect(condition, message):
+def expect(condition, message, key=None):
+    if key:
+        checked.add(key)
     if condition:
         say(f"ok    {message}")
+    elif key in listed:
+        say(f"OPEN  {message} (floorplan:{key} in signoff/pending)")
+        opened.add(key)
     else:
         say(f"MISS  {message}")
         failures.append(message)
+
+
+def read_pending(path):
+    """Keys of this check's open items: rows 'floorplan:KEY reason' of the pending list."""
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            match = re.match(r"^floorplan:(\S+)\s+\S", line)
+            if match:
+                keys.add(match.group(1))
+    return keys
 
 
 def plain(name):
@@ -440,7 +459,7 @@ def check_scan(design, masters, chains, required):
     left_out = len(flops - seen)
     expect(left_out == 0, f"every scan flop in a chain ({left_out} left out)")
     expect(not far, f"every chain starts and ends within {SCAN_PIN_REACH:.0f} um of its scan pins"
-           f"{' (not chain ' + ', '.join(far[:4]) + f', {len(far)} in all)' if far else ''}")
+           f"{' (not chain ' + ', '.join(far[:4]) + f', {len(far)} in all)' if far else ''}", key="scan_pin_reach")
 
 
 def check_flavours(design):
@@ -468,6 +487,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files")
     parser.add_argument("--chains", type=int, default=18)
     parser.add_argument("--scan", action="store_true", help="require stitched chains")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -479,6 +499,7 @@ def main():
     design = read_def(arguments.def_file)
     say(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
 
+    listed.update(read_pending(arguments.pending))
     check_settings(settings)
     core = check_outline(design, masters, settings)
     check_macros(design, masters, settings, core)
@@ -486,6 +507,10 @@ def main():
     check_scan(design, masters, arguments.chains, arguments.scan)
     check_flavours(design)
 
+    # A listed item that no longer fails must leave the list
+    for key in sorted((listed & checked) - opened):
+        failures.append(f"floorplan:{key} is listed in signoff/pending but passes")
+        say(f"MISS  floorplan:{key} is listed in signoff/pending but passes")
     if failures:
         say(f"FAIL, {len(failures)} misses")
         return 1
