@@ -17,9 +17,11 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E":
 ROW_HEIGHT = 0.27
 # Macro obstructions cover M1 to M4 to their edges, so two macros abut or keep the M4 spacing to wide metal
 MACRO_GAP = 0.072
-# Wire from a scan pin to the end of its chain. The south-west of the core holds macros and no
-# flops, so the two southern chains turn about 125 um from the west edge.
-SCAN_PIN_REACH = 150.0
+# Wire from a scan pin to the end of its chain, beyond the way in from the west edge to the chain's
+# westmost flop. The south-west of the core holds macros and only stray flops, so the southern
+# chains turn 120 to 170 um from the edge, depending on the placement, and up to 50 um east of
+# their westmost flop, since both ends need a stripe that reaches west.
+SCAN_PIN_REACH = 60.0
 SLVT_SHARE = 28.0
 PIN_TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -449,8 +451,10 @@ def check_scan(design, masters, chains, required):
         whole = reached_out and members
         if whole:
             ends = (reach(f"scan_in[{chain}]", members[0]), reach(f"scan_out[{chain}]", members[-1]))
-            if max(ends) > SCAN_PIN_REACH:
-                far.append(f"{chain} ({ends[0]:.0f} and {ends[1]:.0f} um)")
+            way_in = min(components[instance]["location"][0] for instance in members if components[instance]["location"])
+            way_in = (way_in - design["die"][0]) / design["dbu"]
+            if max(ends) > way_in + SCAN_PIN_REACH:
+                far.append(f"{chain} ({ends[0]:.0f} and {ends[1]:.0f} um, westmost flop at {way_in:.0f} um)")
         if whole and clocks == {clock_wanted}:
             good_chains += 1
         else:
@@ -458,8 +462,18 @@ def check_scan(design, masters, chains, required):
     expect(good_chains == chains, f"{good_chains} of {chains} chains run from scan_in to scan_out on one clock each")
     left_out = len(flops - seen)
     expect(left_out == 0, f"every scan flop in a chain ({left_out} left out)")
-    expect(not far, f"every chain starts and ends within {SCAN_PIN_REACH:.0f} um of its scan pins"
+    expect(not far, f"every chain starts and ends within {SCAN_PIN_REACH:.0f} um of its scan pins beyond its westmost flop"
            f"{' (not chain ' + ', '.join(far[:4]) + f', {len(far)} in all)' if far else ''}", key="scan_pin_reach")
+
+    bare = []
+    for chain in range(chains):
+        pin = f"scan_out[{chain}]"
+        net = net_of.get(("PIN", pin))
+        source = driver.get(net, ("PIN", ""))
+        buffered = source[0] != "PIN" and components[source[0]]["master"].startswith(("BUF", "HB"))
+        if not buffered or loads.get(net, []) != [("PIN", pin)]:
+            bare.append(str(chain))
+    expect(not bare, f"every scan output driven by a buffer of its own{' (not chain ' + ', '.join(bare) + ')' if bare else ''}")
 
 
 def check_flavours(design):

@@ -169,17 +169,22 @@ proc scan_drive_output {name net} {
     if {$current eq "NULL"} break
   }
 
-  # Reconnect the first buffer's input, or the port itself
-  if {$buffer ne ""} {
-    set input [$buffer findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
+  # Reconnect the first buffer's input, or give the port a buffer of its own, since sign-off asks
+  # for one at every port that switches. Repairs may not remove that buffer.
+  if {$buffer eq ""} {
     set old $port_net
     $port disconnect
-    $port connect $net
+    set label [string map {[ _ ] {}} [scan_plain_name $name]]_buffer
+    set buffer [odb::dbInst_create $block [scan_master BUFx4_ASAP7_75t_L] $label]
+    set output [odb::dbNet_create $block $label]
+    [$buffer findITerm Y] connect $output
+    $port connect $output
+  } else {
+    set old [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
   }
+  [$buffer findITerm A] connect $net
+  $buffer setDoNotTouch 1
 
   # Remove a tie cell that drives nothing any more
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
