@@ -292,7 +292,7 @@ module replay_out
   logic [WORD_BITS-1:0] skid_data;
   logic                 skid_last;
   logic                 out_free;
-  logic                 out_load;
+  logic                 out_enable;
   logic                 skid_load;
   logic                 out_gclk;
   logic                 skid_gclk;
@@ -300,7 +300,7 @@ module replay_out
   // The sequencer sees a registered ready, so a word pushed while the core stalls waits in the skid.
   assign accept = ~skid_valid;
   assign out_free = ~core_tvalid | core_tready;
-  assign out_load = out_free & (skid_valid | push);
+  assign out_enable = skid_valid | push;
   assign skid_load = push & ~out_free;
 
   always_ff @(posedge clk) begin
@@ -315,9 +315,11 @@ module replay_out
     end
   end
 
+  // Gate the output register on a word to send and hold it by the core's ready at the flops, so
+  // that the ready port reaches a data select under the leaf clock and not a clock gate's enable
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_enable),
     .test_enable (scan_en),
     .gated_clk   (out_gclk)
   );
@@ -328,16 +330,20 @@ module replay_out
   logic                 core_last_inverted;
 
   always_ff @(posedge out_gclk) begin
-    core_data_inverted <= ~(skid_valid ? skid_data : word_data);
-    core_last_inverted <= ~(skid_valid ? skid_last : word_last);
+    if (out_free) begin
+      core_data_inverted <= ~(skid_valid ? skid_data : word_data);
+      core_last_inverted <= ~(skid_valid ? skid_last : word_last);
+    end
   end
 
   assign core_tdata = ~core_data_inverted;
   assign core_tlast = ~core_last_inverted;
 
+  // Load the skid with every pushed word, since it is read only while valid and no word is
+  // pushed while it is. Its clock gate then needs no ready.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (skid_gclk)
   );
