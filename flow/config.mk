@@ -46,6 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fences.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 2

@@ -174,9 +174,9 @@ proc scan_drive_output {name net} {
   if {$buffer eq ""} {
     set old $port_net
     $port disconnect
-    set label [string map {[ _ ] {}} [scan_plain_name $name]]_buffer
-    set buffer [odb::dbInst_create $block [scan_master BUFx4_ASAP7_75t_L] $label]
-    set output [odb::dbNet_create $block $label]
+    set label [string map {[ _ ] {}} [scan_plain_name $name]]
+    set buffer [odb::dbInst_create $block [scan_master BUFx4_ASAP7_75t_L] ${label}_buffer]
+    set output [odb::dbNet_create $block ${label}_driven]
     [$buffer findITerm Y] connect $output
     $port connect $output
   } else {
