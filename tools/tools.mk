@@ -34,27 +34,15 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)/post_route.tcl) \
   NUM_CORES=$(THREADS)
 
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srr/base
+
 .PHONY: floorplan place
 floorplan: $(SYNTH_NETLIST)
 	$(LAYOUT_MAKE) floorplan
 
-place: $(SYNTH_NETLIST)
-	$(LAYOUT_MAKE) place
+place: $(LAYOUT_RESULTS)/3_place.odb
 
-# Placed layout as DEF, since only the layout tool reads its own database
-LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srr/base
-PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
-
-$(LAYOUT_RESULTS)/3_place.odb: $(SYNTH_NETLIST)
-	$(LAYOUT_MAKE) place
-
-$(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb
-	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit $(TOOLS_DIR)/write_def.tcl > $(LAYOUT_DIR)/write_def.log 2>&1
-
-.PHONY: placed_def
-placed_def: $(PLACED_DEF)
-
-# Stages after placement. Each stamp holds the checksums of a stage's inputs and is rewritten only
+# Stages from the floorplan on. Each stamp holds the checksums of a stage's inputs and is rewritten only
 # when they differ, and the flow's do- targets run a stage without looking at dates, so a stage
 # is redone only when the content of its inputs changes. The stage databases stay, so each stage
 # starts from the last one.
@@ -81,6 +69,25 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# The netlist is taken into the flow by date, and the floorplan and placement are redone from it
+$(STAMP_DIR)/place: $(SYNTH_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+    flow/pdn.tcl flow/scan.tcl flow/fences.tcl flow/place_repair.tcl FORCE
+	$(write_stamp)
+
+$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc &: $(STAMP_DIR)/place
+	$(LAYOUT_MAKE) $(abspath $(LAYOUT_RESULTS))/1_synth.odb > $(LAYOUT_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/synth.log; exit 1)
+	$(call run_stage,place,do-floorplan do-place)
+
+# Placed layout as DEF, since only the layout tool reads its own database
+PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
+
+$(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit $(TOOLS_DIR)/write_def.tcl > $(LAYOUT_DIR)/write_def.log 2>&1
+
+.PHONY: placed_def
+placed_def: $(PLACED_DEF)
 
 $(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) \
     flow/clock_tree.tcl flow/post_cts.tcl flow/flavours.tcl FORCE
