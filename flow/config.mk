@@ -72,6 +72,10 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# Repair setup to 15 ps, because sign-off read the routed slow corner 9 ps worse than the flow did
+export SETUP_SLACK_MARGIN = 15
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
