@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/srr.toml
 
-.PHONY: all ci lint model-test cases bench mutants function early check-floorplan model signoff picture clean views
+.PHONY: all ci lint model-test cases bench mutants function early check-floorplan check-route model signoff picture clean views
 all: place
 
 include tools/tools.mk
@@ -34,9 +34,9 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	model/murphi/run.sh build/murphi
 
-# Testbench on the RTL
+# Testbench on the RTL, with its coverage
 bench:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
 
 # Mutants against the testbench
 mutants:
@@ -53,6 +53,10 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) flow/check_floorplan.py --scan $(PLACED_DEF)
+
+# Router violations and slack on the finished layout
+check-route: $(LAYOUT_RESULTS)/6_final.gds
+	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/logs/asap7/srr/base
 
 # Hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF for each corner
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,srr.gds srr.lef srr.v srr_func.sdc srr_shift.sdc srr_views.sdc \
@@ -84,12 +88,18 @@ picture: $(PLACED_DEF)
 	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
-# Everything that CI runs
-ci: lint model-test bench mutants xcheck early check-floorplan scan-sim eqcheck
+# Everything that CI runs, the layout through detailed routing and the final report
+ci: lint model-test bench mutants xcheck early check-floorplan check-route scan-sim eqcheck
 
-# Full sign-off of the built layout
-signoff:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS)
+# Build the layout to GDS, run the whole sign-off on it and then the project's own checks. Sign-off
+# at this size needs about 36 GB with four jobs.
+SIGNOFF_JOBS ?= 4
+
+signoff: $(LAYOUT_RESULTS)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report eqcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff

@@ -46,7 +46,7 @@ def expect(condition, message, key=None):
     if condition:
         say(f"ok    {message}")
     elif key in listed:
-        say(f"OPEN  {message} (floorplan:{key} in signoff/pending)")
+        say(f"OPEN  {message} (floorplan_{key} in signoff/pending)")
         opened.add(key)
     else:
         say(f"MISS  {message}")
@@ -54,11 +54,11 @@ def expect(condition, message, key=None):
 
 
 def read_pending(path):
-    """Keys of this check's open items: rows 'floorplan:KEY reason' of the pending list."""
+    """Keys of this check's open items: rows 'floorplan_KEY reason' of the pending list."""
     keys = set()
     if os.path.exists(path):
         for line in open(path):
-            match = re.match(r"^floorplan:(\S+)\s+\S", line)
+            match = re.match(r"^floorplan_(\w+)\s+\S", line)
             if match:
                 keys.add(match.group(1))
     return keys
@@ -523,8 +523,8 @@ def main():
 
     # A listed item that no longer fails must leave the list
     for key in sorted((listed & checked) - opened):
-        failures.append(f"floorplan:{key} is listed in signoff/pending but passes")
-        say(f"MISS  floorplan:{key} is listed in signoff/pending but passes")
+        failures.append(f"floorplan_{key} is listed in signoff/pending but passes")
+        say(f"MISS  floorplan_{key} is listed in signoff/pending but passes")
     if failures:
         say(f"FAIL, {len(failures)} misses")
         return 1
