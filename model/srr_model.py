@@ -125,11 +125,12 @@ class StateStore:
 class Dictionary:
     """Bucket index and block store with the version ring."""
 
-    def __init__(self):
+    def __init__(self, refuse_stale=False):
         self.store = [None] * VERSIONS
         self.valid = [False] * BUCKETS
         self.index = [0] * BUCKETS
         self.next_version = 0
+        self.refuse_stale = refuse_stale
 
     def clear_index(self):
         self.valid = [False] * BUCKETS
@@ -138,10 +139,18 @@ class Dictionary:
     def free(self, base_version):
         return (base_version - self.next_version - 1) % VERSIONS
 
+    def live(self, version, base_version):
+        """Whether a version may be referenced. The base revision takes every version, and the
+        first ECO only those allocated since base_version, which a compare with the base alone
+        cannot tell, since up to 1,023 versions are live."""
+        if not self.refuse_stale:
+            return True
+        return (version - base_version) % VERSIONS < (self.next_version - base_version) % VERSIONS
+
     def lookup(self, data, base_version):
         """Return (version, hit), or (None, False) for a miss that cannot allocate."""
         bucket = bucket_of(data)
-        if self.valid[bucket] and self.store[self.index[bucket]] == data:
+        if self.valid[bucket] and self.store[self.index[bucket]] == data and self.live(self.index[bucket], base_version):
             return self.index[bucket], True
 
         if (self.next_version + 1) % VERSIONS == base_version:

@@ -8,7 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from srr_model import ModelError, SrrModel, bank_of, bucket_of
+from srr_model import Dictionary, ModelError, SrrModel, bank_of, bucket_of
 
 X = 0x0123456789ABCDEF_FEDCBA9876543210_0F1E2D3C4B5A6978_8796A5B4C3D2E1F0
 Y = 0xAAAAAAAA_BBBBBBBB_CCCCCCCC_DDDDDDDD_EEEEEEEE_FFFFFFFF_11111111_22222222
@@ -228,13 +228,29 @@ def check_case_file(path):
         same(len(produced[stream]), len(expected[stream]), f"{path.name} stream {stream} length")
 
 
+def check_stale_refusal():
+    """The first ECO's rule: versions 0 to 699 allocated and base_version moved to 700 make
+    candidate 100 stale, while the same pair after allocation wrapped to 150 leaves it live."""
+    for refuse, next_version, hit_wanted in ((True, 700, False), (True, 150, True), (False, 700, True)):
+        dictionary = Dictionary(refuse_stale=refuse)
+        bucket = bucket_of(X)
+        dictionary.store[100] = X
+        dictionary.index[bucket] = 100
+        dictionary.valid[bucket] = True
+        dictionary.next_version = next_version
+        version, hit = dictionary.lookup(X, 700)
+        same(hit, hit_wanted, f"hit on candidate 100, base 700, next {next_version}, refusal {refuse}")
+        same(version, 100 if hit_wanted else next_version, "version taken")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the Malaga-SRR reference model")
     parser.add_argument("--cases", type=pathlib.Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
 
     checks = [check_bucket, check_bank, check_token_size, check_header_exchange, check_draw_overflow,
-              check_link_overflow, check_version_overflow, check_versions_free, check_bad_input, check_reset]
+              check_link_overflow, check_version_overflow, check_versions_free, check_stale_refusal, check_bad_input,
+              check_reset]
     named = [(check.__name__[6:], check) for check in checks]
     for path in sorted(arguments.cases.glob("*.txt")):
         named.append((f"case {path.stem}", lambda path=path: check_case_file(path)))
