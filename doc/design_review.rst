@@ -59,12 +59,12 @@ First review
      - The second ECO adds a priority level and six long nets in front of a grant path that closure leaves near zero slack, so the ECO revision fails setup.
      - medium
      - The bank-grant and hit-decision paths keep at least 60 ps of setup slack at the slow corner, each reported as a path group.
-     - Placement and routing runs report both path groups (runs/).
+     - Path groups ``hit_decision`` and ``bank_grant`` in the functional constraints. Every placement, clock-tree, global-route, routing and final stage prints their worst setup slack (``eco groups:`` lines of the stage logs), and the run records give them.
    * - DR10
      - West to east, the macro columns and their channels use 202 of the 220 um width and leave 18 um for the output slices.
      - high
      - The width is budgeted (54, 91, 37 and 38 um in the first estimate) and six of the nine 256x32 macros fill spare height in the index and block-store columns.
-     - First floorplan and placement runs, with density per region in runs/.
+     - The floorplan check (``make check-floorplan``) reports the densest 10 um bin and the density of the east 40 um where the output slices stand, and fails when a bin that holds a bank arbiter register is 70% dense or more. The run records give the figures.
 
 Spare cells were dropped from the plan because every cell must serve the function. The ECOs add new cells into room reserved at their two sites instead.
 

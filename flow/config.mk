@@ -31,6 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN = 2.16
+
 export MACRO_EDGE_KEEPOUT = 10
 export MACRO_CHANNEL = 12
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -47,6 +48,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fences.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Report the ECO path groups after each stage that times the design
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/eco_groups.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/eco_groups.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/eco_groups.tcl
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 2

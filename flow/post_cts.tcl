@@ -67,3 +67,6 @@ report_tns
 
 # Check the flavours after the repair
 source [file join [file dirname [info script]] flavours.tcl]
+
+# Report the ECO path groups
+source [file join [file dirname [info script]] eco_groups.tcl]
