@@ -15,3 +15,6 @@ extract_parasitics -ext_model_file $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Report the ECO path groups
+source [file join [file dirname [info script]] .. flow eco_groups.tcl]

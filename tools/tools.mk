@@ -63,7 +63,7 @@ endef
 
 define run_stage
 	$(LAYOUT_MAKE) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
-	grep -h -E "^(worst slack|tns|flavours:)|GRT-901[01]|RCX-091[01]|Number of violations =|Total wire length =|IR drop" \
+	grep -h -E "^(worst slack|tns|flavours:|eco groups:)|GRT-901[01]|RCX-091[01]|Number of violations =|Total wire length =|IR drop" \
 	  $(LAYOUT_DIR)/$(1).log | tail -8 || true
 endef
 
