@@ -23,6 +23,11 @@ MACRO_GAP = 0.072
 # their westmost flop, since both ends need a stripe that reaches west.
 SCAN_PIN_REACH = 60.0
 SLVT_SHARE = 28.0
+# The second ECO places about 100 gates beside the bank arbiters, so their bins keep room
+DENSITY_BIN = 10.0
+ARBITER_DENSITY = 70.0
+ARBITER = re.compile(r"^u_block_store\.g_bank\[\d\]\.u_arbiter\.")
+EAST_SLICES = 40.0
 PIN_TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
@@ -476,6 +481,58 @@ def check_scan(design, masters, chains, required):
     expect(not bare, f"every scan output driven by a buffer of its own{' (not chain ' + ', '.join(bare) + ')' if bare else ''}")
 
 
+def check_density(design, masters, core):
+    """Placement density in square bins, the free area being what the macros leave."""
+    say("density")
+    dbu = design["dbu"]
+    step = round(DENSITY_BIN * dbu)
+    columns = (core[2] - core[0] + step - 1) // step
+    rows = (core[3] - core[1] + step - 1) // step
+    cells = [[0.0] * rows for _ in range(columns)]
+    free = [[(min(core[2], core[0] + (c + 1) * step) - core[0] - c * step) *
+             (min(core[3], core[1] + (r + 1) * step) - core[1] - r * step) / (dbu * dbu)
+             for r in range(rows)] for c in range(columns)]
+    arbiter_bins = set()
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or component["location"] is None:
+            continue
+        x, y = component["location"][:2]
+        width, height = (round(size * dbu) for size in master["size"])
+        if master["class"] == "BLOCK":
+            # Take the macro's footprint out of the free area of every bin it covers
+            for c in range(max(0, (x - core[0]) // step), min(columns, (x + width - core[0]) // step + 1)):
+                for r in range(max(0, (y - core[1]) // step), min(rows, (y + height - core[1]) // step + 1)):
+                    left, bottom = core[0] + c * step, core[1] + r * step
+                    overlap_x = max(0, min(x + width, left + step) - max(x, left))
+                    overlap_y = max(0, min(y + height, bottom + step) - max(y, bottom))
+                    free[c][r] -= overlap_x * overlap_y / (dbu * dbu)
+            continue
+        if PHYSICAL.match(component["master"]):
+            continue
+        column = min(columns - 1, max(0, (x + width // 2 - core[0]) // step))
+        row = min(rows - 1, max(0, (y + height // 2 - core[1]) // step))
+        cells[column][row] += master["size"][0] * master["size"][1]
+        if ARBITER.match(plain(name)):
+            arbiter_bins.add((column, row))
+
+    def density(column, row):
+        return 100.0 * cells[column][row] / free[column][row]
+
+    usable = [(c, r) for c in range(columns) for r in range(rows) if free[c][r] >= 0.25 * DENSITY_BIN ** 2]
+    densest = max(usable, key=lambda bin: density(*bin))
+    say(f"densest {DENSITY_BIN:.0f} um bin {density(*densest):.0f}% at "
+        f"({core[0] / dbu + densest[0] * DENSITY_BIN:.0f}, {core[1] / dbu + densest[1] * DENSITY_BIN:.0f}) um")
+    east = [bin for bin in usable if core[2] - (bin[0] + 1) * step < round(EAST_SLICES * dbu)]
+    east_cells = sum(cells[c][r] for c, r in east)
+    east_free = sum(free[c][r] for c, r in east)
+    say(f"output slices, east {EAST_SLICES:.0f} um: density {100.0 * east_cells / east_free:.0f}%")
+    expect(bool(arbiter_bins), f"bank arbiter registers found ({len(arbiter_bins)} bins)", key="arbiter_density")
+    worst = max((density(*bin) for bin in arbiter_bins if bin in usable), default=0.0)
+    expect(worst < ARBITER_DENSITY, f"bins of the bank arbiters at most {worst:.0f}% dense, below {ARBITER_DENSITY:.0f}%",
+           key="arbiter_density")
+
+
 def check_flavours(design):
     say("flavours")
     counts = {"L": 0, "R": 0, "SL": 0}
@@ -519,6 +576,7 @@ def main():
     check_macros(design, masters, settings, core)
     check_pins(design)
     check_scan(design, masters, arguments.chains, arguments.scan)
+    check_density(design, masters, core)
     check_flavours(design)
 
     # A listed item that no longer fails must leave the list
