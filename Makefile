@@ -83,10 +83,12 @@ $(VIEWS_DIR)/srr_views.sdc: constraints/srr_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Layout picture of the placed block for the README
-picture: $(PLACED_DEF)
-	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+# Layout picture of the finished block for the README, drawn at 0.25 um a pixel so that the cells
+# show, and scaled down with ImageMagick
+picture: $(FINAL_DEF)
+	PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/layout.png -resize 560x doc/layout.png
 
 # Everything that CI runs, the layout through detailed routing and the final report
 ci: lint model-test bench mutants xcheck early check-floorplan check-route scan-sim eqcheck

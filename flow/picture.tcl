@@ -15,4 +15,7 @@ save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(PICTURE_PNG)
