@@ -161,6 +161,26 @@ Floorplan
 
 The die is a rectangle 1.25 times as tall (south to north) as wide. The core is sized at the floorplan from the synthesized area with scan flops and the macros at 56% utilization, and is fixed at RTL freeze.
 
+At RTL freeze the netlist holds 14,726 um2 of standard cells, counted with every flop at the size of its scan twin, and the 25 macros take 21,570 um2 (run r04). At 56% that asks for 64,550 um2 of core. Rounded up to whole sites of 0.054 um and to pairs of 0.270 um rows at an aspect of 1.25, the core is 4,217 sites by 1,056 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width x height (um)
+     - Area (um2)
+     - Note
+   * - Core
+     - 227.718 x 285.120
+     - 64,927
+     - aspect 1.252, 55.9% at the floorplan
+   * - Die
+     - 232.038 x 289.440
+     - 67,161
+     - core margin 2.16 um on every side
+
+The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a later netlist keeps it.
+
 .. code-block:: text
 
              north: l2_out pins, stage-2 band
@@ -219,4 +239,11 @@ Size estimate
    * - Total
      - 77,000
 
-Each prefetch entry adds about 3,500 cells over the six engines. The cells are counted at the first synthesis with scan flops and clock gates, and ``PREFETCH_DEPTH`` is then set within 1 to 7 to come nearest to 85,000. The record of that count is in runs/.
+Each prefetch entry adds about 3,500 cells over the six engines. The cells are counted at the first synthesis with scan flops and clock gates, and ``PREFETCH_DEPTH`` is then set within 1 to 7 to come nearest to 85,000.
+
+The first synthesis gave 61,418 cells at depth 6 and 63,419 at depth 7, and one entry added about 2,000 cells, so depth 7, the top of the accepted range, comes nearest (run r01). At RTL freeze the block synthesizes to 70,825 cells with 27,807 registers at depth 7 (run r04), about 14,000 short of the estimate. No logic is added to make up the difference.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that the README names, with the outline above. A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their own patches and scripts.

@@ -32,6 +32,10 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN = 2.16
 
+# Outline fixed at RTL freeze: a core of 227.718 x 285.120 um in a die of 232.038 x 289.440 um
+export CORE_SITES = 4217
+export CORE_ROWS = 1056
+
 export MACRO_EDGE_KEEPOUT = 10
 export MACRO_CHANNEL = 12
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

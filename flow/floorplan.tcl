@@ -29,6 +29,12 @@ set margin $::env(CORE_MARGIN)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_target / $aspect) / $site_width))}]
 set rows [expr {2 * int(ceil($sites * $site_width * $aspect / (2 * $row_height)))}]
+
+# Keep the outline of the RTL freeze, where it is set
+if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
+  set sites $::env(CORE_SITES)
+  set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * [$site getWidth] / double($dbu)}]
 set core_height [expr {$rows * [$site getHeight] / double($dbu)}]
 set die_width [expr {$core_width + 2 * $margin}]
