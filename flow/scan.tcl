@@ -230,7 +230,7 @@ proc scan_buffer_tree {net master fanout prefix} {
       }
       set name ${prefix}_${level}_$count
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach inst $group {
         foreach iterm [dict get $by_inst $inst] {
           $iterm disconnect
