@@ -13,6 +13,7 @@ from srr_model import (BLOCKS, ENGINES, KIND_CONFIG, KIND_DRAW, KIND_PASS, KIND_
                        KIND_WRITE, SrrModel, bank_of, bucket_of, merge_words)
 
 ALL_WORDS = 0xFF
+LONE_ENDS = 24
 FULL = (0, 0, 15, 15)
 EMPTY = (5, 0, 4, 0)
 
@@ -267,10 +268,11 @@ def case_basic(seed):
 
 
 def workload_pass(case, builder, draws, pick_blocks):
-    """Draw a first full draw with every block fresh, then draws that each change three blocks."""
+    """Draw over columns 0 to 3 and rows 0 to 2, first with every block fresh and then with three
+    changed blocks per draw. Rows from 3 on stay empty."""
     for block in range(BLOCKS):
         builder.write(block, case.fresh())
-    builder.draw(FULL)
+    builder.draw((0, 0, 3, 2))
 
     for number in range(1, draws):
         for block in pick_blocks(number):
@@ -289,9 +291,10 @@ def tile_plan(bins, engines, tiles_per_engine):
 
 
 def case_workload(seed):
-    case = Case("workload", seed, "throughput pass, one engine alone and then all six back to back")
-    case.config(0, 4, 3, 0)
+    case = Case("workload", seed, "throughput pass, one engine alone, all six back to back, then lone tile ends")
+    case.config(0, 4, 4, 0)
     bins = [16 * y + x for y in range(3) for x in range(4)]
+    empty_bins = [16 * 3 + x for x in range(4)]
 
     # Pass with three changed blocks per draw
     def pick(number):
@@ -314,6 +317,16 @@ def case_workload(seed):
     replies = case.tiles(tile_plan(bins, range(ENGINES), 3), "all")
     expect(min(changed_counts(replies)) >= 3, "workload: token with fewer than three blocks")
     case.wait()
+
+    # One engine at a time, a tile and then lone tile ends from row 3, which no draw covers. Only
+    # one engine sends them at once, because each costs a heads read and the table gives one a cycle.
+    expect(not any(active.chains[bin_number] for bin_number in empty_bins), "workload: row 3 must stay empty")
+    for engine in range(ENGINES):
+        requests = [(engine, bins[(5 * engine + 1) % len(bins)])]
+        requests += [(engine, empty_bins[number % len(empty_bins)]) for number in range(LONE_ENDS)]
+        replies = case.tiles(requests, f"ends{engine}")
+        expect(min(changed_counts(replies)) >= 3, f"workload: engine {engine} token with fewer than three blocks")
+        case.wait()
     return case
 
 
