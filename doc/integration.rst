@@ -31,6 +31,8 @@ Each core link sends a draw token for every draw in the requested bin, then a ti
 Physical
 --------
 
+The die is 232.038 x 289.440 um and is fixed from RTL freeze on. Pins sit on the four edges as below.
+
 .. list-table::
    :header-rows: 1
 
