@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from open_items import Checks
+
 WEST = ("s_axis_", "tile_req_", "m_status_", "clk", "rst_n", "scan_en", "scan_in", "scan_out")
 EAST = ("m_core",)
 SOUTH = ("l2_in_", "fabric_clk", "fabric_rst_n")
@@ -19,7 +21,7 @@ ROW_HEIGHT = 0.27
 MACRO_GAP = 0.072
 # Wire from a scan pin to the end of its chain, beyond the way in from the west edge to the chain's
 # westmost flop. The south-west of the core holds macros and only stray flops, so the southern
-# chains turn 120 to 170 um from the edge, depending on the placement, and up to 50 um east of
+# chains turn 120 to 170 um from the edge, depending on the placement, and 40 to 85 um east of
 # their westmost flop, since both ends need a stripe that reaches west.
 SCAN_PIN_REACH = 60.0
 SLVT_SHARE = 28.0
@@ -35,38 +37,9 @@ PIN_TURNS = {
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
-failures = []
-listed = set()
-checked = set()
-opened = set()
-
-
-def say(message):
-    print(f"check_floorplan: {message}", flush=True)
-
-
-def expect(condition, message, key=None):
-    if key:
-        checked.add(key)
-    if condition:
-        say(f"ok    {message}")
-    elif key in listed:
-        say(f"OPEN  {message} (floorplan_{key} in signoff/pending)")
-        opened.add(key)
-    else:
-        say(f"MISS  {message}")
-        failures.append(message)
-
-
-def read_pending(path):
-    """Keys of this check's open items: rows 'floorplan_KEY reason' of the pending list."""
-    keys = set()
-    if os.path.exists(path):
-        for line in open(path):
-            match = re.match(r"^floorplan_(\w+)\s+\S", line)
-            if match:
-                keys.add(match.group(1))
-    return keys
+checks = Checks("check_floorplan", "floorplan")
+say = checks.say
+expect = checks.expect
 
 
 def plain(name):
@@ -208,7 +181,7 @@ def check_outline(design, masters, settings):
     for component in design["components"].values():
         master = masters.get(component["master"])
         if master is None:
-            failures.append(f"no LEF for {component['master']}")
+            checks.fail(f"no LEF for {component['master']}")
             continue
         area = master["size"][0] * master["size"][1]
         if master["class"] == "BLOCK":
@@ -570,7 +543,7 @@ def main():
     design = read_def(arguments.def_file)
     say(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
 
-    listed.update(read_pending(arguments.pending))
+    checks.read_pending(arguments.pending)
     check_settings(settings)
     core = check_outline(design, masters, settings)
     check_macros(design, masters, settings, core)
@@ -579,15 +552,7 @@ def main():
     check_density(design, masters, core)
     check_flavours(design)
 
-    # A listed item that no longer fails must leave the list
-    for key in sorted((listed & checked) - opened):
-        failures.append(f"floorplan_{key} is listed in signoff/pending but passes")
-        say(f"MISS  floorplan_{key} is listed in signoff/pending but passes")
-    if failures:
-        say(f"FAIL, {len(failures)} misses")
-        return 1
-    say("PASS")
-    return 0
+    return checks.finish()
 
 
 if __name__ == "__main__":
