@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r05); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -34,3 +34,30 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - -13.2 (ideal clocks)
      - n/a
      - core 224.3 x 280.8 um, 57.9% utilization
+   * - :doc:`r03_first_route`
+     - a8873ca
+     - GDS, sign-off stopped in DRC
+     - -23.6 (sign-off -32.6)
+     - +62.5
+     - -36.2
+     - +10.0 (sign-off +9.6)
+     - 306 over adjusted capacity, none over the tracks / 0
+     - 40,530 um2 (63%), 115,314 cells
+   * - :doc:`r04_routed_closure`
+     - 9fa3155 flow, 13409ac RTL
+     - GDS, sign-off stopped after timing
+     - +17.1 (sign-off +13.9)
+     - +112.1
+     - 0
+     - +10.0 (sign-off +9.7)
+     - 549 over adjusted capacity, none over the tracks / 0
+     - 40,914 um2 (63%), 119,288 cells
+   * - :doc:`r05_full_signoff`
+     - c7f6c22, then 12ce73a
+     - GDS and the whole sign-off (SIGNOFF OPEN)
+     - +17.1 (sign-off +13.9)
+     - +112.1 (sign-off +104.8)
+     - 0
+     - +10.0 (sign-off +9.7)
+     - 549 over adjusted capacity, none over the tracks / 0
+     - 40,914 um2 (63%), 119,288 cells
