@@ -173,8 +173,8 @@ LAST_STAGE ?= $(lastword $(wildcard $(addprefix $(LAYOUT_RESULTS)/,3_place.odb 4
 EQUIV_STAGE ?= $(LAST_STAGE)
 EQUIV_WALL_S ?= 3600
 
-.PHONY: eqcheck
-eqcheck:
+.PHONY: equivalence
+equivalence:
 	test -n "$(EQUIV_STAGE)" || (echo "eqcheck: no layout stage yet"; exit 1)
 	test -f $(SYNTH_DIR)/stages/hints.lec || (echo "eqcheck: no synthesis stages in $(SYNTH_DIR)"; exit 1)
 	set -e; dir=$$(realpath -m $(BUILD_DIR)/equiv); rm -rf $$dir; mkdir -p $$dir/inputs; \
