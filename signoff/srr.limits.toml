@@ -114,3 +114,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tile_first_beat_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: die 232.038 x 289.440 um, derived at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 67160.0
+max = 67162.0
