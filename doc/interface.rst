@@ -231,7 +231,7 @@ A tile request that was accepted before replay closed is served in full first. Y
 Words 1 and 2 are then accepted. A header whose ``tlast`` comes on word 0 or word 1 is taken as a pass without a configuration: it is taken when the conditions hold, runs the sweep, marks all blocks dirty and completes with the bad-record and no-configuration flags. Its pass id is word 1, or 0 when word 1 was not sent. When word 2 has been transferred the block:
 
 - copies the configuration named by word 2 (grid width, grid height, ``base_version``, ``restart_versions``) into pass registers used by this pass's binning and replay. If the entry is not valid, the pass has no configuration: its grid is 0 x 0, every draw of the pass is dropped before lookup, its state writes are still applied, and it completes with the no-configuration flag.
-- clears the heads-and-tails table in a sweep of 256 cycles. ``s_axis_tready`` stays low during the sweep.
+- clears the heads table in a sweep of 256 cycles. ``s_axis_tready`` stays low during the sweep.
 - invalidates every engine's sent vector.
 - marks all 32 state blocks dirty, so the first draw of the pass looks up every block. A block that was clean has its current and pending slots exchanged as it is marked, so that its pending slot holds its latest data.
 - if ``restart_versions`` is set (and the configuration is valid), clears the block-store index during the same sweep and restarts version allocation at ``base_version``.
@@ -248,6 +248,8 @@ Draws and compaction
 A draw takes the current state. At a draw, every dirty block is compacted in ascending block order, one block per cycle: its pending slot becomes its current slot, the block is looked up in the dictionary (`Versions`_), and its version enters the current reference vector, which holds one 10-bit version for each of the 32 blocks. The block is then clean. A block that is not dirty keeps the version it had.
 
 The stream stalls during compaction, so a state write that follows a draw is applied after that draw's compaction and the draw uses the state from before the write. When the last lookup of the draw has resolved, the draw gets the next draw number of the pass (0 to 255), its reference vector is stored under that number, and one link is appended to the chain of every bin that it covers, in ascending bin order. The next draw's compaction starts only after the previous draw has been handed to binning, so binning of one draw overlaps the state writes and the compaction of the next.
+
+Binning takes exactly one cycle per covered bin. A draw is handed to binning in the cycle after its last lookup resolves, or later, in the cycle in which the bin writer takes the last bin of the draw before it (the cycle after the hand-off when that draw covers no bin). The compaction of a draw starts only after the draw before it has been handed to binning. So the stream is held at a draw beyond its own dirty blocks only while the bin writer is still binning the draw two before it. For example, when a full-grid draw (256 bins) is handed to binning at cycle h and is followed by two short draws, the first of them is handed over at cycle h + 256, and the compaction of the second starts only after that.
 
 Versions
 ~~~~~~~~

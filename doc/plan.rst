@@ -26,7 +26,7 @@ Units
      - 8 x fakeram_256x128
    * - ``bin_writer``
      - Reference-vector store, link allocation and per-bin chains, table read ports for the engines
-     - reference store: 3 x fakeram_256x128; link pool: 8 x fakeram7_256x32; heads and tails: 1 x fakeram7_256x32
+     - reference store: 3 x fakeram_256x128; link pool: 8 x fakeram7_256x32; heads: 1 x fakeram7_256x32
    * - ``replay_walk`` (x6)
      - Tile request port, chain walk, sent vector, changed mask, draw tokens, block fetches
      - none
@@ -75,14 +75,27 @@ Memories
      - 2,048 x 32
      - macro = link[2:0], word = link[10:3]
      - [7:0] draw, [18:8] next, [19] last
-   * - Heads and tails
+   * - Heads
      - 256 x 32
      - bin
-     - [31] valid, [10:0] head, [21:11] tail, [29:22] tail draw
+     - [31] valid, [10:0] head, other bits zero
 
 The bank function is one-to-one with the word address, because v[1:0] can be recovered from the bank and v[9:2]. It spreads the power-of-two strides of ascending allocation over all four banks, which a plain v[1:0] does not (draws that change blocks 4, 8 and 12 would otherwise land in one bank).
 
-The tail draw is kept in the heads word so that appending a link rewrites the old tail link without reading it first. Binning one bin is then one heads read and, in the next cycle, one heads write and at most two link writes.
+Bin writer
+----------
+
+The bin writer takes one covered bin per cycle. Each bin's tail state (a valid bit, the tail link and the tail's draw, 20 bits) is held in registers, 256 entries in all, because a read and a write of a single-port table for every bin would cost two cycles a bin. The heads macro (``u_heads``) keeps only the heads, which replay reads as before.
+
+A draw is taken with its rectangle, and the bins are walked in ascending order, one a cycle. In each step the bin's tail entry is read, and at the clock edge that ends the step it is overwritten with the new link and the draw. The next bin, also the first bin of the next draw, therefore reads the updated entry, and no forwarding is needed. The step also loads a write stage, which issues in the next cycle:
+
+- the new link's word, ``{last = 1, next = 0, draw}``, at the new link,
+- if the bin had no tail, the heads word ``{valid = 1, head = new link}``,
+- if it had one, the old tail's word rewritten as ``{last = 0, next = new link, tail draw}``. The tail's draw comes from the entry, so the old word is never read.
+
+The new link and the old tail can fall in the same link-pool macro (consecutive full-grid draws put every old tail in the new link's macro). The new link's write always goes first, and the tail write then waits in a one-entry buffer of its macro, which writes in the next cycle in which no new link goes to that macro. New links advance through the eight macros one per step, so a buffered write always finds a free cycle within one step, unless further tail writes keep landing on the same macro. When the buffer of the macro that the next new link will use still holds a write, the walk stops for one cycle, in which that buffer drains. This stop never occurs when the tails of consecutive bins lie in different macros, as in the workload and in repeated full-grid draws.
+
+The next draw is taken in the cycle of the last step of the one before, so binning is exactly one cycle per covered bin across draws, and a draw that covers no bin takes one cycle. The tail entries' valid bits are cleared at a core reset and at each pass start, and the header sweep still clears the heads. The writer is idle, for completion and the next header, only when no draw is held, the write stage is empty and every buffer has drained. Replay never overlaps binning, so the engines' table reads meet no binning write.
 
 Throughput and latency
 ----------------------
@@ -193,7 +206,7 @@ The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a lat
     +----------------------------------------------------+
              south: l2_in pins, stage-1 band
 
-Data flows west to east. The capture unit and the state store sit behind the west pins, with the index macros between them and the block store. The eight block-store macros stand in two mirrored column pairs with their pin edges facing the channels that hold the bank registers and arbiters, and the crossbar and the dictionary compare sit in the middle of that field, where the banks' outputs meet. East of it, the reference store, link pool and heads-and-tails table stand beside the six walk units, and the six output slices stack along the east edge behind their core-link pins.
+Data flows west to east. The capture unit and the state store sit behind the west pins, with the index macros between them and the block store. The eight block-store macros stand in two mirrored column pairs with their pin edges facing the channels that hold the bank registers and arbiters, and the crossbar and the dictionary compare sit in the middle of that field, where the banks' outputs meet. East of it, the reference store, link pool and heads table stand beside the six walk units, and the six output slices stack along the east edge behind their core-link pins.
 
 Macros are placed by script from queries on their instance names, on the placement grid, in R0 or MY only. Every pin edge faces a channel of at least 12 um, and no macro comes within 10 um of the south or north edge, where the pass-through bands lie. Signals route on M1 to M7. The pass-through pins sit at a uniform pitch over the middle of the south and north edges, with bit n at the same x on both.
 
