@@ -110,3 +110,38 @@ Second review
      - medium
      - A port-open register keeps every core handshake flop closed from the sampled pin until the last reset stage has released.
      - Bench ``reset_core`` (a one-cycle reset with an access in every cycle).
+
+Bin writer review
+-----------------
+
+The bin writer of one covered bin per cycle was reviewed from the requirements, the plan and :doc:`interface` before its RTL was written, on these cases: a bin covered by two consecutive draws, two full-grid draws in a row, link-pool exhaustion in mid-draw, a core reset in mid-binning, the header sweep and a pass without a configuration, and a tile whose bin was covered only in an earlier pass. The last four worked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR17
+     - Draws 0 and 1 cover the full grid and draw 2 covers bin 255 only. The old tail 255 waits in the buffer of macro 7 while link 511 is written, and in the next cycle the tail write of link 511 goes straight to macro 7 as the buffer drains. Two writes meet on one single-port macro, and bin 255 loses draw 1 or draw 2.
+     - high
+     - Each macro takes one write a cycle in a fixed order: new link, buffered write, tail write from the write stage. A tail write that loses goes into the buffer, which drains and refills in the same cycle.
+     - Bench ``binrate`` (full-grid draws followed by one-bin draws at bin 255, and a column drawn over an 8-bin-wide rectangle) and ``random``.
+   * - DR18
+     - Draw 0 covers x 0 to 7 and y 0 to 8, so every bin of column 0 has its tail in macro 0, and draw 1 is that column. From the second step the buffer of macro 0 holds one tail a cycle, and when draw 1's ninth bin allocates link 80 in macro 0 the buffer still holds a write. Without a wait the buffer takes a second write, and with the wait the plan's one cycle per bin is not exact.
+     - medium
+     - A step waits one cycle when the buffer of its new link's macro would still hold a write at the next edge, decided from the write stage and the buffers. The wait holds the tail entry, the link counter and the next draw's hand-over. :doc:`interface` states when the cycle is added.
+     - Bench ``binrate`` (the column case) and ``random``.
+   * - DR19
+     - Draw A covers one bin and draw B has two dirty blocks, and draw C follows at once. C's compaction starts only after B is handed over, which waits for B's lookups, so C is held beyond its own blocks although A's binning ended long before. The stated hold rule names binning alone.
+     - medium
+     - :doc:`interface` names both causes of a hold: the lookups of the draw before, and the binning of the draw before that. The bench's rate cases separate their draws by state writes, so that only binning holds the stream.
+     - Bench ``binrate`` and ``workload`` (``capture_blocks_per_cycle``).
+   * - DR20
+     - The tails move from the heads-and-tails macro into 5,120 flops, which the size table and the outline fixed at RTL freeze do not allow for. The fixed core then starts near 60% instead of 56%.
+     - medium
+     - The plan gives the reason for the registers (one table port cannot bin at one bin per cycle), keeps the 25 macros and the heads in the 256 x 32 macro, remeasures the sizes and reports the starting utilization of the new netlist in the fixed outline. The outline stays as the specification's die-area limit fixes it.
+     - Synthesis and placement of the new netlist (size table of the plan, floorplan check), and sign-off's die-area goal.

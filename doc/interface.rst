@@ -249,7 +249,9 @@ A draw takes the current state. At a draw, every dirty block is compacted in asc
 
 The stream stalls during compaction, so a state write that follows a draw is applied after that draw's compaction and the draw uses the state from before the write. When the last lookup of the draw has resolved, the draw gets the next draw number of the pass (0 to 255), its reference vector is stored under that number, and one link is appended to the chain of every bin that it covers, in ascending bin order. The next draw's compaction starts only after the previous draw has been handed to binning, so binning of one draw overlaps the state writes and the compaction of the next.
 
-Binning takes exactly one cycle per covered bin. A draw is handed to binning in the cycle after its last lookup resolves, or later, in the cycle in which the bin writer takes the last bin of the draw before it (the cycle after the hand-off when that draw covers no bin). The compaction of a draw starts only after the draw before it has been handed to binning. So the stream is held at a draw beyond its own dirty blocks only while the bin writer is still binning the draw two before it. For example, when a full-grid draw (256 bins) is handed to binning at cycle h and is followed by two short draws, the first of them is handed over at cycle h + 256, and the compaction of the second starts only after that.
+A draw is handed to binning when two things hold: its lookups have resolved, which is some cycles after its last dirty block is compacted because the dictionary's lookup pipeline and its queued writes must drain, and the bin writer has taken the last bin of the draw before it. The compaction of a draw starts only after the draw before it has been handed to binning. So the stream is held at a draw beyond its own dirty blocks only while the draw before it has not been handed over, either because its lookups are still in the dictionary or because the bin writer is still binning the draw before that one. When draws are far enough apart for their lookups to resolve (as in a stream whose draws are separated by a state write or more), only binning can hold the stream.
+
+Binning takes one cycle per covered bin. The bin writer takes the next draw in the cycle in which it takes the last bin of the draw before it, or in the cycle after the hand-over when that draw covers no bin. One further cycle can be added in a rare pattern, at most once in eight bins, when the chains of nine or more consecutive bins of a draw end in links that lie in one link-pool macro (links k with equal k mod 8). Full-grid draws never add a cycle. For example, when a full-grid draw (256 bins) is handed to binning at cycle h and is followed by two short draws, the first of them is handed over at cycle h + 256 at the earliest, and the compaction of the second starts only after that.
 
 Versions
 ~~~~~~~~

@@ -93,9 +93,13 @@ A draw is taken with its rectangle, and the bins are walked in ascending order, 
 - if the bin had no tail, the heads word ``{valid = 1, head = new link}``,
 - if it had one, the old tail's word rewritten as ``{last = 0, next = new link, tail draw}``. The tail's draw comes from the entry, so the old word is never read.
 
-The new link and the old tail can fall in the same link-pool macro (consecutive full-grid draws put every old tail in the new link's macro). The new link's write always goes first, and the tail write then waits in a one-entry buffer of its macro, which writes in the next cycle in which no new link goes to that macro. New links advance through the eight macros one per step, so a buffered write always finds a free cycle within one step, unless further tail writes keep landing on the same macro. When the buffer of the macro that the next new link will use still holds a write, the walk stops for one cycle, in which that buffer drains. This stop never occurs when the tails of consecutive bins lie in different macros, as in the workload and in repeated full-grid draws.
+The new link and the old tail can fall in the same link-pool macro (consecutive full-grid draws put every old tail in the new link's macro). Each macro therefore has a one-entry buffer for tail writes and takes at most one write a cycle, in this order: the new link, then the buffered write, then a tail write from the write stage. A tail write that loses goes into the buffer, which can drain and take the next write in the same cycle. New links advance through the eight macros one per step, so a buffer normally drains in the cycle after it is loaded.
 
-The next draw is taken in the cycle of the last step of the one before, so binning is exactly one cycle per covered bin across draws, and a draw that covers no bin takes one cycle. The tail entries' valid bits are cleared at a core reset and at each pass start, and the header sweep still clears the heads. The writer is idle, for completion and the next header, only when no draw is held, the write stage is empty and every buffer has drained. Replay never overlaps binning, so the engines' table reads meet no binning write.
+A buffer stays full only while the tails of consecutive steps keep landing in its macro. If the buffer of the macro that the next new link will use would still hold a write at the next clock edge, the step waits one cycle, in which every buffer drains, because that cycle issues no new link. This is decided from the write stage and the buffers alone, never from the tail read. A wait needs the tails of at least nine consecutive steps in one macro (for example a one-bin-wide column drawn over a wider rectangle whose rows are a multiple of eight links apart), and at most one falls in every eight steps. Full-grid draws, repeated or not, never wait. A wait holds every part of the step: the tail entry, the write stage, the link counter and the hand-over of the next draw.
+
+The next draw is taken in the cycle of the last step of the one before, so binning takes one cycle per covered bin, plus any waits, and a draw that covers no bin takes one cycle. The tail entries' valid bits are cleared at a core reset and when a pass header is taken (never at its word 0, which can arrive while the last pass is still being binned), and the header sweep still clears the heads. The writer is idle, for completion and the next header, only when no draw is held, the write stage is empty and every buffer has drained. Replay never overlaps binning, so the engines' table reads meet no binning write.
+
+The tails move out of the heads-and-tails macro because the capture rate of one block per cycle needs binning at one bin per cycle on the workload, and a single-port table gives one access a cycle. The block keeps its 25 macros, and the 256 x 32 macro keeps the heads. The 5,120 tail flops and their read multiplexer add about 2,500 um2 of cells, which the outline fixed at RTL freeze takes at a higher starting utilization (see `Floorplan`_).
 
 Throughput and latency
 ----------------------

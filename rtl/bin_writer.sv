@@ -38,13 +38,17 @@ module bin_writer
 
   // Draw handshake
   logic busy;
-  logic phase;
-  logic write_pending;
+  logic step;
+  logic stall;
+  logic last_bin;
   logic accept;
+  logic stage_valid;
+  logic [LINK_MACROS-1:0] buffer_valid;
 
-  assign bin_ready = ~busy & ~write_pending;
+  // The next draw is taken in the cycle of the last step of the one before.
+  assign bin_ready = ~busy | (last_bin & ~stall);
   assign accept = bin_valid & bin_ready;
-  assign idle = bin_ready & ~bin_valid;
+  assign idle = ~busy & ~bin_valid & ~stage_valid & ~|buffer_valid;
 
   // Clip the rectangle to the grid
   logic [3:0] rect_x_min;
@@ -83,34 +87,25 @@ module bin_writer
     y_last <= y_clipped;
   end
 
-  // Binning steps of two cycles
-  logic read_stage;
-  logic write_stage;
-  logic step;
-  logic [3:0] x;
-  logic [3:0] y;
-  logic row_end;
-  logic last_bin;
+  // Walk the bins in ascending order, one a cycle
+  logic [3:0]          x;
+  logic [3:0]          y;
+  logic                row_end;
+  logic [BIN_BITS-1:0] bin;
 
-  assign read_stage = busy & ~phase;
-  assign step = busy & phase;
-  assign write_stage = write_pending & (phase | ~busy);
   assign row_end = x == x_last;
   assign last_bin = row_end & (y == y_last);
+  assign step = busy & ~stall;
+  assign bin = {y, x};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
-      phase <= 1'b0;
-      write_pending <= 1'b0;
     end else begin
       busy <= (accept & x_inside & y_inside) | (busy & ~(step & last_bin));
-      phase <= read_stage;
-      write_pending <= step | (write_pending & ~write_stage);
     end
   end
 
-  // Walk the bins in ascending order
   logic position_enable;
   logic position_gclk;
 
@@ -157,16 +152,55 @@ module bin_writer
     end
   end
 
-  // A bin's heads word is written back in the write cycle of the next step, while the
-  // next bin is read, so the word and its bin are held here for one step.
-  logic [31:0]          heads_data;
+  // Tail entries: valid, tail link and the tail's draw of every bin. An entry is read and
+  // overwritten in the same step, so the next bin always sees it updated.
+  logic [BINS-1:0]                 tail_valid;
+  logic [BINS-1:0][LINK_BITS-1:0]  tail_link;
+  logic [BINS-1:0][DRAW_BITS-1:0]  tail_draw;
+  logic                            tail_clear;
+
+  assign tail_clear = pass_start | ~core_rst_n;
+
+  for (genvar b = 0; b < BINS; b++) begin : g_tail
+    logic                 gclk;
+    logic                 entry_valid;
+    logic [LINK_BITS-1:0] entry_link;
+    logic [DRAW_BITS-1:0] entry_draw;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((step & (bin == BIN_BITS'(b))) | tail_clear),
+      .test_enable (scan_en),
+      .gated_clk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_valid <= ~tail_clear;
+      entry_link <= link;
+      entry_draw <= draw;
+    end
+
+    assign tail_valid[b] = entry_valid;
+    assign tail_link[b] = entry_link;
+    assign tail_draw[b] = entry_draw;
+  end
+
+  // Load the write stage with the step's table writes
   logic                 stage_gclk;
-  logic [BIN_BITS-1:0]  write_bin;
-  logic [LINK_BITS-1:0] write_link;
-  logic                 chain_valid;
-  logic [LINK_BITS-1:0] chain_head;
-  logic [LINK_BITS-1:0] chain_tail;
-  logic [DRAW_BITS-1:0] tail_draw;
+  logic [LINK_BITS-1:0] stage_link;
+  logic [DRAW_BITS-1:0] stage_draw;
+  logic [BIN_BITS-1:0]  stage_bin;
+  logic                 stage_chained;
+  logic [LINK_BITS-1:0] stage_tail_link;
+  logic [DRAW_BITS-1:0] stage_tail_draw;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= step;
+    end
+  end
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -176,25 +210,27 @@ module bin_writer
   );
 
   always_ff @(posedge stage_gclk) begin
-    write_bin <= {y, x};
-    write_link <= link;
-    chain_valid <= heads_data[31];
-    chain_head <= heads_data[10:0];
-    chain_tail <= heads_data[21:11];
-    tail_draw <= heads_data[29:22];
+    stage_link <= link;
+    stage_draw <= draw;
+    stage_bin <= bin;
+    stage_chained <= tail_valid[bin];
+    stage_tail_link <= tail_link[bin];
+    stage_tail_draw <= tail_draw[bin];
   end
 
-  // Heads and tails
+  // Heads
   logic [ENGINES-1:0]  head_grant;
   logic                heads_hold;
+  logic                head_write;
   logic [BIN_BITS-1:0] engine_bin;
   logic                heads_enable;
   logic                heads_write;
   logic [BIN_BITS-1:0] heads_address;
-  logic [31:0]         heads_word;
+  logic [31:0]         heads_data;
   logic [31:0]         heads_write_data;
 
-  assign heads_hold = sweep | read_stage | write_stage;
+  assign head_write = stage_valid & ~stage_chained;
+  assign heads_hold = sweep | head_write;
 
   table_arbiter u_head_arbiter (
     .clk        (clk),
@@ -212,24 +248,20 @@ module bin_writer
     end
   end
 
-  // A new chain starts at the new link
-  assign heads_word = {1'b1, 1'b0, draw, write_link, chain_valid ? chain_head : write_link};
   assign heads_enable = heads_hold | (|head_read_valid);
-  assign heads_write = sweep | write_stage;
+  assign heads_write = heads_hold;
 
   always_comb begin
     if (sweep) begin
       heads_address = sweep_address;
-    end else if (read_stage) begin
-      heads_address = {y, x};
-    end else if (write_stage) begin
-      heads_address = write_bin;
+    end else if (head_write) begin
+      heads_address = stage_bin;
     end else begin
       heads_address = engine_bin;
     end
   end
 
-  assign heads_write_data = sweep ? '0 : heads_word;
+  assign heads_write_data = sweep ? '0 : {1'b1, {(31 - LINK_BITS){1'b0}}, stage_link};
 
   sram_256x32 u_heads (
     .clk        (clk),
@@ -243,29 +275,68 @@ module bin_writer
   assign head_read_grant = head_grant;
   assign head_read_data = heads_data;
 
-  // New links are written in read cycles and old tails in write cycles, so the two
-  // link writes of a bin never meet in one macro.
-  logic                                 tail_stage;
-  logic [7:0]                           own_word;
-  logic [LINK_WORD_BITS-1:0]            link_word;
+  // Link pool. A step writes the new link and rewrites the old tail, which can fall in the same
+  // macro. The new link goes first, and the tail write then waits in its macro's buffer until
+  // a cycle with no new link there.
+  logic [LINK_MACROS-1:0]               buffer_valid_next;
   logic [LINK_MACROS-1:0][ENGINES-1:0]  link_grant;
   logic [LINK_MACROS-1:0][31:0]         link_data;
 
-  assign tail_stage = write_stage & chain_valid;
-  assign own_word = read_stage ? link[LINK_BITS-1:SELECT_BITS] : chain_tail[LINK_BITS-1:SELECT_BITS];
-  // The heads word keeps the tail's draw, so the old tail is rewritten without a read.
-  assign link_word = read_stage ? {1'b1, 11'd0, draw} : {1'b0, write_link, tail_draw};
-
   for (genvar m = 0; m < LINK_MACROS; m++) begin : g_link
-    logic [ENGINES-1:0] request;
-    logic               own;
-    logic [7:0]         engine_word;
+    logic                      new_here;
+    logic                      tail_here;
+    logic                      tail_held;
+    logic                      own;
+    logic [7:0]                own_word;
+    logic [LINK_WORD_BITS-1:0] own_data;
+    logic [7:0]                buffer_word;
+    logic [LINK_WORD_BITS-1:0] buffer_data;
+    logic                      buffer_gclk;
+    logic [ENGINES-1:0]        request;
+    logic [7:0]                engine_word;
+
+    assign new_here = stage_valid & (stage_link[SELECT_BITS-1:0] == m);
+    assign tail_here = stage_valid & stage_chained & (stage_tail_link[SELECT_BITS-1:0] == m);
+    assign tail_held = tail_here & (new_here | buffer_valid[m]);
+    assign buffer_valid_next[m] = (buffer_valid[m] & new_here) | tail_held;
+    assign own = new_here | buffer_valid[m] | tail_here;
+
+    always_comb begin
+      if (new_here) begin
+        own_word = stage_link[LINK_BITS-1:SELECT_BITS];
+        own_data = {1'b1, {LINK_BITS{1'b0}}, stage_draw};
+      end else if (buffer_valid[m]) begin
+        own_word = buffer_word;
+        own_data = buffer_data;
+      end else begin
+        own_word = stage_tail_link[LINK_BITS-1:SELECT_BITS];
+        own_data = {1'b0, stage_link, stage_tail_draw};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        buffer_valid[m] <= 1'b0;
+      end else begin
+        buffer_valid[m] <= buffer_valid_next[m];
+      end
+    end
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (tail_held),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_gclk)
+    );
+
+    always_ff @(posedge buffer_gclk) begin
+      buffer_word <= stage_tail_link[LINK_BITS-1:SELECT_BITS];
+      buffer_data <= {1'b0, stage_link, stage_tail_draw};
+    end
 
     for (genvar e = 0; e < ENGINES; e++) begin : g_request
       assign request[e] = link_read_valid[e] & (link_read_link[e][SELECT_BITS-1:0] == m);
     end
-
-    assign own = (read_stage & (link[SELECT_BITS-1:0] == m)) | (tail_stage & (chain_tail[SELECT_BITS-1:0] == m));
 
     table_arbiter u_arbiter (
       .clk        (clk),
@@ -288,10 +359,14 @@ module bin_writer
       .enable     (own | (|request)),
       .write      (own),
       .address    (own ? own_word : engine_word),
-      .write_data ({{(32 - LINK_WORD_BITS){1'b0}}, link_word}),
+      .write_data ({{(32 - LINK_WORD_BITS){1'b0}}, own_data}),
       .read_data  (link_data[m])
     );
   end
+
+  // Stop the walk for a cycle when the next new link's macro would still hold a buffered write,
+  // so that a buffer never has to take a second write.
+  assign stall = buffer_valid_next[link[SELECT_BITS-1:0]];
 
   always_comb begin
     link_read_grant = '0;

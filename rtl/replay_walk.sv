@@ -18,7 +18,7 @@ module replay_walk
   output logic                    head_read_valid,
   output logic [BIN_BITS-1:0]     head_read_bin,
   input  logic                    head_read_grant,
-  // The walk needs neither the tail fields of a heads word nor the spare bits of a link word.
+  // The walk reads neither the spare bits of a heads word nor those of a link word.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]             head_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
