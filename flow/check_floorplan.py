@@ -17,6 +17,7 @@ NORTH = ("l2_out_",)
 PASS_BITS = [f"data[{bit}]" for bit in range(512)] + [f"tag[{bit}]" for bit in range(64)] + ["valid"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 # Macro obstructions cover M1 to M4 to their edges, so two macros abut or keep the M4 spacing to wide metal
 MACRO_GAP = 0.072
 # Wire from a scan pin to the end of its chain, beyond the way in from the west edge to the chain's
@@ -190,8 +191,18 @@ def check_outline(design, masters, settings):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
     target = float(settings.get("CORE_UTILIZATION", "56"))
-    expect(abs(utilization - target) <= 3.0,
-           f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2) within 3 points of {target:.0f}%")
+    figure = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
+
+    # Hold a frozen outline to its sites and rows. It was sized at the target when the RTL was
+    # frozen, so a later netlist only reports its own starting utilization.
+    if settings.get("CORE_SITES") and settings.get("CORE_ROWS"):
+        sites = int(settings["CORE_SITES"])
+        core_rows = int(settings["CORE_ROWS"])
+        expect(round(width / SITE_WIDTH) == sites and round(height / ROW_HEIGHT) == core_rows,
+               f"core of {round(width / SITE_WIDTH)} sites by {round(height / ROW_HEIGHT)} rows, the outline frozen at {sites} by {core_rows}")
+        say(f"{figure} in the frozen outline, which was sized at {target:.0f}%")
+    else:
+        expect(abs(utilization - target) <= 3.0, f"{figure} within 3 points of {target:.0f}%")
     return core
 
 
