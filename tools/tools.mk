@@ -24,6 +24,20 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Cells and registers by unit, from a second synthesis that keeps the units as modules
+UNIT_MODULES ?= replay_out replay_walk block_store dictionary capture bin_writer passthrough status reset_ctrl
+UNIT_DIR ?= $(SYNTH_DIR)/units
+UNIT_REPORT ?= $(SYNTH_DIR)/units.rpt
+
+$(UNIT_REPORT): $(SYNTH_NETLIST) $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/unit_cells.tcl
+	mkdir -p $(UNIT_DIR)
+	SYNTH_THREADS=$(THREADS) SYNTH_UNITS="$(UNIT_MODULES)" $(GATESYN) $(TOOLS_DIR)/unit_cells.tcl $@ $(SYNTH_DIR)/synth.log \
+	  $(UNIT_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 || (tail -20 $(UNIT_DIR)/synth.log; exit 1)
+	cat $@
+
+.PHONY: unit-cells
+unit-cells: $(UNIT_REPORT)
+
 # Layout with the flow scripts, taking the netlist as it is, and with laypnr's repair of the routed
 # layout after detailed routing
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
