@@ -64,6 +64,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make place` | synthesis, and the floorplan and placement |
+| `make unit-cells` | cells and registers of each unit, set against the flat synthesis, in `build/base/synth/units.rpt` |
 | `make cts grt route final` | the later stages, each redone only when the content of its inputs changes |
 | `make signoff` | builds to GDS, runs the whole sign-off (about 36 GB with four jobs) and then the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC in `build/base/views` |
