@@ -60,6 +60,7 @@ module replay_walk
   logic  take_head;
   logic  take_end;
   logic  end_place;
+  logic  link_open;
   logic  link_full;
   logic  link_full_next;
 
@@ -111,12 +112,12 @@ module replay_walk
   logic                 walk_bin_gclk;
   logic                 walk_link_gclk;
 
-  assign walk_free = (walk_state == WALK_IDLE) | ((walk_state == WALK_END) & ~link_full);
+  assign walk_free = (walk_state == WALK_IDLE) | ((walk_state == WALK_END) & link_open);
   assign head_read_bin = port_bin;
   assign take_head = head_read_valid & head_read_grant;
   assign take_end = walk_free & port_valid & ~port_in_grid;
   assign take = take_head | take_end;
-  assign end_place = (walk_state == WALK_END) & ~link_full;
+  assign end_place = (walk_state == WALK_END) & link_open;
   assign link_read_link = walk_link;
 
   always_comb begin
@@ -215,6 +216,10 @@ module replay_walk
   logic                   issue;
 
   assign slot_empty = ~slot_wait & ~slot_full;
+
+  // A tile end in the link register passes into an empty slot at once, so the register takes the
+  // next tile end in the same cycle.
+  assign link_open = ~link_full | (link_end & slot_empty);
   assign ref_read_draw = link_field;
   assign slot_move = link_full & slot_empty & (link_end | ref_read_grant);
 
@@ -268,6 +273,7 @@ module replay_walk
   logic slot_full_held;
   logic head_request;
   logic link_request;
+  logic link_leaves;
   logic ref_request;
 
   assign link_taken = link_read_valid & link_read_grant;
@@ -277,11 +283,15 @@ module replay_walk
   // The head request as it stands next cycle unless the head read is granted now
   assign port_held = (port_valid & ~take_end) | accept;
   assign next_idle = walk_free & ~take_end;
-  assign next_end = ((walk_state == WALK_HEAD) & ~head_read_data[31]) | take_end | ((walk_state == WALK_END) & link_full);
-  assign head_request = port_held & port_in_grid_next & (next_idle | (next_end & ~link_full_next)) & ~take_head;
+  assign next_end = ((walk_state == WALK_HEAD) & ~head_read_data[31]) | take_end | ((walk_state == WALK_END) & ~link_open);
+  assign head_request = port_held & port_in_grid_next & (next_idle | (next_end & (~link_full_next | link_leaves))) & ~take_head;
 
-  // The link register is never loaded in the head and link states
-  assign link_request = (((walk_state == WALK_HEAD) & head_read_data[31]) | ((walk_state == WALK_LINK) & ~link_taken)) & ~link_kept;
+  // The link register is never loaded in the head and link states. A link word arrives two cycles
+  // after the request, so the request may go out while the register still holds a tile end that
+  // will pass into an empty slot in the next cycle.
+  assign link_leaves = link_end_next & ~slot_wait_next & ~slot_full_next;
+  assign link_request = (((walk_state == WALK_HEAD) & head_read_data[31]) | ((walk_state == WALK_LINK) & ~link_taken))
+                      & (~link_kept | link_leaves);
 
   // The reference request as it stands next cycle unless the reference read is granted now
   assign tile_end_move = link_full & slot_empty & link_end;
