@@ -20,9 +20,7 @@ ROW_HEIGHT = 0.27
 # Macro obstructions cover M1 to M4 to their edges, so two macros abut or keep the M4 spacing to wide metal
 MACRO_GAP = 0.072
 # Wire from a scan pin to the end of its chain, beyond the way in from the west edge to the chain's
-# westmost flop. The south-west of the core holds macros and only stray flops, so the southern
-# chains turn 120 to 170 um from the edge, depending on the placement, and 40 to 85 um east of
-# their westmost flop, since both ends need a stripe that reaches west.
+# westmost flop. A chain whose flops all lie east of the macros may start and end out there.
 SCAN_PIN_REACH = 60.0
 SLVT_SHARE = 28.0
 # The second ECO places about 100 gates beside the bank arbiters, so their bins keep room

@@ -62,6 +62,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 2
 
+# Every chain starts and ends among its share of the flops within this many um of its clock's
+# westmost flop, well inside the 60 um of scan pin reach that the floorplan check allows
+export SCAN_WEST_DEPTH = 30
+
 # Clock trees in LVT BUFx12. One call builds both trees, each from its own port, so that the gated
 # branches and the SRAM clock pins are balanced against the registers. The skew limit keeps the
 # tree from spending skew on data paths.

@@ -253,6 +253,9 @@ proc scan_buffer_tree {net master fanout prefix} {
 # stripes turns at the west side. The order starts at the westmost of these turns and wraps round
 # from the last stripe to the first, so that both of its ends lie at the west.
 proc scan_stripe_order {insts stripe_height} {
+  if {![llength $insts]} {
+    return [list 0 {}]
+  }
   set located [lmap inst $insts { list $inst {*}[$inst getLocation] }]
   set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
   set height [expr {[lindex $located end 2] - [lindex $located 0 2]}]
@@ -287,6 +290,53 @@ proc scan_stripe_order {insts stripe_height} {
     lappend order {*}[lmap item $part { lindex $item 0 }]
   }
   return [list $stripes $order]
+}
+
+# Rank at which to cut a list of located instances sorted from south to north. It takes the widest
+# gap in y within a quarter share of the given rank, so that a chain takes no stray flops from a
+# separate group, such as the other band of the fabric clock.
+proc scan_cut_rank {located rank share} {
+  set window [expr {$share / 4}]
+  set best $rank
+  set widest -1
+  set low [expr {max(1, $rank - $window)}]
+  set high [expr {min([llength $located] - 1, $rank + $window)}]
+  for {set cut $low} {$cut <= $high} {incr cut} {
+    set gap [expr {[lindex $located $cut 2] - [lindex $located [expr {$cut - 1}] 2]}]
+    if {$gap > $widest || ($gap == $widest && abs($cut - $rank) < abs($best - $rank))} {
+      set widest $gap
+      set best $cut
+    }
+  }
+  return $best
+}
+
+proc scan_distance {from to} {
+  lassign [$from getLocation] from_x from_y
+  lassign [$to getLocation] to_x to_y
+  return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+
+# Insert one order into another between the two neighbours where it adds the least wire. The ends
+# of the outer order stay the ends of the chain.
+proc scan_splice {outer inner} {
+  if {[llength $outer] < 2 || ![llength $inner]} {
+    return [concat $outer $inner]
+  }
+  set first [lindex $inner 0]
+  set last [lindex $inner end]
+  set best ""
+  set at 0
+  for {set index 0} {$index < [llength $outer] - 1} {incr index} {
+    set here [lindex $outer $index]
+    set next [lindex $outer [expr {$index + 1}]]
+    set cost [expr {[scan_distance $here $first] + [scan_distance $last $next] - [scan_distance $here $next]}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set at $index
+    }
+  }
+  return [concat [lrange $outer 0 $at] $inner [lrange $outer [expr {$at + 1}] end]]
 }
 
 # Centre of an instance
@@ -375,9 +425,12 @@ proc scan_stitch_chains {} {
     dict lappend flops $root $inst
   }
 
-  # Cut each clock's flops, from south to north, into bands of equal count, one chain each. Each
-  # chain runs east and back in stripes of about 2 um, so that both of its ends lie at the west
-  # edge beside its scan pins.
+  # Split each clock's flops into a west part, within SCAN_WEST_DEPTH of the westmost flop, and an
+  # east part. Each chain takes about an equal share of the west part and the rest of its flops from
+  # the east part, both cut from south to north. Macros fill the west of the southern bands, so a
+  # chain cut from one band alone could end far from its pins there.
+  set depth [expr {round($::env(SCAN_WEST_DEPTH) * $dbu)}]
+  set stripe [expr {2 * $dbu}]
   set chain 0
   set description {}
   set pins {}
@@ -386,11 +439,39 @@ proc scan_stitch_chains {} {
       error "scan: no flops on $clock"
     }
     set located [lmap inst [dict get $flops $clock] { list $inst {*}[$inst getLocation] }]
-    set ordered [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $located]] { lindex $item 0 }]
-    set total [llength $ordered]
+    set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
+    set limit [expr {[tcl::mathfunc::min {*}[lmap item $located { lindex $item 1 }]] + $depth}]
+    set west {}
+    set east {}
+    foreach item $located {
+      if {[lindex $item 1] <= $limit} {
+        lappend west $item
+      } else {
+        lappend east $item
+      }
+    }
+    set total [llength $located]
+    set share [expr {[llength $west] / $count}]
+
+    # Cut the west part near each equal share, and the east part so that the chains stay equal
+    set west_first 0
+    set east_first 0
     for {set part 0} {$part < $count} {incr part} {
-      set band [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-      lassign [scan_stripe_order $band [expr {2 * $dbu}]] stripes members
+      if {$part == $count - 1} {
+        set west_next [llength $west]
+      } else {
+        set west_next [scan_cut_rank $west [expr {($part + 1) * [llength $west] / $count}] $share]
+      }
+      set east_next [expr {max($east_first, ($part + 1) * $total / $count - $west_next)}]
+      set west_part [lmap item [lrange $west $west_first [expr {$west_next - 1}]] { lindex $item 0 }]
+      set east_part [lmap item [lrange $east $east_first [expr {$east_next - 1}]] { lindex $item 0 }]
+      set west_first $west_next
+      set east_first $east_next
+
+      # Order each part in stripes that turn at the west, and splice the east loop into the west one
+      lassign [scan_stripe_order $west_part $stripe] west_stripes west_order
+      lassign [scan_stripe_order $east_part $stripe] east_stripes east_order
+      set members [scan_splice $west_order $east_order]
 
       # Link scan input, flops and scan output
       set previous [scan_input_net scan_in\[$chain\]]
@@ -417,8 +498,8 @@ proc scan_stitch_chains {} {
 
       lappend pins [list $chain [lindex $members 0] [lindex $members end]]
       lappend description [list $chain $clock [llength $members] [lmap inst $members { scan_plain_name [$inst getName] }]]
-      puts [format "scan: chain %d on %s has %d flops in %d stripes, %.0f um between flops" \
-        $chain $clock [llength $members] $stripes [expr {double($wire) / $dbu}]]
+      puts [format "scan: chain %d on %s has %d flops, %d of them in the west part, in %d and %d stripes, %.0f um between flops" \
+        $chain $clock [llength $members] [llength $west_part] $west_stripes $east_stripes [expr {double($wire) / $dbu}]]
       incr chain
     }
   }
