@@ -47,6 +47,8 @@ The die is 232.038 x 289.440 um and is fixed from RTL freeze on. Pins sit on the
    * - North
      - ``l2_out_*``, with bit n at the same x as ``l2_in`` bit n
 
+The scan pins sit on the west edge beside the ends of their chains, and the layout flow places them after placement. Chains 0 to 15 lie in order from about 90 um to 230 um above the die's south edge, chain 16 at the south-west corner and chain 17 at the north-west corner. Take their exact positions from the block's LEF.
+
 Signals route on M1 to M7 inside the block. M8 and M9 carry the power mesh, and you feed VDD and VSS from the top-level grid on M9. Static drop inside the block is held to 3% of the supply. In a hierarchy the drops of the levels add, so the top must keep its own share within what remains of its budget.
 
 Hand-off views

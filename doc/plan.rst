@@ -130,6 +130,8 @@ Resets are synchronous and active low, because no ASAP7 scan flop has an asynchr
 
 Every flop is a scan flop on one of 18 chains: 16 on ``clk`` and 2 on ``fabric_clk``, so that no chain mixes clocks. Every multi-bit register with an enable sits behind a ``clock_gate`` whose test enable is ``scan_en``.
 
+The chains of one clock hold equal numbers of flops. The wire from each scan pin to its chain's end may be at most 60 um longer than the way in from the west edge to the chain's westmost flop. Because macros fill the south-west of the core, a chain is not cut from one band of the core alone. Each chain takes about an equal share of its clock's flops near the west edge, starts and ends among them, and takes the rest of its flops from a band east of them, from south to north. The scan pins of the core chains therefore lie on the west edge in chain order, from about 90 um to 230 um above its south end, and those of the fabric chains lie at its two ends.
+
 Port budgets
 ------------
 
