@@ -61,3 +61,12 @@ Runs
      - +10.0 (sign-off +9.7)
      - 549 over adjusted capacity, none over the tracks / 0
      - 40,914 um2 (63%), 119,288 cells
+   * - :doc:`r06_scan_pin_reach`
+     - f005871
+     - final report, scan shift simulation, equivalence
+     - +17.9
+     - +106.8
+     - 0
+     - +10.0
+     - 545 over adjusted capacity, none over the tracks / 0
+     - 40,784 um2 (63%), 118,169 cells

@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished layout of run r05 (macros 
 
 ## Status
 
-This revision is **not signed off**. Its layout has been taken from synthesis to GDS and through the whole sign-off in both modes (run r05, layout of c7f6c22), and the items that sign-off or the project's own checks still fail are listed in `signoff/pending` and below. The figures come from the runs named in the table; runs/ holds their records.
+This revision is **not signed off**. Its layout has been taken from synthesis to GDS and through the whole sign-off in both modes (run r05, layout of c7f6c22), and the items that sign-off or the project's own checks still fail are listed in `signoff/pending` and below. The figures come from the runs named in the table; runs/ holds their records. The scan chains have been stitched anew since (run r06), and that layout has passed the flow's own checks, the scan shift simulation and the equivalence check, but not sign-off.
 
 RTL freeze holds from commit 801f8e2 on, with the RTL as it stands since 13409ac. The die is 232.038 x 289.440 um (67,161 um2) and the core 227.718 x 285.120 um (64,927 um2), and both stay fixed. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -26,7 +26,7 @@ RTL freeze holds from commit 801f8e2 on, with the RTL as it stands since 13409ac
 | SRAM macros | 25 | 25 | r05, c7f6c22 |
 | Starting utilization | 56% | 55.9% at the floorplan, 57.2% placed, 63% routed | r05, c7f6c22 |
 | Outline | 1.25 times as tall as wide | 1.252 | r05, c7f6c22 |
-| Pins, macros, scan chains | the plan's floorplan | floorplan check passes except the reach of scan chains 0 and 1 | r05, c7f6c22 |
+| Pins, macros, scan chains | the plan's floorplan | floorplan check passes, every scan chain ending at most 7 um beyond the way in to its westmost flop | r06, f005871 |
 | SLVT share | at most 28% | 3.6% of 119,288 cells | r05, c7f6c22 |
 | Static IR drop | at most 3% per rail | 1.93% on VDD, 1.95% on VSS (estimate: SRAM power as the limits give it) | r05, c7f6c22 |
 | DRC and LVS | no class beyond a stock block's | DRC passes (3 of 3 items, on 140 of the 696 windows that the deck samples), LVS passes (7 of 7, metal traced to the pins of cells and SRAMs) | r05, c7f6c22 |
@@ -45,7 +45,6 @@ Each item below is open. Those that sign-off or the project's own checks fail st
 
 - **Sign-off.** The whole sign-off of 12ce73a (run r05) ended in SIGNOFF OPEN: 26 checks passed, and goals is open on the capture rate alone. The first run on c7f6c22 had also failed structure, on the 96 reserved status bits that are now allowed, and record, which the second run wrote to `runs/signoff.csv`.
 - **Capture rate** (0.467 against 1.0 block per cycle). Compaction itself runs one block per cycle once the previous draw has been handed to binning, but the bin writer takes two cycles per covered bin (one heads-and-tails table port for a read and a write), and the workload's 12-bin draws every 17 words keep it busy 26 cycles a draw, so the next draw's compaction waits. One attempt has been made (8d9adcd, which removed the stall beyond the dirty blocks). A deeper draw queue only moves the wait a few draws later, and a bin writer of one bin per cycle needs the tails in registers or a second table port; neither is built.
-- **Scan pin reach** of chains 0 and 1 (166 um and 120 um from their pins, against 60 um beyond their westmost flops). The south-west corner holds macros, so the southern chains turn late. The scan-output paths meet timing in both modes.
 - **Mutant 16 survives.** Stuck at 0, bit 5 of the state-store address merges each block's current and pending slots. No bench run sees it, because state writes and compaction never overlap, and sign-off's proof of it did not decide. It may be equivalent at the ports; that is not proven.
 - **Replay rate after lone tile ends.** With one engine alone, a draw tile that follows three or more lone tile ends sends its first block word one cycle late. The workload keeps lone ends after each engine's last draw tile, so the rate check does not see it. In trial cases six engines replaying at once also lost a few cycles, which was put down to bank and heads-table contention and not analysed further.
 - **ECO revision.** Neither ECO is built, and `signoff/srr-eco.toml` is not written. The first ECO's rule is in the plan and the reference model, and its bench runs are listed in the bench guide.
