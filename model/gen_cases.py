@@ -330,6 +330,122 @@ def case_workload(seed):
     return case
 
 
+def three_blocks(number):
+    """Blocks that draw `number` changes, as in the workload."""
+    if number % 2:
+        return [(number + 4 * step) % BLOCKS for step in range(3)]
+    return [(3 * number + step) % BLOCKS for step in range(3)]
+
+
+def case_lone_ends(seed):
+    case = Case("lone_ends", seed, "lone tile ends out of the grid or uncovered, before and between draw tiles, one engine at a time")
+    case.config(0, 4, 4, 0)
+    bins = [16 * y + x for y in range(3) for x in range(4)]
+    uncovered = [16 * 3 + x for x in range(4)]
+    outside = [0x04, 0x4C, 0xFF, 0x40, 0x0F, 0x93]
+
+    # Draws over rows 0 to 2 with three changed blocks each, as in the workload
+    builder = case.new_pass(0)
+    workload_pass(case, builder, 16, three_blocks)
+    active, _ = case.run(builder)
+    expect(not any(active.chains[bin_number] for bin_number in uncovered), "lone_ends: row 3 must stay empty")
+    expect(all(active.chains[bin_number] for bin_number in bins), "lone_ends: rows 0 to 2 must be covered")
+
+    # One engine at a time: a draw tile, n lone tile ends and a draw tile, or n lone tile ends and
+    # a draw tile, for n of 1 to 6, with the lone ends all out of the grid, all uncovered, or mixed
+    segment = 0
+    for count in range(1, 7):
+        for kind in ("outside", "uncovered", "mixed"):
+            for leading in (True, False):
+                engine = segment % ENGINES
+                if kind == "outside":
+                    ends = [outside[(segment + number) % len(outside)] for number in range(count)]
+                elif kind == "uncovered":
+                    ends = [uncovered[(segment + number) % len(uncovered)] for number in range(count)]
+                else:
+                    ends = [(outside if number % 2 else uncovered)[(segment + number) % 4] for number in range(count)]
+                first, second = bins[segment % len(bins)], bins[(segment + 5) % len(bins)]
+                requests = ([(engine, first)] if leading else []) + [(engine, end) for end in ends] + [(engine, second)]
+                case.comment(f"segment {segment + 1}: engine {engine}, {'a draw tile, ' if leading else ''}"
+                             f"{count} lone tile ends {kind}, a draw tile")
+                replies = case.tiles(requests, f"lone{segment + 1}")
+                expect(min(changed_counts(replies)) >= 3, f"lone_ends: segment {segment + 1} token with fewer than three blocks")
+                case.wait()
+                segment += 1
+    return case
+
+
+def case_engines(seed):
+    case = Case("engines", seed, "six engines at once on distinct bins, on one bin and on bins whose chains share link-pool macros")
+    case.config(0, 16, 15, 0)
+
+    # Draws over whole rows 0 to 2, so that every draw covers a multiple of 8 bins and bin b takes
+    # links equal to b modulo 8: bins 8 apart have their chains in one macro of the link pool. Every
+    # draw changes three blocks or more, and versions are allocated in ascending order.
+    rows = [(0, 2), (0, 0), (0, 1), (1, 2), (0, 2), (2, 2), (0, 2), (1, 1)]
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    builder.draw((0, 0, 15, 2))
+    for number in range(1, 11):
+        picked = three_blocks(number)
+        if number % 5 == 0:
+            picked += [(block + 11) % BLOCKS for block in picked]
+        for block in picked:
+            builder.write(block, case.fresh())
+        y_min, y_max = rows[number % len(rows)]
+        builder.draw((0, y_min, 15, y_max))
+    active, _ = case.run(builder)
+    expect(all(len(active.chains[bin_number]) >= 5 for bin_number in range(48)), "engines: short chain in rows 0 to 2")
+    expect(not any(active.chains[bin_number] for bin_number in range(48, 256)), "engines: rows 3 to 14 must stay empty")
+
+    segments = []
+
+    def segment(label, requests):
+        segments.append(label)
+        case.comment(f"segment {len(segments)}: {label}")
+        replies = case.tiles(requests)
+        expect(min(changed_counts(replies)) >= 3, f"engines: {label}: token with fewer than three blocks")
+        expect(all(replies[engine] for engine in range(ENGINES)), f"engines: {label}: an engine without tiles")
+        case.wait()
+
+    # Six distinct bins in six macros, six bins of one macro, one bin for all, pairs on one bin, and
+    # the bins of one macro in one order with engine e starting at the e-th
+    segment("bins in six macros, 3 tiles each",
+            [(engine, 16 * ((engine + turn) % 3) + engine) for turn in range(3) for engine in range(ENGINES)])
+    for macro in (0, 7):
+        segment(f"six bins of link macro {macro}, 2 tiles each",
+                [(engine, 8 * ((engine + turn) % 6) + macro) for turn in range(2) for engine in range(ENGINES)])
+    for bin_number in (0x00, 0x2A):
+        segment(f"bin 0x{bin_number:02x} for all six engines, twice",
+                [(engine, bin_number) for turn in range(2) for engine in range(ENGINES)])
+    segment("pairs on one bin, three bins of macro 2",
+            [(engine, 8 * (engine // 2) + 2 + 16 * turn) for turn in range(2) for engine in range(ENGINES)])
+    order = [8 * number for number in range(ENGINES)]
+    segment("the bins of macro 0 in one order, engine e starting at the e-th",
+            [(engine, order[(engine + turn) % 6]) for turn in range(3) for engine in range(ENGINES)])
+
+    # Staggered starts: engine e first sends k * e modulo 6 lone tile ends, out of the grid (row 15)
+    # for odd k and uncovered (rows 3 to 14) for even k, so that the engines reach their first draw
+    # tiles, whose first token carries most blocks, a few cycles apart
+    styles = {
+        "one bin": lambda engine, turn: 16 * turn + 5,
+        "bins of macro 6": lambda engine, turn: 8 * ((engine + turn) % 6) + 6,
+        "pairs on one bin": lambda engine, turn: 8 * ((engine // 2 + turn) % 6) + 1,
+        "distinct bins": lambda engine, turn: 16 * ((engine + turn) % 3) + engine,
+    }
+    for style, pick in styles.items():
+        for step in range(1, 6):
+            requests = []
+            for engine in range(ENGINES):
+                for number in range(step * engine % 6):
+                    requests.append((engine, 0xF0 | engine if step % 2 else 16 * (3 + (engine + number) % 12) + engine))
+            requests += [(engine, pick(engine, turn)) for turn in range(2) for engine in range(ENGINES)]
+            segment(f"{style}, {step} x e modulo 6 lone tile ends {'out of the grid' if step % 2 else 'uncovered'} first",
+                    requests)
+    return case
+
+
 def case_samebank(seed):
     case = Case("samebank", seed, "every fetched version lies in bank 0")
     case.config(0, 4, 3, 0)
@@ -1036,7 +1152,8 @@ def case_random(seed, number):
 
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
-         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables]
+         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_lone_ends,
+         case_engines]
 
 
 def main():

@@ -25,6 +25,7 @@ module srr_tb;
   localparam longint STALL_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 400;
   localparam int FIRST_WORD_EDGES = 9;
+  localparam string MISSES_PATH = "tests/cases/known_misses.txt";
 
   // Run options
   string  test = "basic";
@@ -258,6 +259,22 @@ module srr_tb;
   int     capture_pass[$];
   bit     capture_final[$];
 
+  // Checks that a case file asks for (see case_checks)
+  string  case_name = "";
+  bit     check_rate = 0;
+  int     case_segment = 0;
+  int     case_tile_segments = 0;
+  int     case_latency_samples = 0;
+  longint case_latency_max = -1;
+  int     tile_number[ENGINES] = '{default: 0};
+  request_t tile_request[ENGINES];
+  string  word_before[ENGINES] = '{default: ""};
+
+  // Known misses of the RTL: findings of the rate and latency checks that
+  // are listed are reported and do not fail the run
+  string  listed_misses[$];
+  bit     listed_seen[$];
+
   // Failure
   function automatic void fail(string message);
     if (!failed) begin
@@ -284,7 +301,105 @@ module srr_tb;
       class_words[size][engine] = 0;
       class_cycles[size][engine] = 0;
     end
+    foreach (tile_request[engine]) begin
+      tile_request[engine].bin = '0;
+      tile_request[engine].line = 0;
+      tile_request[engine].after_commands = 0;
+      tile_request[engine].taken = 0;
+    end
   end
+
+  // Read the list of known misses: one finding a line, as the bench prints
+  // it after "KNOWN MISS ", with # for comments
+  function automatic void load_misses();
+    int    fd;
+    string text;
+
+    fd = $fopen(MISSES_PATH, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", MISSES_PATH});
+      return;
+    end
+    while (!$feof(fd)) begin
+      text = "";
+      if ($fgets(text, fd) == 0) begin
+        break;
+      end
+      while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == "\r")) begin
+        text = text.substr(0, text.len() - 2);
+      end
+      if (text.len() == 0 || text[0] == "#") begin
+        continue;
+      end
+      listed_misses.push_back(text);
+      listed_seen.push_back(0);
+    end
+    $fclose(fd);
+  endfunction
+
+  // A check found the block off the specification: report a listed miss,
+  // fail on any other
+  function automatic void finding(string text);
+    string key;
+
+    key = {case_name, ": ", text};
+    foreach (listed_misses[index]) begin
+      if (listed_misses[index] == key) begin
+        if (!listed_seen[index]) begin
+          $display("KNOWN MISS %s (edge %0d)", key, edge_count);
+        end
+        listed_seen[index] = 1;
+        return;
+      end
+    end
+    fail(key);
+  endfunction
+
+  function automatic bit listed_for_case(int index);
+    string prefix;
+
+    prefix = {case_name, ": "};
+    return listed_misses[index].len() > prefix.len() && listed_misses[index].substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  // Every miss listed for a case must be seen when it is played in full
+  function automatic void close_misses();
+    int seen;
+
+    seen = 0;
+    foreach (listed_misses[index]) begin
+      if (listed_for_case(index)) begin
+        if (!listed_seen[index]) begin
+          fail({"listed miss not seen: ", listed_misses[index]});
+          return;
+        end
+        seen++;
+      end
+    end
+    if (seen != 0) begin
+      $display("case %s: %0d listed misses seen", case_name, seen);
+    end
+  endfunction
+
+  // Checks by case file: one word per cycle and the first-word latency in
+  // the replay cases
+  function automatic void case_checks(string path);
+    int slash;
+
+    slash = -1;
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == "/") begin
+        slash = position;
+      end
+    end
+    case_name = path.substr(slash + 1, path.len() - 1);
+    check_rate = (case_name == "lone_ends.txt" || case_name == "engines.txt");
+    foreach (listed_misses[index]) begin
+      if (listed_for_case(index)) begin
+        listed_seen[index] = 0;
+      end
+    end
+  endfunction
 
   function automatic bit quiet();
     if (commands.size() != 0) begin
@@ -426,7 +541,6 @@ module srr_tb;
     if (word.pass_start) begin
       header_close_from = edge_count + 3;
     end
-
     if (word.draw_end) begin
       if (capture_measuring) begin
         record_capture();
@@ -448,6 +562,7 @@ module srr_tb;
   function automatic void monitor_requests();
     bit [ENGINES-1:0] transfers;
     int outstanding;
+    request_t request;
 
     transfers = tile_req_valid & tile_req_ready;
     if (transfers == 0) begin
@@ -472,7 +587,9 @@ module srr_tb;
           request_probe[engine] = 0;
           continue;
         end
-        accepted[engine].push(requests[engine].pop());
+        request = requests[engine].pop();
+        request.taken = edge_count;
+        accepted[engine].push(request);
         request_presenting[engine] = 0;
         requests_accepted++;
 
@@ -605,6 +722,7 @@ module srr_tb;
   function automatic void monitor_core_record(int engine, logic [127:0] data, bit last);
     record_checker layout;
     request_t      request;
+    string         word_text;
 
     layout = checkers[engine + 1];
 
@@ -613,14 +731,27 @@ module srr_tb;
         fail($sformatf("core%0d sends a tile that no request asked for", engine));
         return;
       end
+      tile_number[engine]++;
+      tile_request[engine] = accepted[engine].front();
       if (latency_armed[engine]) begin
         if (edge_count - latency_start[engine] > latency_max) begin
           latency_max = edge_count - latency_start[engine];
         end
         latency_samples++;
         latency_armed[engine] = 0;
+        case_latency_samples++;
+        if (edge_count - latency_start[engine] > case_latency_max) begin
+          case_latency_max = edge_count - latency_start[engine];
+        end
+        if (check_rate && edge_count - latency_start[engine] > FIRST_WORD_EDGES) begin
+          finding($sformatf("segment %0d, core%0d, tile %0d (bin 0x%02h, line %0d): first word at edge %0d after an uncontended request, %0d at most",
+                            case_segment + 1, engine, tile_number[engine], tile_request[engine].bin,
+                            tile_request[engine].line, edge_count - latency_start[engine], FIRST_WORD_EDGES));
+        end
       end
     end
+    word_text = $sformatf("%s of tile %0d (bin 0x%02h, line %0d)", layout.describe(), tile_number[engine],
+                          tile_request[engine].bin, tile_request[engine].line);
 
     if (layout.kind == 8'h20 && layout.index == 2 && fresh_pass[engine]) begin
       if (data[31:0] != 32'hffffffff) begin
@@ -641,16 +772,24 @@ module srr_tb;
       end
     end
 
-    // Rate window from the first block word to the last word
+    // Rate window from the first block word to the last word, in which the
+    // replay cases want a word in every cycle
     if (layout.block_word && !window_open[engine]) begin
       window_open[engine] = 1;
       window_first[engine] = edge_count;
+      window_last[engine] = edge_count - 1;
       window_words[engine] = 0;
     end
     if (window_open[engine]) begin
+      if (check_rate && edge_count != window_last[engine] + 1) begin
+        finding($sformatf("segment %0d, core%0d: %s at edge %0d after its request, %0d cycles after %s",
+                          case_segment + 1, engine, word_text, edge_count - tile_request[engine].taken,
+                          edge_count - window_last[engine], word_before[engine]));
+      end
       window_words[engine]++;
       window_last[engine] = edge_count;
     end
+    word_before[engine] = word_text;
   endfunction
 
   // Compaction burst after a draw's last word
@@ -999,6 +1138,9 @@ module srr_tb;
     int size;
 
     size = $countones(segment_engines);
+    if (size != 0) begin
+      case_tile_segments++;
+    end
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (window_open[engine]) begin
         class_words[size][engine] += window_words[engine];
@@ -1008,6 +1150,10 @@ module srr_tb;
     end
     segment_engines = 0;
     segments++;
+    case_segment++;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      tile_number[engine] = 0;
+    end
   endfunction
 
   task automatic play_case(string path);
@@ -1024,6 +1170,15 @@ module srr_tb;
       return;
     end
     $display("case %s: %0d lines of stimulus and expectations", path, file.items.size());
+
+    case_checks(path);
+    case_segment = 0;
+    case_tile_segments = 0;
+    case_latency_samples = 0;
+    case_latency_max = -1;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      tile_number[engine] = 0;
+    end
 
     abort = 0;
     commands_read = 0;
@@ -1093,6 +1248,17 @@ module srr_tb;
     wait_quiet();
     if (!abort && !failed) begin
       close_segment();
+      if (check_rate) begin
+        $display("case %s: %0d segments of tiles checked for one word per cycle from each engine's first block word", case_name,
+                 case_tile_segments);
+        if (case_latency_samples != 0) begin
+          $display("case %s: first word of %0d uncontended requests at edge %0d at the latest", case_name,
+                   case_latency_samples, case_latency_max);
+        end
+      end
+      if (!failed) begin
+        close_misses();
+      end
       $display("case %s played: %0d command words, %0d requests, %0d status words, %0d core words by edge %0d",
                path, command_words_sent, requests_accepted, words_received[STATUS],
                words_received[1] + words_received[2] + words_received[3] + words_received[4] + words_received[5] + words_received[6],
@@ -1386,6 +1552,7 @@ module srr_tb;
     end
     random_source = new(seed);
     fabric_random = new(seed + 1000);
+    load_misses();
 
     // Cases and driver modes by test
     case (test)
@@ -1393,7 +1560,8 @@ module srr_tb;
       "basic": case_paths = {"tests/cases/basic.txt"};
       "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt"};
       "review": begin
-        case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt"};
+        case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/lone_ends.txt",
+                      "tests/cases/engines.txt"};
         ready_mode[STATUS] = READY_RANDOM;
         ready_percent[STATUS] = 60;
       end

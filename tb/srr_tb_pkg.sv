@@ -34,10 +34,12 @@ package srr_tb_pkg;
   } expected_word_t;
 
   // Tile request, with the number of command words that must be sent first
+  // and the edge at which the block took it
   typedef struct {
     logic [7:0] bin;
     int         line;
     longint     after_commands;
+    longint     taken;
   } request_t;
 
   // First-in first-out store
@@ -328,6 +330,7 @@ package srr_tb_pkg;
     bit         in_tile;
     logic [7:0] last_draw;
     bit         draw_seen;
+    logic [31:0] mask;
 
     function new(string stream, bit core_link);
       this.stream = stream;
@@ -346,6 +349,7 @@ package srr_tb_pkg;
       in_tile = 0;
       draw_seen = 0;
       last_draw = '0;
+      mask = '0;
     endfunction
 
     // Width of the field in one word of the current record
@@ -380,6 +384,42 @@ package srr_tb_pkg;
         end
         default: return 8;
       endcase
+    endfunction
+
+    // Name the word that check() took last, as the interface names it
+    function string describe();
+      int position;
+      int block;
+
+      if (kind == 8'h21) begin
+        return $sformatf("word %0d of the tile end", index);
+      end
+      if (kind != 8'h20) begin
+        return $sformatf("word %0d of a 0x%02x record", index, kind);
+      end
+      if (index == 0) begin
+        return "word 0 of a draw token";
+      end
+      if (index < 3) begin
+        return $sformatf("word %0d of draw %0d's token", index, last_draw);
+      end
+
+      // Block of this word: the ((index - 3) / 2)-th set bit of the mask
+      position = (index - 3) / 2;
+      block = 0;
+      for (int k = 0; k < 32; k++) begin
+        if (mask[k]) begin
+          if (position == 0) begin
+            block = k;
+            break;
+          end
+          position--;
+        end
+      end
+      if ((index - 3) % 2) begin
+        return $sformatf("word %0d of draw %0d's token, block %0d bits [255:128]", index, last_draw, block);
+      end
+      return $sformatf("word %0d of draw %0d's token, block %0d bits [127:0]", index, last_draw, block);
     endfunction
 
     // Check one transferred word; return an error text or ""
@@ -425,6 +465,7 @@ package srr_tb_pkg;
       end
       if (kind == 8'h20 && word == 2) begin
         length = 3 + 2 * $countones(data[31:0]);
+        mask = data[31:0];
       end
       if (kind == 8'h20 && word >= 3) begin
         block_word = 1;
