@@ -16,6 +16,10 @@ ALL_WORDS = 0xFF
 LONE_ENDS = 24
 FULL = (0, 0, 15, 15)
 EMPTY = (5, 0, 4, 0)
+HALF = (0, 0, 15, 7)
+QUARTER = (0, 0, 7, 7)
+SHORT = (0, 0, 1, 1)
+ONE = (0, 0, 0, 0)
 
 
 # Record words
@@ -498,6 +502,43 @@ def case_samebank(seed):
     replies = case.tiles(tile_plan(bins, range(ENGINES), 2), "samebank")
     expect(min(changed_counts(replies)) >= 3, "samebank: token with fewer than three blocks")
     case.wait()
+    return case
+
+
+def case_binrate(seed):
+    case = Case("binrate", seed, "draws that cover more bins than their stream words, each after a write of one block")
+    case.config(0, 16, 16, 0)
+
+    # After the first draw, each draw follows one write of one block, so that it compacts one block
+    # and its records take 7 words. A draw of 64 bins or more keeps the bin writer busy beyond the
+    # next draw's compaction, so the draw after that waits for it. Three draws of one bin first.
+    warm = [ONE, ONE, ONE]
+    plans = [
+        # Full-grid draws back to back, then half- and quarter-grid ones, then single big draws
+        # between short ones
+        [FULL, FULL, FULL, FULL, SHORT, SHORT, HALF, HALF, HALF, SHORT, SHORT, QUARTER, QUARTER, SHORT, SHORT,
+         FULL, SHORT, SHORT, QUARTER, SHORT, SHORT],
+        # Full-grid draws separated by one short draw, by draws of two and three bins and by an
+        # empty one, then draws of a few bins
+        [FULL, SHORT, FULL, SHORT, FULL, SHORT, SHORT, FULL, (0, 0, 1, 0), FULL, (0, 0, 2, 0), SHORT,
+         HALF, EMPTY, SHORT, SHORT, (0, 0, 7, 3), SHORT, SHORT, (0, 0, 3, 3), SHORT, SHORT, (0, 0, 2, 0), SHORT,
+         SHORT, EMPTY, EMPTY, SHORT, SHORT],
+    ]
+    block = 0
+    for rectangles in plans:
+        builder = case.new_pass(0)
+        for number in range(BLOCKS):
+            builder.write(number, case.fresh())
+        builder.draw(ONE)
+        for rectangle in warm + rectangles + [ONE]:
+            builder.write(block % BLOCKS, case.fresh())
+            builder.draw(rectangle)
+            block += 1
+        active, _ = case.run(builder)
+        expect(active.overflow == 0 and active.draws == len(warm) + len(rectangles) + 2, "binrate: every draw stored")
+        case.comment(f"pass {case.pass_number}: {active.draws} draws, {active.links} links")
+        case.tiles([(0, 0x00), (1, 0xFF), (2, 0x11), (3, 0x87), (4, 0x02), (5, 0x30)])
+        case.wait()
     return case
 
 
@@ -1152,8 +1193,8 @@ def case_random(seed, number):
 
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
-         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_lone_ends,
-         case_engines]
+         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_binrate,
+         case_lone_ends, case_engines]
 
 
 def main():

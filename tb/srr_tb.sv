@@ -26,6 +26,7 @@ module srr_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int FIRST_WORD_EDGES = 9;
   localparam string MISSES_PATH = "tests/cases/known_misses.txt";
+  localparam int BUSY_BINS = 64;
 
   // Run options
   string  test = "basic";
@@ -262,6 +263,7 @@ module srr_tb;
   // Checks that a case file asks for (see case_checks)
   string  case_name = "";
   bit     check_rate = 0;
+  bit     check_binning = 0;
   int     case_segment = 0;
   int     case_tile_segments = 0;
   int     case_latency_samples = 0;
@@ -270,8 +272,25 @@ module srr_tb;
   request_t tile_request[ENGINES];
   string  word_before[ENGINES] = '{default: ""};
 
-  // Known misses of the RTL: findings of the rate and latency checks that
-  // are listed are reported and do not fail the run
+  // Binning: each draw's last word and the edges that the stream is held
+  // after it, up to the next draw's last word
+  typedef struct {
+    longint at;
+    longint held;
+    int     covered;
+    int     dirty;
+    int     writes;
+    int     line;
+    int     pass_index;
+    int     number;
+    bit     followed;
+  } binning_draw_t;
+  binning_draw_t binning_draws[$];
+  bit     binning_open = 0;
+  int     binning_number = 0;
+
+  // Known misses of the RTL: findings of the rate, latency and binning
+  // checks that are listed are reported and do not fail the run
   string  listed_misses[$];
   bit     listed_seen[$];
 
@@ -381,8 +400,8 @@ module srr_tb;
     end
   endfunction
 
-  // Checks by case file: one word per cycle and the first-word latency in
-  // the replay cases
+  // Checks by case file: binning holds in binrate.txt, one word per cycle
+  // and the first-word latency in the replay cases
   function automatic void case_checks(string path);
     int slash;
 
@@ -393,6 +412,7 @@ module srr_tb;
       end
     end
     case_name = path.substr(slash + 1, path.len() - 1);
+    check_binning = (case_name == "binrate.txt");
     check_rate = (case_name == "lone_ends.txt" || case_name == "engines.txt");
     foreach (listed_misses[index]) begin
       if (listed_for_case(index)) begin
@@ -487,6 +507,7 @@ module srr_tb;
           monitor_stream(stream);
         end
         measure_capture();
+        measure_binning();
         check_progress();
       end
       track_core_reset();
@@ -540,7 +561,28 @@ module srr_tb;
 
     if (word.pass_start) begin
       header_close_from = edge_count + 3;
+      binning_open = 0;
+      binning_number = 0;
     end
+    if (word.draw_end && check_binning) begin
+      binning_draw_t draw;
+
+      if (binning_open) begin
+        binning_draws[binning_draws.size() - 1].followed = 1;
+      end
+      draw.at = edge_count;
+      draw.held = 0;
+      draw.covered = word.covered;
+      draw.dirty = word.dirty;
+      draw.writes = word.writes;
+      draw.line = word.line;
+      draw.pass_index = word.pass_index;
+      draw.number = binning_number++;
+      draw.followed = 0;
+      binning_draws.push_back(draw);
+      binning_open = 1;
+    end
+
     if (word.draw_end) begin
       if (capture_measuring) begin
         record_capture();
@@ -805,6 +847,13 @@ module srr_tb;
       capture_low++;
     end else if (capture_low_seen || edge_count - capture_start > 2) begin
       record_capture();
+    end
+  endfunction
+
+  // Edges at which the stream holds a word after the last draw's last word
+  function automatic void measure_binning();
+    if (check_binning && binning_open && s_axis_tvalid && !s_axis_tready && !command_probe) begin
+      binning_draws[binning_draws.size() - 1].held++;
     end
   endfunction
 
@@ -1172,6 +1221,8 @@ module srr_tb;
     $display("case %s: %0d lines of stimulus and expectations", path, file.items.size());
 
     case_checks(path);
+    binning_draws.delete();
+    binning_open = 0;
     case_segment = 0;
     case_tile_segments = 0;
     case_latency_samples = 0;
@@ -1248,6 +1299,9 @@ module srr_tb;
     wait_quiet();
     if (!abort && !failed) begin
       close_segment();
+      if (check_binning) begin
+        report_binning();
+      end
       if (check_rate) begin
         $display("case %s: %0d segments of tiles checked for one word per cycle from each engine's first block word", case_name,
                  case_tile_segments);
@@ -1448,6 +1502,232 @@ module srr_tb;
     end
   endfunction
 
+  // Binning holds (Malaga-SRR interface, Draws and compaction). Binning
+  // takes one cycle per covered bin, or one for a draw that covers none.
+  // A draw is handed to binning once its lookups have resolved and the bin
+  // writer has taken the last bin of the draw before it, and a draw's
+  // compaction starts only after the draw before it has been handed over.
+  // With every draw after the first a write of one block and the draw, the
+  // stream is then held after draw i's last word (edge t) until edge
+  //   X(i) = max(t(i) + base, H(i - 1)),
+  //   H(i) = max(X(i) + lag, H(i - 1) + cycles(bins of draw i - 1)),
+  // where H(i) is the hand-off of draw i in the same reckoning, base the hold
+  // of a draw that waits for no binning and lag the hand-off's distance
+  // from the hold's end. The interface gives neither constant: base is the
+  // shortest hold, and lag is fitted.
+  function automatic longint binning_cycles(int covered, int per_bin, int per_draw);
+    return longint'(per_bin) * (covered == 0 ? 1 : covered) + per_draw;
+  endfunction
+
+  // Draws of the case that follow the rule: each pass from the first draw
+  // after which every draw is one write and one draw, and held up to a
+  // draw of the same pass
+  function automatic bit binning_judged(int index, int pass_first[$]);
+    binning_draw_t draw;
+
+    draw = binning_draws[index];
+    return draw.followed && index >= pass_first[draw.pass_index] + 2;
+  endfunction
+
+  // Compare every judged draw's hold with the rule; return the misses
+  function automatic int binning_rule_misses(int pass_first[$], int per_bin, int per_draw, longint base, longint lag,
+                                             bit print, output int first_miss, output longint first_rule);
+    longint handoff;
+    longint held_until;
+    longint rule;
+    int     misses;
+
+    misses = 0;
+    first_miss = -1;
+    first_rule = 0;
+    handoff = 0;
+    foreach (binning_draws[index]) begin
+      if (pass_first[binning_draws[index].pass_index] < 0 || index < pass_first[binning_draws[index].pass_index]) begin
+        continue;
+      end
+      held_until = binning_draws[index].at + binning_draws[index].held;
+      if (index == pass_first[binning_draws[index].pass_index]) begin
+        handoff = held_until + lag;
+        continue;
+      end
+      if (!binning_draws[index].followed) begin
+        continue;
+      end
+      rule = binning_draws[index].at + base;
+      if (handoff > rule) begin
+        rule = handoff;
+      end
+      if (print && binning_judged(index, pass_first)) begin
+        $display("binning: draw %0d of pass %0d (line %0d), %0d bins, %0d bins two draws before, held %0d cycles, %0d by the rule%s",
+                 binning_draws[index].number, binning_draws[index].pass_index + 1, binning_draws[index].line,
+                 binning_draws[index].covered, binning_draws[index - 2].covered, binning_draws[index].held,
+                 rule - binning_draws[index].at, rule == held_until ? "" : " (miss)");
+      end
+      if (binning_judged(index, pass_first) && rule != held_until) begin
+        misses++;
+        if (first_miss < 0) begin
+          first_miss = index;
+          first_rule = rule - binning_draws[index].at;
+        end
+      end
+      handoff = handoff + binning_cycles(binning_draws[index - 1].covered, per_bin, per_draw);
+      if (held_until + lag > handoff) begin
+        handoff = held_until + lag;
+      end
+    end
+    return misses;
+  endfunction
+
+  // The lag that explains the most holds
+  function automatic longint binning_fit_lag(int pass_first[$], int per_bin, int per_draw, longint base,
+                                             output int misses, output int first_miss, output longint first_rule);
+    longint best;
+    int     count;
+    int     miss_index;
+    longint miss_rule;
+
+    best = 0;
+    misses = -1;
+    for (longint lag = 0; lag <= 64; lag++) begin
+      count = binning_rule_misses(pass_first, per_bin, per_draw, base, lag, 0, miss_index, miss_rule);
+      if (misses < 0 || count < misses) begin
+        misses = count;
+        best = lag;
+        first_miss = miss_index;
+        first_rule = miss_rule;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string binning_miss_text(int index, longint rule, int pass_first[$]);
+    binning_draw_t draw;
+
+    draw = binning_draws[index];
+    return $sformatf("draw %0d of pass %0d (line %0d), %0d bins two draws before, held %0d cycles after its last word, %0d by the rule",
+                     draw.number, draw.pass_index + 1, draw.line,
+                     binning_draws[index - 2].covered, draw.held, rule);
+  endfunction
+
+  function automatic void report_binning();
+    int     pass_first[$];
+    int     judged;
+    longint base;
+    longint bin_count;
+    longint cycles;
+    int     pairs;
+    real    sum_b;
+    real    sum_c;
+    real    sum_bb;
+    real    sum_bc;
+    real    per_bin_fit;
+    real    per_draw_fit;
+    int     misses;
+    int     first_miss;
+    longint first_rule;
+    longint lag;
+    longint interval;
+    binning_draw_t draw;
+
+    // First draw of each pass from which every draw is one write of one block and the draw
+    foreach (binning_draws[index]) begin
+      draw = binning_draws[index];
+      while (pass_first.size() <= draw.pass_index) begin
+        pass_first.push_back(-1);
+      end
+      if (!draw.followed) begin
+        continue;
+      end
+      if (draw.writes == 1 && draw.dirty == 1 && index > 0 && binning_draws[index - 1].pass_index == draw.pass_index) begin
+        if (pass_first[draw.pass_index] < 0) begin
+          pass_first[draw.pass_index] = index;
+        end
+      end else begin
+        pass_first[draw.pass_index] = -1;
+      end
+    end
+
+    // Shortest hold, taken as that of a draw that waits for no binning
+    judged = 0;
+    base = -1;
+    foreach (binning_draws[index]) begin
+      if (pass_first[binning_draws[index].pass_index] >= 0 && binning_judged(index, pass_first)) begin
+        judged++;
+        if (base < 0 || binning_draws[index].held < base) begin
+          base = binning_draws[index].held;
+        end
+      end
+    end
+    if (judged == 0) begin
+      fail("binning: no draw of the case can be judged");
+      return;
+    end
+
+    // Rate: two draws in a row that wait, after a draw of many bins; the
+    // second waits for the hand-off that the first draw's binning ends
+    bin_count = 0;
+    cycles = 0;
+    pairs = 0;
+    sum_b = 0.0;
+    sum_c = 0.0;
+    sum_bb = 0.0;
+    sum_bc = 0.0;
+    foreach (binning_draws[index]) begin
+      if (pass_first[binning_draws[index].pass_index] < 0 || !binning_judged(index, pass_first)
+          || index < pass_first[binning_draws[index].pass_index] + 3) begin
+        continue;
+      end
+      if (binning_draws[index].held > base && binning_draws[index - 1].held > base
+          && binning_draws[index - 2].covered >= BUSY_BINS) begin
+        interval = (binning_draws[index].at + binning_draws[index].held)
+                 - (binning_draws[index - 1].at + binning_draws[index - 1].held);
+        bin_count += binning_draws[index - 2].covered;
+        cycles += interval;
+        pairs++;
+        sum_b += binning_draws[index - 2].covered;
+        sum_c += interval;
+        sum_bb += real'(binning_draws[index - 2].covered) * binning_draws[index - 2].covered;
+        sum_bc += real'(binning_draws[index - 2].covered) * interval;
+      end
+    end
+    if (pairs == 0) begin
+      fail("binning: no two draws in a row waited for binning");
+      return;
+    end
+
+    // Each judged draw's hold against the rule at one cycle per bin
+    lag = binning_fit_lag(pass_first, 1, 0, base, misses, first_miss, first_rule);
+    void'(binning_rule_misses(pass_first, 1, 0, base, lag, 1, first_miss, first_rule));
+    $display("binning: at one cycle per bin, %0d of %0d draws held other than the rule gives (shortest hold %0d cycles, best hand-off %0d cycles after the hold)",
+             misses, judged, base, lag);
+    $display("binning: %0d bins in %0d cycles, %.3f bins per cycle", bin_count, cycles, real'(bin_count) / real'(cycles));
+    if (bin_count != cycles) begin
+      finding($sformatf("binning: %0d bins in %0d cycles, %.3f bins per cycle, one bin per cycle expected",
+                        bin_count, cycles, real'(bin_count) / real'(cycles)));
+    end
+    if (misses != 0) begin
+      finding($sformatf("binning: %0d of %0d draws held other than the rule gives at one cycle per covered bin, first %s",
+                        misses, judged, binning_miss_text(first_miss, first_rule, pass_first)));
+    end
+
+    // With the binning time that the ports show, to tell the rate from the rest of the rule
+    if (bin_count != cycles && pairs > 1 && pairs * sum_bb != sum_b * sum_b) begin
+      per_bin_fit = (pairs * sum_bc - sum_b * sum_c) / (pairs * sum_bb - sum_b * sum_b);
+      per_draw_fit = (sum_c - per_bin_fit * sum_b) / pairs;
+      $display("binning: measured %.3f cycles per bin and %.3f per draw", per_bin_fit, per_draw_fit);
+      if (per_bin_fit == $floor(per_bin_fit) && per_draw_fit == $floor(per_draw_fit)) begin
+        lag = binning_fit_lag(pass_first, int'(per_bin_fit), int'(per_draw_fit), base, misses, first_miss, first_rule);
+        $display("binning: at %0d cycles per bin and %0d per draw, %0d of %0d draws held other than the rule gives (hand-off %0d cycles after the hold)",
+                 int'(per_bin_fit), int'(per_draw_fit), misses, judged, lag);
+        if (misses != 0) begin
+          finding($sformatf("binning: %0d of %0d draws held other than the rule gives at %0d cycles per bin and %0d per draw, first %s",
+                            misses, judged, int'(per_bin_fit), int'(per_draw_fit),
+                            binning_miss_text(first_miss, first_rule, pass_first)));
+        end
+      end
+    end
+  endfunction
+
   function automatic void report_samebank();
     int size;
 
@@ -1560,8 +1840,8 @@ module srr_tb;
       "basic": case_paths = {"tests/cases/basic.txt"};
       "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt"};
       "review": begin
-        case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/lone_ends.txt",
-                      "tests/cases/engines.txt"};
+        case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/binrate.txt",
+                      "tests/cases/lone_ends.txt", "tests/cases/engines.txt"};
         ready_mode[STATUS] = READY_RANDOM;
         ready_percent[STATUS] = 60;
       end

@@ -24,6 +24,8 @@ package srr_tb_pkg;
     int           pass_index;
     bit           draw_end;
     int           dirty;
+    int           covered;
+    int           writes;
   } command_word_t;
 
   // Expected output word
@@ -213,10 +215,18 @@ package srr_tb_pkg;
   // Command stream parser
 
   // Follows the packets that the bench sends, the way the block parses
-  // them, to mark pass headers and draw ends and to count the dirty blocks
-  // that each draw compacts.
+  // them, to mark pass headers and draw ends, to count the dirty blocks
+  // that each draw compacts and the bins that it covers, and the state
+  // writes since the draw before it.
   class command_parser;
     bit         config_valid[4];
+    int         config_width[4];
+    int         config_height[4];
+    int         new_width;
+    int         new_height;
+    int         pass_width;
+    int         pass_height;
+    int         writes;
     bit         in_packet;
     bit         dropping;
     logic [7:0] packet_kind;
@@ -235,7 +245,14 @@ package srr_tb_pkg;
     function void reset();
       foreach (config_valid[i]) begin
         config_valid[i] = 0;
+        config_width[i] = 0;
+        config_height[i] = 0;
       end
+      new_width = 0;
+      new_height = 0;
+      pass_width = 0;
+      pass_height = 0;
+      writes = 0;
       in_packet = 0;
       dropping = 0;
       packet_kind = 0;
@@ -248,10 +265,29 @@ package srr_tb_pkg;
       config_id = 0;
     endfunction
 
+    // Bins that a draw's rectangle covers in the pass's grid
+    function int covered_bins(logic [127:0] rectangle);
+      int x_min;
+      int y_min;
+      int x_max;
+      int y_max;
+
+      x_min = int'(rectangle[3:0]);
+      y_min = int'(rectangle[11:8]);
+      x_max = int'(rectangle[19:16]) < pass_width ? int'(rectangle[19:16]) : pass_width - 1;
+      y_max = int'(rectangle[27:24]) < pass_height ? int'(rectangle[27:24]) : pass_height - 1;
+      if (x_min > x_max || y_min > y_max) begin
+        return 0;
+      end
+      return (x_max - x_min + 1) * (y_max - y_min + 1);
+    endfunction
+
     function void tag(ref command_word_t word);
       word.pass_start = 0;
       word.draw_end = 0;
       word.dirty = 0;
+      word.covered = 0;
+      word.writes = 0;
       word.pass_index = passes - 1;
 
       if (!in_packet) begin
@@ -266,6 +302,9 @@ package srr_tb_pkg;
           word.pass_index = passes;
           passes++;
           pass_configured = 0;
+          pass_width = 0;
+          pass_height = 0;
+          writes = 0;
           dirty = '1;
         end
       end
@@ -275,11 +314,21 @@ package srr_tb_pkg;
           if (word_index == 1) begin
             config_id = word.data[1:0];
           end
+          if (word_index == 2) begin
+            new_width = word.data[4:0] > 16 ? 16 : int'(word.data[4:0]);
+            new_height = word.data[12:8] > 16 ? 16 : int'(word.data[12:8]);
+          end
           if (word_index == 4) begin
             config_valid[config_id] = 1;
+            config_width[config_id] = new_width;
+            config_height[config_id] = new_height;
           end
         end else if (word_index == 2) begin
           pass_configured = config_valid[word.data[1:0]];
+          if (pass_configured) begin
+            pass_width = config_width[word.data[1:0]];
+            pass_height = config_height[word.data[1:0]];
+          end
         end else if (word_index > 2) begin
           if (record_word == 0) begin
             record_kind = word.data[7:0];
@@ -288,11 +337,15 @@ package srr_tb_pkg;
             end
           end else if (record_kind == 8'h03 && record_word == 1) begin
             dirty[word.data[4:0]] = 1'b1;
+            writes++;
           end else if (record_kind == 8'h04 && record_word == 1) begin
             if (pass_configured) begin
               word.draw_end = 1;
               word.dirty = $countones(dirty);
+              word.covered = covered_bins(word.data);
+              word.writes = writes;
               dirty = '0;
+              writes = 0;
             end
           end
           if (!dropping) begin
