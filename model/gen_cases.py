@@ -450,6 +450,90 @@ def case_engines(seed):
     return case
 
 
+def case_slots(seed):
+    case = Case("slots", seed, "state writes that meet compaction: at once after a draw, masked, across pass headers")
+    case.config(0, 4, 4, 0)
+    case.config(1, 16, 16, 0)
+    words = lambda *lanes: sum(1 << lane for lane in lanes)
+    requests = [(0, 0x00), (1, 0x11), (2, 0x33)]
+
+    # Every block fresh, then writes right behind each draw's last word: masked writes to the
+    # first and last blocks that the draw compacts, a second write to a dirty block, a write with no
+    # word enabled, and first writes to clean blocks
+    case.comment("masked writes right behind draws, to the blocks that the draw compacts first and last")
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    builder.draw((0, 0, 3, 3))
+    builder.write(31, case.fresh(), words(0, 1, 2, 3)).write(0, case.fresh(), words(4, 5, 6, 7)).draw((0, 0, 1, 1))
+    builder.write(31, case.fresh(), words(0, 7)).write(31, case.fresh(), words(3, 4)).write(5, case.garbage(), 0)
+    builder.draw((0, 0, 0, 0))
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh(), 1 << (block % 8))
+    builder.draw((0, 0, 3, 1))
+    for block in (31, 30, 16, 1, 0):
+        builder.write(block, case.fresh(), words(block % 8, (block + 3) % 8))
+    builder.draw((0, 0, 3, 3))
+    builder.write(0, case.fresh(), words(1)).draw((0, 0, 0, 0))
+    builder.write(0, case.fresh(), words(2)).draw((0, 0, 0, 0))
+    builder.draw((0, 0, 1, 1))
+    builder.write(0, case.fresh(), words(0, 2, 4, 6)).write(2, case.fresh(), words(1, 3, 5, 7))
+    builder.write(7, case.fresh(), words(2, 3, 4, 5)).write(9, case.fresh())
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+
+    # Blocks 0, 2, 7 and 9 are still dirty at the next header, and the others clean. A draw first,
+    # then masked writes to both kinds and a draw, then a write to a clean block and a draw
+    case.comment("header between writes and the next draw; clean and dirty blocks at the header")
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 3, 3))
+    builder.write(7, case.fresh(), words(0)).write(8, case.fresh(), words(7)).draw((0, 0, 1, 1))
+    builder.write(8, case.fresh(), words(6)).write(10, case.fresh(), words(0, 1)).draw((0, 0, 0, 0))
+    builder.write(11, case.fresh(), words(5))
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+    builder = case.new_pass(0)
+    builder.write(11, case.fresh(), words(4)).draw((0, 0, 3, 3))
+    builder.write(12, case.fresh(), words(3)).draw((0, 0, 0, 0))
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+
+    # Draws dropped for links: their blocks stay dirty, masked writes go on merging, and the next
+    # pass shows them. Then a pass without a configuration, whose writes are applied
+    case.comment("masked writes after a link overflow and in a pass without a configuration")
+    builder = case.new_pass(1)
+    for number in range(8):
+        builder.write(number, case.fresh(), words(number)).draw(FULL)
+    builder.write(13, case.fresh(), words(1)).draw((0, 0, 1, 1))
+    builder.write(13, case.fresh(), words(2)).write(14, case.fresh(), words(3)).draw((0, 0, 0, 0))
+    builder.write(14, case.fresh(), words(4))
+    active, _ = case.run(builder)
+    expect(active.overflow == 2, "slots: link overflow")
+    case.tiles([(3, 0x00), (4, 0xFF)])
+    case.wait()
+    builder = case.new_pass(3)
+    builder.draw((0, 0, 0, 0)).write(15, case.fresh(), words(5)).draw((0, 0, 0, 0)).write(15, case.fresh(), words(6))
+    builder.write(16, case.fresh(), words(0, 7))
+    case.run(builder)
+    case.wait()
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 0, 0))
+    builder.write(13, case.fresh(), words(7)).draw((0, 0, 0, 0))
+    builder.cut_short(write_words(14, case.fresh(), words(0)), 4)
+    case.run(builder)
+    case.tiles([(5, 0x00)])
+    case.wait()
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 0, 0))
+    case.run(builder)
+    case.tiles([(0, 0x00)])
+    case.wait()
+    return case
+
+
 def case_samebank(seed):
     case = Case("samebank", seed, "every fetched version lies in bank 0")
     case.config(0, 4, 3, 0)
@@ -1194,7 +1278,7 @@ def case_random(seed, number):
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
          case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_binrate,
-         case_lone_ends, case_engines]
+         case_lone_ends, case_engines, case_slots]
 
 
 def main():
