@@ -16,6 +16,10 @@ ALL_WORDS = 0xFF
 LONE_ENDS = 24
 FULL = (0, 0, 15, 15)
 EMPTY = (5, 0, 4, 0)
+HALF = (0, 0, 15, 7)
+QUARTER = (0, 0, 7, 7)
+SHORT = (0, 0, 1, 1)
+ONE = (0, 0, 0, 0)
 
 
 # Record words
@@ -330,6 +334,206 @@ def case_workload(seed):
     return case
 
 
+def three_blocks(number):
+    """Blocks that draw `number` changes, as in the workload."""
+    if number % 2:
+        return [(number + 4 * step) % BLOCKS for step in range(3)]
+    return [(3 * number + step) % BLOCKS for step in range(3)]
+
+
+def case_lone_ends(seed):
+    case = Case("lone_ends", seed, "lone tile ends out of the grid or uncovered, before and between draw tiles, one engine at a time")
+    case.config(0, 4, 4, 0)
+    bins = [16 * y + x for y in range(3) for x in range(4)]
+    uncovered = [16 * 3 + x for x in range(4)]
+    outside = [0x04, 0x4C, 0xFF, 0x40, 0x0F, 0x93]
+
+    # Draws over rows 0 to 2 with three changed blocks each, as in the workload
+    builder = case.new_pass(0)
+    workload_pass(case, builder, 16, three_blocks)
+    active, _ = case.run(builder)
+    expect(not any(active.chains[bin_number] for bin_number in uncovered), "lone_ends: row 3 must stay empty")
+    expect(all(active.chains[bin_number] for bin_number in bins), "lone_ends: rows 0 to 2 must be covered")
+
+    # One engine at a time: a draw tile, n lone tile ends and a draw tile, or n lone tile ends and
+    # a draw tile, for n of 1 to 6, with the lone ends all out of the grid, all uncovered, or mixed
+    segment = 0
+    for count in range(1, 7):
+        for kind in ("outside", "uncovered", "mixed"):
+            for leading in (True, False):
+                engine = segment % ENGINES
+                if kind == "outside":
+                    ends = [outside[(segment + number) % len(outside)] for number in range(count)]
+                elif kind == "uncovered":
+                    ends = [uncovered[(segment + number) % len(uncovered)] for number in range(count)]
+                else:
+                    ends = [(outside if number % 2 else uncovered)[(segment + number) % 4] for number in range(count)]
+                first, second = bins[segment % len(bins)], bins[(segment + 5) % len(bins)]
+                requests = ([(engine, first)] if leading else []) + [(engine, end) for end in ends] + [(engine, second)]
+                case.comment(f"segment {segment + 1}: engine {engine}, {'a draw tile, ' if leading else ''}"
+                             f"{count} lone tile ends {kind}, a draw tile")
+                replies = case.tiles(requests, f"lone{segment + 1}")
+                expect(min(changed_counts(replies)) >= 3, f"lone_ends: segment {segment + 1} token with fewer than three blocks")
+                case.wait()
+                segment += 1
+    return case
+
+
+def case_engines(seed):
+    case = Case("engines", seed, "six engines at once on distinct bins, on one bin and on bins whose chains share link-pool macros")
+    case.config(0, 16, 15, 0)
+
+    # Draws over whole rows 0 to 2, so that every draw covers a multiple of 8 bins and bin b takes
+    # links equal to b modulo 8: bins 8 apart have their chains in one macro of the link pool. Every
+    # draw changes three blocks or more, and versions are allocated in ascending order.
+    rows = [(0, 2), (0, 0), (0, 1), (1, 2), (0, 2), (2, 2), (0, 2), (1, 1)]
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    builder.draw((0, 0, 15, 2))
+    for number in range(1, 11):
+        picked = three_blocks(number)
+        if number % 5 == 0:
+            picked += [(block + 11) % BLOCKS for block in picked]
+        for block in picked:
+            builder.write(block, case.fresh())
+        y_min, y_max = rows[number % len(rows)]
+        builder.draw((0, y_min, 15, y_max))
+    active, _ = case.run(builder)
+    expect(all(len(active.chains[bin_number]) >= 5 for bin_number in range(48)), "engines: short chain in rows 0 to 2")
+    expect(not any(active.chains[bin_number] for bin_number in range(48, 256)), "engines: rows 3 to 14 must stay empty")
+
+    segments = []
+
+    def segment(label, requests):
+        segments.append(label)
+        case.comment(f"segment {len(segments)}: {label}")
+        replies = case.tiles(requests)
+        expect(min(changed_counts(replies)) >= 3, f"engines: {label}: token with fewer than three blocks")
+        expect(all(replies[engine] for engine in range(ENGINES)), f"engines: {label}: an engine without tiles")
+        case.wait()
+
+    # Six distinct bins in six macros, six bins of one macro, one bin for all, pairs on one bin, and
+    # the bins of one macro in one order with engine e starting at the e-th
+    segment("bins in six macros, 3 tiles each",
+            [(engine, 16 * ((engine + turn) % 3) + engine) for turn in range(3) for engine in range(ENGINES)])
+    for macro in (0, 7):
+        segment(f"six bins of link macro {macro}, 2 tiles each",
+                [(engine, 8 * ((engine + turn) % 6) + macro) for turn in range(2) for engine in range(ENGINES)])
+    for bin_number in (0x00, 0x2A):
+        segment(f"bin 0x{bin_number:02x} for all six engines, twice",
+                [(engine, bin_number) for turn in range(2) for engine in range(ENGINES)])
+    segment("pairs on one bin, three bins of macro 2",
+            [(engine, 8 * (engine // 2) + 2 + 16 * turn) for turn in range(2) for engine in range(ENGINES)])
+    order = [8 * number for number in range(ENGINES)]
+    segment("the bins of macro 0 in one order, engine e starting at the e-th",
+            [(engine, order[(engine + turn) % 6]) for turn in range(3) for engine in range(ENGINES)])
+
+    # Staggered starts: engine e first sends k * e modulo 6 lone tile ends, out of the grid (row 15)
+    # for odd k and uncovered (rows 3 to 14) for even k, so that the engines reach their first draw
+    # tiles, whose first token carries most blocks, a few cycles apart
+    styles = {
+        "one bin": lambda engine, turn: 16 * turn + 5,
+        "bins of macro 6": lambda engine, turn: 8 * ((engine + turn) % 6) + 6,
+        "pairs on one bin": lambda engine, turn: 8 * ((engine // 2 + turn) % 6) + 1,
+        "distinct bins": lambda engine, turn: 16 * ((engine + turn) % 3) + engine,
+    }
+    for style, pick in styles.items():
+        for step in range(1, 6):
+            requests = []
+            for engine in range(ENGINES):
+                for number in range(step * engine % 6):
+                    requests.append((engine, 0xF0 | engine if step % 2 else 16 * (3 + (engine + number) % 12) + engine))
+            requests += [(engine, pick(engine, turn)) for turn in range(2) for engine in range(ENGINES)]
+            segment(f"{style}, {step} x e modulo 6 lone tile ends {'out of the grid' if step % 2 else 'uncovered'} first",
+                    requests)
+    return case
+
+
+def case_slots(seed):
+    case = Case("slots", seed, "state writes that meet compaction: at once after a draw, masked, across pass headers")
+    case.config(0, 4, 4, 0)
+    case.config(1, 16, 16, 0)
+    words = lambda *lanes: sum(1 << lane for lane in lanes)
+    requests = [(0, 0x00), (1, 0x11), (2, 0x33)]
+
+    # Every block fresh, then writes right behind each draw's last word: masked writes to the
+    # first and last blocks that the draw compacts, a second write to a dirty block, a write with no
+    # word enabled, and first writes to clean blocks
+    case.comment("masked writes right behind draws, to the blocks that the draw compacts first and last")
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    builder.draw((0, 0, 3, 3))
+    builder.write(31, case.fresh(), words(0, 1, 2, 3)).write(0, case.fresh(), words(4, 5, 6, 7)).draw((0, 0, 1, 1))
+    builder.write(31, case.fresh(), words(0, 7)).write(31, case.fresh(), words(3, 4)).write(5, case.garbage(), 0)
+    builder.draw((0, 0, 0, 0))
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh(), 1 << (block % 8))
+    builder.draw((0, 0, 3, 1))
+    for block in (31, 30, 16, 1, 0):
+        builder.write(block, case.fresh(), words(block % 8, (block + 3) % 8))
+    builder.draw((0, 0, 3, 3))
+    builder.write(0, case.fresh(), words(1)).draw((0, 0, 0, 0))
+    builder.write(0, case.fresh(), words(2)).draw((0, 0, 0, 0))
+    builder.draw((0, 0, 1, 1))
+    builder.write(0, case.fresh(), words(0, 2, 4, 6)).write(2, case.fresh(), words(1, 3, 5, 7))
+    builder.write(7, case.fresh(), words(2, 3, 4, 5)).write(9, case.fresh())
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+
+    # Blocks 0, 2, 7 and 9 are still dirty at the next header, and the others clean. A draw first,
+    # then masked writes to both kinds and a draw, then a write to a clean block and a draw
+    case.comment("header between writes and the next draw; clean and dirty blocks at the header")
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 3, 3))
+    builder.write(7, case.fresh(), words(0)).write(8, case.fresh(), words(7)).draw((0, 0, 1, 1))
+    builder.write(8, case.fresh(), words(6)).write(10, case.fresh(), words(0, 1)).draw((0, 0, 0, 0))
+    builder.write(11, case.fresh(), words(5))
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+    builder = case.new_pass(0)
+    builder.write(11, case.fresh(), words(4)).draw((0, 0, 3, 3))
+    builder.write(12, case.fresh(), words(3)).draw((0, 0, 0, 0))
+    case.run(builder)
+    case.tiles(requests)
+    case.wait()
+
+    # Draws dropped for links: their blocks stay dirty, masked writes go on merging, and the next
+    # pass shows them. Then a pass without a configuration, whose writes are applied
+    case.comment("masked writes after a link overflow and in a pass without a configuration")
+    builder = case.new_pass(1)
+    for number in range(8):
+        builder.write(number, case.fresh(), words(number)).draw(FULL)
+    builder.write(13, case.fresh(), words(1)).draw((0, 0, 1, 1))
+    builder.write(13, case.fresh(), words(2)).write(14, case.fresh(), words(3)).draw((0, 0, 0, 0))
+    builder.write(14, case.fresh(), words(4))
+    active, _ = case.run(builder)
+    expect(active.overflow == 2, "slots: link overflow")
+    case.tiles([(3, 0x00), (4, 0xFF)])
+    case.wait()
+    builder = case.new_pass(3)
+    builder.draw((0, 0, 0, 0)).write(15, case.fresh(), words(5)).draw((0, 0, 0, 0)).write(15, case.fresh(), words(6))
+    builder.write(16, case.fresh(), words(0, 7))
+    case.run(builder)
+    case.wait()
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 0, 0))
+    builder.write(13, case.fresh(), words(7)).draw((0, 0, 0, 0))
+    builder.cut_short(write_words(14, case.fresh(), words(0)), 4)
+    case.run(builder)
+    case.tiles([(5, 0x00)])
+    case.wait()
+    builder = case.new_pass(0)
+    builder.draw((0, 0, 0, 0))
+    case.run(builder)
+    case.tiles([(0, 0x00)])
+    case.wait()
+    return case
+
+
 def case_samebank(seed):
     case = Case("samebank", seed, "every fetched version lies in bank 0")
     case.config(0, 4, 3, 0)
@@ -382,6 +586,43 @@ def case_samebank(seed):
     replies = case.tiles(tile_plan(bins, range(ENGINES), 2), "samebank")
     expect(min(changed_counts(replies)) >= 3, "samebank: token with fewer than three blocks")
     case.wait()
+    return case
+
+
+def case_binrate(seed):
+    case = Case("binrate", seed, "draws that cover more bins than their stream words, each after a write of one block")
+    case.config(0, 16, 16, 0)
+
+    # After the first draw, each draw follows one write of one block, so that it compacts one block
+    # and its records take 7 words. A draw of 64 bins or more keeps the bin writer busy beyond the
+    # next draw's compaction, so the draw after that waits for it. Three draws of one bin first.
+    warm = [ONE, ONE, ONE]
+    plans = [
+        # Full-grid draws back to back, then half- and quarter-grid ones, then single big draws
+        # between short ones
+        [FULL, FULL, FULL, FULL, SHORT, SHORT, HALF, HALF, HALF, SHORT, SHORT, QUARTER, QUARTER, SHORT, SHORT,
+         FULL, SHORT, SHORT, QUARTER, SHORT, SHORT],
+        # Full-grid draws separated by one short draw, by draws of two and three bins and by an
+        # empty one, then draws of a few bins
+        [FULL, SHORT, FULL, SHORT, FULL, SHORT, SHORT, FULL, (0, 0, 1, 0), FULL, (0, 0, 2, 0), SHORT,
+         HALF, EMPTY, SHORT, SHORT, (0, 0, 7, 3), SHORT, SHORT, (0, 0, 3, 3), SHORT, SHORT, (0, 0, 2, 0), SHORT,
+         SHORT, EMPTY, EMPTY, SHORT, SHORT],
+    ]
+    block = 0
+    for rectangles in plans:
+        builder = case.new_pass(0)
+        for number in range(BLOCKS):
+            builder.write(number, case.fresh())
+        builder.draw(ONE)
+        for rectangle in warm + rectangles + [ONE]:
+            builder.write(block % BLOCKS, case.fresh())
+            builder.draw(rectangle)
+            block += 1
+        active, _ = case.run(builder)
+        expect(active.overflow == 0 and active.draws == len(warm) + len(rectangles) + 2, "binrate: every draw stored")
+        case.comment(f"pass {case.pass_number}: {active.draws} draws, {active.links} links")
+        case.tiles([(0, 0x00), (1, 0xFF), (2, 0x11), (3, 0x87), (4, 0x02), (5, 0x30)])
+        case.wait()
     return case
 
 
@@ -1036,7 +1277,8 @@ def case_random(seed, number):
 
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
-         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables]
+         case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_binrate,
+         case_lone_ends, case_engines, case_slots]
 
 
 def main():

@@ -24,6 +24,8 @@ package srr_tb_pkg;
     int           pass_index;
     bit           draw_end;
     int           dirty;
+    int           covered;
+    int           writes;
   } command_word_t;
 
   // Expected output word
@@ -34,10 +36,12 @@ package srr_tb_pkg;
   } expected_word_t;
 
   // Tile request, with the number of command words that must be sent first
+  // and the edge at which the block took it
   typedef struct {
     logic [7:0] bin;
     int         line;
     longint     after_commands;
+    longint     taken;
   } request_t;
 
   // First-in first-out store
@@ -211,10 +215,18 @@ package srr_tb_pkg;
   // Command stream parser
 
   // Follows the packets that the bench sends, the way the block parses
-  // them, to mark pass headers and draw ends and to count the dirty blocks
-  // that each draw compacts.
+  // them, to mark pass headers and draw ends, to count the dirty blocks
+  // that each draw compacts and the bins that it covers, and the state
+  // writes since the draw before it.
   class command_parser;
     bit         config_valid[4];
+    int         config_width[4];
+    int         config_height[4];
+    int         new_width;
+    int         new_height;
+    int         pass_width;
+    int         pass_height;
+    int         writes;
     bit         in_packet;
     bit         dropping;
     logic [7:0] packet_kind;
@@ -233,7 +245,14 @@ package srr_tb_pkg;
     function void reset();
       foreach (config_valid[i]) begin
         config_valid[i] = 0;
+        config_width[i] = 0;
+        config_height[i] = 0;
       end
+      new_width = 0;
+      new_height = 0;
+      pass_width = 0;
+      pass_height = 0;
+      writes = 0;
       in_packet = 0;
       dropping = 0;
       packet_kind = 0;
@@ -246,10 +265,29 @@ package srr_tb_pkg;
       config_id = 0;
     endfunction
 
+    // Bins that a draw's rectangle covers in the pass's grid
+    function int covered_bins(logic [127:0] rectangle);
+      int x_min;
+      int y_min;
+      int x_max;
+      int y_max;
+
+      x_min = int'(rectangle[3:0]);
+      y_min = int'(rectangle[11:8]);
+      x_max = int'(rectangle[19:16]) < pass_width ? int'(rectangle[19:16]) : pass_width - 1;
+      y_max = int'(rectangle[27:24]) < pass_height ? int'(rectangle[27:24]) : pass_height - 1;
+      if (x_min > x_max || y_min > y_max) begin
+        return 0;
+      end
+      return (x_max - x_min + 1) * (y_max - y_min + 1);
+    endfunction
+
     function void tag(ref command_word_t word);
       word.pass_start = 0;
       word.draw_end = 0;
       word.dirty = 0;
+      word.covered = 0;
+      word.writes = 0;
       word.pass_index = passes - 1;
 
       if (!in_packet) begin
@@ -264,6 +302,9 @@ package srr_tb_pkg;
           word.pass_index = passes;
           passes++;
           pass_configured = 0;
+          pass_width = 0;
+          pass_height = 0;
+          writes = 0;
           dirty = '1;
         end
       end
@@ -273,11 +314,21 @@ package srr_tb_pkg;
           if (word_index == 1) begin
             config_id = word.data[1:0];
           end
+          if (word_index == 2) begin
+            new_width = word.data[4:0] > 16 ? 16 : int'(word.data[4:0]);
+            new_height = word.data[12:8] > 16 ? 16 : int'(word.data[12:8]);
+          end
           if (word_index == 4) begin
             config_valid[config_id] = 1;
+            config_width[config_id] = new_width;
+            config_height[config_id] = new_height;
           end
         end else if (word_index == 2) begin
           pass_configured = config_valid[word.data[1:0]];
+          if (pass_configured) begin
+            pass_width = config_width[word.data[1:0]];
+            pass_height = config_height[word.data[1:0]];
+          end
         end else if (word_index > 2) begin
           if (record_word == 0) begin
             record_kind = word.data[7:0];
@@ -286,11 +337,15 @@ package srr_tb_pkg;
             end
           end else if (record_kind == 8'h03 && record_word == 1) begin
             dirty[word.data[4:0]] = 1'b1;
+            writes++;
           end else if (record_kind == 8'h04 && record_word == 1) begin
             if (pass_configured) begin
               word.draw_end = 1;
               word.dirty = $countones(dirty);
+              word.covered = covered_bins(word.data);
+              word.writes = writes;
               dirty = '0;
+              writes = 0;
             end
           end
           if (!dropping) begin
@@ -328,6 +383,7 @@ package srr_tb_pkg;
     bit         in_tile;
     logic [7:0] last_draw;
     bit         draw_seen;
+    logic [31:0] mask;
 
     function new(string stream, bit core_link);
       this.stream = stream;
@@ -346,6 +402,7 @@ package srr_tb_pkg;
       in_tile = 0;
       draw_seen = 0;
       last_draw = '0;
+      mask = '0;
     endfunction
 
     // Width of the field in one word of the current record
@@ -380,6 +437,42 @@ package srr_tb_pkg;
         end
         default: return 8;
       endcase
+    endfunction
+
+    // Name the word that check() took last, as the interface names it
+    function string describe();
+      int position;
+      int block;
+
+      if (kind == 8'h21) begin
+        return $sformatf("word %0d of the tile end", index);
+      end
+      if (kind != 8'h20) begin
+        return $sformatf("word %0d of a 0x%02x record", index, kind);
+      end
+      if (index == 0) begin
+        return "word 0 of a draw token";
+      end
+      if (index < 3) begin
+        return $sformatf("word %0d of draw %0d's token", index, last_draw);
+      end
+
+      // Block of this word: the ((index - 3) / 2)-th set bit of the mask
+      position = (index - 3) / 2;
+      block = 0;
+      for (int k = 0; k < 32; k++) begin
+        if (mask[k]) begin
+          if (position == 0) begin
+            block = k;
+            break;
+          end
+          position--;
+        end
+      end
+      if ((index - 3) % 2) begin
+        return $sformatf("word %0d of draw %0d's token, block %0d bits [255:128]", index, last_draw, block);
+      end
+      return $sformatf("word %0d of draw %0d's token, block %0d bits [127:0]", index, last_draw, block);
     endfunction
 
     // Check one transferred word; return an error text or ""
@@ -425,6 +518,7 @@ package srr_tb_pkg;
       end
       if (kind == 8'h20 && word == 2) begin
         length = 3 + 2 * $countones(data[31:0]);
+        mask = data[31:0];
       end
       if (kind == 8'h20 && word >= 3) begin
         block_word = 1;
