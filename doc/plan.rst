@@ -3,7 +3,7 @@ Malaga-SRR plan
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's stream, stores one copy of every distinct version of the 32 state blocks, and records for each bin the chain of draws that touch it. During replay six engines walk those chains for the tiles that their shader cores request, and send each core only the state blocks that changed since the last draw that it saw. The block also carries the L2 read-return bus across itself in two register stages.
 
-It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with about 85,000 cells and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
+It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 79,936 cells after synthesis (first estimated at about 85,000) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
 
 Units
 -----
@@ -234,33 +234,61 @@ The hit decision and the bank-grant paths therefore keep at least 60 ps of setup
 Size estimate
 -------------
 
+The first estimate of about 85,000 cells was a plan figure. The block synthesizes to 79,936 cells with 33,155 registers at ``PREFETCH_DEPTH`` 7 (RTL of 21ec641, run r07), and that is its planned size from here on. ``make unit-cells`` repeats the synthesis of ``make synth`` with each unit kept as a module and writes the cells of each unit to ``build/base/synth/units.rpt``. Each macro counts as one cell, and the registers are the flops alone, without the 543 clock gates.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - First estimate
      - Cells
-   * - ``replay_out`` x6 at depth 6 (9,216 prefetch flops, read muxes, skid stages)
-     - 26,000
+     - Registers
+   * - ``replay_out`` x6 (prefetch buffer, read select, skid stage)
+     - 26,000 at depth 6
+     - 24,436
+     - 13,188
    * - ``replay_walk`` x6 (sent and reference vectors, compares, queues)
      - 20,000
+     - 13,867
+     - 5,274
    * - ``block_store`` (bank and crossbar registers, 256-bit 4:1 muxes, arbiters)
      - 9,000
+     - 7,058
+     - 1,116
    * - ``dictionary`` (hash, compare, pipeline, forwarding, write queue)
      - 8,000
-   * - ``capture``
+     - 17,761
+     - 5,893
+   * - ``capture`` (with the configuration table)
      - 5,000
-   * - ``bin_writer``
+     - 3,109
+     - 871
+   * - ``bin_writer`` (with the 256 tail entries)
      - 4,000
+     - 10,790
+     - 5,518
    * - ``passthrough`` (1,154 flops and buffers)
      - 2,500
-   * - ``status``, configuration, reset
+     - 2,312
+     - 1,154
+   * - ``status``, reset and the top level
      - 2,500
+     - 412
+     - 141
    * - Total
      - 77,000
+     - 79,745 (flat synthesis 79,936)
+     - 33,155
 
-Each prefetch entry adds about 3,500 cells over the six engines. The cells are counted at the first synthesis with scan flops and clock gates, and ``PREFETCH_DEPTH`` is then set within 1 to 7 to come nearest to 85,000.
+The units add up to 0.2% fewer cells than the flat synthesis, with the same registers, because the flat run builds some compares and selects from more and smaller gates. A unit's count also moves by 1 to 2% between runs on RTL that differs elsewhere.
 
-The first synthesis gave 61,418 cells at depth 6 and 63,419 at depth 7, and one entry added about 2,000 cells, so depth 7, the top of the accepted range, comes nearest (run r01). At RTL freeze the block synthesizes to 70,825 cells with 27,807 registers at depth 7 (run r04), about 14,000 short of the estimate. No logic is added to make up the difference.
+The three largest differences from the first estimate have these causes:
+
+- ``dictionary`` (9,761 over). The write queue holds ten 256-bit blocks and two 256-bit write registers (3,072 flops), and every slot feeds three 256-bit selects (the forwarding path and both write registers), which makes about 8,600 cells in the queue alone. The pipeline also carries the block through five 256-bit stages (1,280 flops) and compares it in full width with the three lookups ahead and with the stored or forwarded block.
+- ``bin_writer`` (6,790 over). The estimate assumed the tails in the heads-and-tails macro. The bin writer of one bin per cycle keeps them in 256 register entries of 20 bits (5,120 flops), with a 20-bit read multiplexer of 256 inputs and a clock gate for each entry.
+- ``replay_walk`` (6,133 under). An engine holds 879 flops, 640 of them in the sent and reference vectors (32 x 10 bits each), and its queues are one request and two staged versions. The compare is one 10-bit compare per block as the reference vector arrives (320 XNOR2 cells per engine), so an engine comes to about 2,300 cells where the estimate allowed 3,300.
+
+``replay_out`` is 1,564 under at depth 7 and about 4,300 under at the estimate's depth of 6, because an entry adds 259 flops and about 100 gates in each engine, about 2,150 cells over the six, where the estimate allowed 3,500. ``PREFETCH_DEPTH`` stays at 7, the top of its range and the nearest to the first estimate, and no logic is added to make up the difference.
 
 RTL freeze
 ----------
