@@ -9,8 +9,8 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from srr_model import (BLOCKS, ENGINES, KIND_CONFIG, KIND_DRAW, KIND_PASS, KIND_TOKEN,
-                       KIND_WRITE, SrrModel, bank_of, bucket_of, merge_words)
+from srr_model import (BINS, BLOCKS, ENGINES, KIND_CONFIG, KIND_DRAW, KIND_PASS, KIND_TOKEN,
+                       KIND_WRITE, LINKS, SrrModel, bank_of, bucket_of, merge_words)
 
 ALL_WORDS = 0xFF
 LONE_ENDS = 24
@@ -20,6 +20,7 @@ HALF = (0, 0, 15, 7)
 QUARTER = (0, 0, 7, 7)
 SHORT = (0, 0, 1, 1)
 ONE = (0, 0, 0, 0)
+LINK_MACROS = 8
 
 
 # Record words
@@ -623,6 +624,131 @@ def case_binrate(seed):
         case.comment(f"pass {case.pass_number}: {active.draws} draws, {active.links} links")
         case.tiles([(0, 0x00), (1, 0xFF), (2, 0x11), (3, 0x87), (4, 0x02), (5, 0x30)])
         case.wait()
+    return case
+
+
+def column(x, y_min, y_max):
+    return x, y_min, x, y_max
+
+
+def tail_run(active, number):
+    """Return the longest run of consecutive bins of draw `number` whose chains ended, before the
+    draw, in links of one link-pool macro, as (length, macro)."""
+    longest, longest_macro = 0, None
+    length, macro = 0, None
+    for bin_number in range(BINS):
+        chain = active.chains[bin_number]
+        if number not in chain:
+            continue
+        position = chain.index(number)
+        tail = active.chain_links[bin_number][position - 1] % LINK_MACROS if position else None
+        length = length + 1 if tail is not None and tail == macro else int(tail is not None)
+        macro = tail
+        if length > longest:
+            longest, longest_macro = length, macro
+    return longest, longest_macro
+
+
+def note_tail_runs(case, active, shortest=9):
+    runs = {}
+    for number in range(active.draws):
+        length, macro = tail_run(active, number)
+        runs[number] = length
+        if length >= shortest:
+            case.comment(f"draw {number}: {length} consecutive bins with tails in link macro {macro}")
+    return runs
+
+
+def tails_pass(case, rectangles):
+    """A pass of the given draws on configuration 0, each after a write of one block."""
+    builder = case.new_pass(0)
+    for rectangle in rectangles:
+        builder.write(case.rng.randrange(BLOCKS), case.fresh())
+        builder.draw(rectangle)
+    return builder
+
+
+def read_back(case, active):
+    """Request every bin that the pass covered, in a shuffled order spread over all engines."""
+    touched = [bin_number for bin_number in range(BINS) if active.chains[bin_number]]
+    case.rng.shuffle(touched)
+    case.tiles([(position % ENGINES, bin_number) for position, bin_number in enumerate(touched)])
+    case.wait()
+
+
+def case_tails(seed):
+    case = Case("tails", seed, "tail writes that meet new links and buffered writes in one link-pool macro, every touched bin read back")
+    case.config(0, 16, 16, 0)
+
+    # DR17: bin 255 alone right after two full-grid draws. Its tail write to link 511 meets the
+    # buffered write of link 255 in macro 7.
+    case.comment("two full-grid draws, then draws of bin 255 and bin 254")
+    rectangles = [FULL, FULL, (15, 15, 15, 15), (15, 15, 15, 15), (14, 15, 15, 15), (14, 15, 14, 15),
+                  (15, 15, 15, 15), FULL, column(15, 0, 15)]
+    active, _ = case.run(tails_pass(case, rectangles))
+    expect(active.chain_links[255][:3] == [255, 511, 512], "tails: bin 255 must take links 255, 511 and 512")
+    expect(active.draws == len(rectangles) and active.overflow == 0, "tails: every draw stored")
+    earlier, tail = active.chain_links[255][:2]
+    case.comment(f"draw 2: bin 255 alone, its tail link {tail} and the link {earlier} before it both in macro "
+                 f"{tail % LINK_MACROS}")
+    note_tail_runs(case, active)
+    read_back(case, active)
+
+    case.comment("column x = 0, y 0 to 1 twice after a draw over x 0 to 7 and y 0 to 1")
+    active, _ = case.run(tails_pass(case, [(0, 0, 7, 1), column(0, 0, 1), column(0, 0, 1)]))
+    expect(active.chain_links[0x00] == [0, 16, 18] and active.chain_links[0x10] == [8, 17, 19],
+           "tails: column tails must start in macro 0")
+    read_back(case, active)
+
+    # DR18: after a draw over x 0 to 7 and y 0 to 8 every bin of column 0 ends in macro 0, and the
+    # column's ninth bin takes link 80 while the buffer of macro 0 still holds a tail write. Longer
+    # runs of tails in one macro follow from a full-grid draw and an 8 x 16 rectangle.
+    case.comment("column x = 0, y 0 to 8 twice after a draw over x 0 to 7 and y 0 to 8, then runs of 16")
+    rectangles = [(0, 0, 7, 8), column(0, 0, 8), column(0, 0, 8), FULL, (0, 0, 7, 15), column(0, 0, 15)]
+    active, _ = case.run(tails_pass(case, rectangles))
+    expect(all(active.chain_links[16 * y][0] == 8 * y for y in range(9)), "tails: column 0 must end in macro 0")
+    expect(active.chain_links[0x80][1] == 80, "tails: the ninth bin of the column must take link 80")
+    runs = note_tail_runs(case, active)
+    expect(runs[1] == 9 and runs[5] == 16, f"tails: runs of tails in one macro {runs}")
+    read_back(case, active)
+
+    # Random mix of rectangles eight bins wide and columns of nine bins or more
+    rectangles = []
+    for _ in range(24):
+        if case.rng.random() < 0.5:
+            x_min, y_min = case.rng.randrange(9), case.rng.randrange(8)
+            rectangles.append((x_min, y_min, x_min + 7, case.rng.randrange(y_min + 1, 16)))
+        else:
+            y_min = case.rng.randrange(8)
+            rectangles.append(column(case.rng.randrange(16), y_min, case.rng.randrange(y_min + 8, 16)))
+    active, _ = case.run(tails_pass(case, rectangles))
+    expect(active.overflow == 0 and active.draws == len(rectangles), "tails: random mix must fit the pool")
+    runs = note_tail_runs(case, active)
+    long_runs = sum(1 for length in runs.values() if length >= 9)
+    expect(long_runs >= 4, f"tails: only {long_runs} draws with nine tails in one macro")
+    case.comment(f"random mix: {long_runs} of {active.draws} draws with nine or more consecutive tails in one macro, "
+                 f"{active.links} links")
+    read_back(case, active)
+
+    # Every link of the pool, then an overflow among column draws that each run 16 tails in one
+    # macro. The column of 16 bins is refused with 7 links left, and the one of 4 bins after it
+    # is dropped although it would fit.
+    case.comment("eight full-grid draws, 2048 links")
+    active, _ = case.run(tails_pass(case, [FULL] * 8))
+    expect(active.links == LINKS and active.overflow == 0, "tails: eight full-grid draws must fill the pool")
+    read_back(case, active)
+
+    case.comment("seven full-grid draws and columns to 2041 links, then a link overflow")
+    rectangles = [FULL] * 7 + [column(x, 0, 15) for x in range(15)] + [column(15, 0, 8)]
+    builder = tails_pass(case, rectangles + [column(0, 0, 15)])
+    late = {3: case.fresh(), 4: case.fresh()}
+    builder.write(3, late[3]).draw(column(1, 0, 3)).write(4, late[4])
+    active, _ = case.run(builder)
+    expect(active.links == LINKS - 7 and active.overflow == 2 and active.draws == len(rectangles),
+           "tails: overflow among the columns")
+    note_tail_runs(case, active)
+    read_back(case, active)
+    follow_up_pass(case, 0, late, "tails")
     return case
 
 
@@ -1278,7 +1404,7 @@ def case_random(seed, number):
 
 CASES = [case_basic, case_workload, case_samebank, case_overflow_draws, case_overflow_links,
          case_overflow_versions, case_config_errors, case_review, case_queues, case_tables, case_binrate,
-         case_lone_ends, case_engines, case_slots]
+         case_lone_ends, case_engines, case_slots, case_tails]
 
 
 def main():

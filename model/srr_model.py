@@ -181,8 +181,10 @@ class Pass:
         self.overflow = 0
         self.bad_record = False
 
-        # Binning
+        # Binning. Links are numbered from 0 in each pass in the order they are taken, so link k
+        # lies in link-pool macro k mod 8.
         self.chains = [[] for _ in range(BINS)]
+        self.chain_links = [[] for _ in range(BINS)]
         self.references = []
         self.contents = []
 
@@ -433,8 +435,9 @@ class SrrModel:
         active.draws += 1
         active.references.append(tuple(self.references))
         active.contents.append(tuple(self.dictionary.store[version] for version in self.references))
-        for bin_number in bins:
+        for position, bin_number in enumerate(bins):
             active.chains[bin_number].append(number)
+            active.chain_links[bin_number].append(active.links + position)
         active.links += len(bins)
 
     # Replay
