@@ -1841,7 +1841,8 @@ module srr_tb;
       "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt"};
       "review": begin
         case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/binrate.txt",
-                      "tests/cases/lone_ends.txt", "tests/cases/engines.txt", "tests/cases/slots.txt"};
+                      "tests/cases/lone_ends.txt", "tests/cases/engines.txt", "tests/cases/slots.txt",
+                      "tests/cases/tails.txt"};
         ready_mode[STATUS] = READY_RANDOM;
         ready_percent[STATUS] = 60;
       end
