@@ -129,12 +129,12 @@ The bin writer of one covered bin per cycle was reviewed from the requirements, 
      - Draws 0 and 1 cover the full grid and draw 2 covers bin 255 only. The old tail 255 waits in the buffer of macro 7 while link 511 is written, and in the next cycle the tail write of link 511 goes straight to macro 7 as the buffer drains. Two writes meet on one single-port macro, and bin 255 loses draw 1 or draw 2.
      - high
      - Each macro takes one write a cycle in a fixed order: new link, buffered write, tail write from the write stage. A tail write that loses goes into the buffer, which drains and refills in the same cycle.
-     - Bench ``binrate`` (full-grid draws followed by one-bin draws at bin 255, and a column drawn over an 8-bin-wide rectangle) and ``random``.
+     - Bench ``review``, case file ``tails.txt``: bin 255 alone after two full-grid draws, then draws of bins 254 and 255, and the column x = 0, y 0 to 1, drawn twice after a draw over x 0 to 7 and y 0 to 1, with every covered bin read back. The case checks words only and is not held to the binning rule.
    * - DR18
      - Draw 0 covers x 0 to 7 and y 0 to 8, so every bin of column 0 has its tail in macro 0, and draw 1 is that column. From the second step the buffer of macro 0 holds one tail a cycle, and when draw 1's ninth bin allocates link 80 in macro 0 the buffer still holds a write. Without a wait the buffer takes a second write, and with the wait the plan's one cycle per bin is not exact.
      - medium
      - A step waits one cycle when the buffer of its new link's macro would still hold a write at the next edge, decided from the write stage and the buffers. The wait holds the tail entry, the link counter and the next draw's hand-over. :doc:`interface` states when the cycle is added.
-     - Bench ``binrate`` (the column case) and ``random``.
+     - Bench ``review``, case file ``tails.txt``: the column x = 0, y 0 to 8, drawn twice after a draw over x 0 to 7 and y 0 to 8, runs of 16 tails in one macro, a random mix of such rectangles and columns, and column draws up to a link overflow, with every covered bin read back. The case checks words only, so the extra cycle of the wait is not timed (Testbench, Limits of the bench).
    * - DR19
      - Draw A covers one bin and draw B has two dirty blocks, and draw C follows at once. C's compaction starts only after B is handed over, which waits for B's lookups, so C is held beyond its own blocks although A's binning ended long before. The stated hold rule names binning alone.
      - medium
