@@ -243,6 +243,20 @@ def check_stale_refusal():
         same(version, 100 if hit_wanted else next_version, "version taken")
 
 
+KNOWN_MISSES = "known_misses.txt"
+
+
+def check_known_misses(path):
+    # Name a case file at the start of every listed finding
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        case_name, _, finding = line.partition(": ")
+        assert finding, f"{path.name} line {number}: no case file before the finding"
+        assert case_name != KNOWN_MISSES and (path.parent / case_name).is_file(), \
+            f"{path.name} line {number}: no case file {case_name}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the Malaga-SRR reference model")
     parser.add_argument("--cases", type=pathlib.Path, default=ROOT / "tests" / "cases")
@@ -253,7 +267,10 @@ def main():
               check_reset]
     named = [(check.__name__[6:], check) for check in checks]
     for path in sorted(arguments.cases.glob("*.txt")):
-        named.append((f"case {path.stem}", lambda path=path: check_case_file(path)))
+        if path.name == KNOWN_MISSES:
+            named.append(("known misses", lambda path=path: check_known_misses(path)))
+        else:
+            named.append((f"case {path.stem}", lambda path=path: check_case_file(path)))
 
     passed = failed = 0
     for name, check in named:
