@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/srr.toml
 
-.PHONY: all ci lint model-test cases bench mutants function early check-floorplan check-route model signoff picture clean views
+.PHONY: all ci lint model-test cases bench mutants mutant-proof function early check-floorplan check-route model signoff picture clean views
 all: place
 
 include tools/tools.mk
@@ -41,6 +41,11 @@ bench:
 # Mutants against the testbench
 mutants:
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only mutants -j $(THREADS) --out build/signoff/mutants
+
+# Proof that the surviving state-store mutant is equivalent at the ports, with a visible
+# mutant that must fail
+mutant-proof:
+	tests/formal/run.sh build/formal
 
 # Testbench, coverage and mutants
 function:
