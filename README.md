@@ -46,7 +46,7 @@ Each item below is open. Those that sign-off or the project's own checks fail st
 - **Sign-off.** The whole sign-off of 12ce73a (run r05) ended in SIGNOFF OPEN: 26 checks passed, and goals is open on the capture rate alone. The first run on c7f6c22 had also failed structure, on the 96 reserved status bits that are now allowed, and record, which the second run wrote to `runs/signoff.csv`.
 - **Capture rate** (0.467 against 1.0 block per cycle). Compaction itself runs one block per cycle once the previous draw has been handed to binning, but the bin writer takes two cycles per covered bin (one heads-and-tails table port for a read and a write), and the workload's 12-bin draws every 17 words keep it busy 26 cycles a draw, so the next draw's compaction waits. One attempt has been made (8d9adcd, which removed the stall beyond the dirty blocks). A deeper draw queue only moves the wait a few draws later, and a bin writer of one bin per cycle needs the tails in registers or a second table port; neither is built.
 - **Scan pin reach** of chains 0 and 1 (166 um and 120 um from their pins, against 60 um beyond their westmost flops). The south-west corner holds macros, so the southern chains turn late. The scan-output paths meet timing in both modes.
-- **Mutant 16 survives.** Stuck at 0, bit 5 of the state-store address merges each block's current and pending slots. No bench run sees it, because state writes and compaction never overlap, and sign-off's proof of it did not decide. It may be equivalent at the ports; that is not proven.
+- **Mutant 16 survives** in sign-off's mutation test. Stuck at 0, bit 5 of the state-store address merges each block's current and pending slots. Sign-off's own proof of it did not decide, and `make mutant-proof` proves it equivalent at the ports (scan off, from a core reset), so no bench run can kill it. Only its raw `lookup_data` outside lookups differs, which the dictionary never takes. See the bench guide, Proof of the state-store mutant.
 - **Replay rate after lone tile ends.** With one engine alone, a draw tile that follows three or more lone tile ends sends its first block word one cycle late. The workload keeps lone ends after each engine's last draw tile, so the rate check does not see it. In trial cases six engines replaying at once also lost a few cycles, which was put down to bank and heads-table contention and not analysed further.
 - **ECO revision.** Neither ECO is built, and `signoff/srr-eco.toml` is not written. The first ECO's rule is in the plan and the reference model, and its bench runs are listed in the bench guide.
 - **`make signoff`** has not been run as one command from a clean checkout. Its parts were: the flow of a clean clone to GDS (CI), the whole sign-off on that layout, `make views` and `make clock-report` (run r05).
@@ -69,6 +69,7 @@ Other targets:
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC in `build/base/views` |
 | `make clock-report` | insertion delay and skew at the port registers, for each corner |
 | `make function` | testbench, coverage and mutants |
+| `make mutant-proof` | the proof that mutant 16 is equivalent at the ports, with a visible mutant as a control (about a minute) |
 | `make model` | the Murphi protocol models, outside CI (needs the `rumur` package) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make picture` | the layout picture (needs ImageMagick's `convert`) |
