@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r05); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r07); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,12 @@ Runs
      - +10.0
      - 545 over adjusted capacity, none over the tracks / 0
      - 40,784 um2 (63%), 118,169 cells
+   * - :doc:`r07_bin_writer`
+     - 21ec641 RTL, 4f1a379 flow
+     - GDS and the whole sign-off (every check passed but a stale pending row)
+     - +37.1 (sign-off +42.1)
+     - n/a in the final report (sign-off setup worst over both clocks)
+     - 0
+     - +11.7 (sign-off +8.7)
+     - 196 over adjusted capacity, none over the tracks / 0
+     - 43,415 um2 (67%), 79,936 cells synthesized
