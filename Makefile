@@ -96,16 +96,18 @@ picture: $(FINAL_DEF)
 	convert $(BUILD_DIR)/layout.png -resize 560x doc/layout.png
 
 # Everything that CI runs, the layout through detailed routing and the final report
-ci: lint model-test bench mutants xcheck early check-floorplan check-route scan-sim equivalence
+ci: lint model-test bench mutants mutant-proof xcheck early check-floorplan check-route scan-sim equivalence
 
 # Build the layout to GDS, run the whole sign-off on it and then the project's own checks. Sign-off
 # at this size needs about 36 GB with four jobs.
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: $(LAYOUT_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report equivalence || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof || status=1; \
 	exit $$status
 
 clean:
