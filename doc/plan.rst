@@ -198,7 +198,7 @@ At RTL freeze the netlist holds 14,726 um2 of standard cells, counted with every
      - 67,161
      - core margin 2.16 um on every side
 
-The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a later netlist keeps it.
+The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a later netlist keeps it. The netlist of 21ec641, with the bin writer's 5,120 tail flops, starts at 60% in this outline at the floorplan (38,779 um2 with the macros, scan flops swapped in), 61.1% placed and 67% routed (run r07). The bins of the bank arbiters stay at most 44% dense, under the 70% that the second ECO needs.
 
 .. code-block:: text
 
@@ -293,4 +293,4 @@ The three largest differences from the first estimate have these causes:
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that the README names, with the outline above. A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their own patches and scripts.
+The RTL was first frozen at 801f8e2, with the outline above. The bin writer of one bin per cycle and the walk's earlier reads then changed it, for the capture goal that the whole sign-off of run r05 left open and for the lone-tile-end miss of the bench, and the RTL is frozen again from 21ec641. The outline stays as the first freeze fixed it. A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their own patches and scripts.
