@@ -104,7 +104,7 @@ The tails move out of the heads-and-tails macro because the capture rate of one 
 Throughput and latency
 ----------------------
 
-A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version.
+A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version. Each engine has one fetch outstanding, so six engines that wait on different versions in random banks get about 3.2 reads per cycle in all rather than four, which leaves little margin when all six start tokens of many blocks at once (see :doc:`interface`, where the resulting miss is stated).
 
 The request-to-first-word latency is set by registered stages: request (0), heads read (1), heads word (2), link read (3), link word (4), reference read (5), reference word (6), compare and token (7), token in the output register (8), so the first word is transferred at edge 9 with ``tready`` high. Arbiters grant in the cycle of the request, so an uncontended read adds no cycle.
 
