@@ -34,6 +34,11 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	model/murphi/run.sh build/murphi
 
+# Proof that mutant 17 of the sign-off cannot reach the ports, outside CI
+.PHONY: mutant-proof-link
+mutant-proof-link:
+	THREADS=$(THREADS) tests/formal/link_end/run.sh build/formal/link_end
+
 # Testbench on the RTL, with its coverage
 bench:
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
