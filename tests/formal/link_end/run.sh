@@ -41,6 +41,15 @@ for mutant in next14:14 draw3:3; do
   fi
 done
 
+# Check that the link words pass only from the bin writer to the walks, and the links back
+echo "link-end: fan-out of the link pool in srr"
+if yosys -q -l "$out/fanout.log" -s fanout.ys >/dev/null 2>&1; then
+  pass "link_read_data runs from u_bin_writer to the six walks only, link_read_link back, and every walk output is a register"
+else
+  grep -m1 ERROR "$out/fanout.log"
+  fail "fan-out of the link pool (see $out/fanout.log)"
+fi
+
 # Run the proof tasks and the checks with the visible mutations, longest first
 echo "link-end: proof tasks and checks, $jobs at a time"
 tasks="writer:link_data writer:head_data writer:draw3 writer:control writer:words writer:ports
