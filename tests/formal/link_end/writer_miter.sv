@@ -164,14 +164,14 @@ module writer_miter
   // Watched words: equal in the heads, and in the link pool equal or two chain ends
   logic [LINK_MACROS-1:0] word_same;
   logic [LINK_MACROS-1:0] word_related;
-  logic                   words_same;
+  logic                   watched_related;
 
   for (genvar m = 0; m < LINK_MACROS; m++) begin : g_word
     assign word_same[m] = `SAME(g_link[m].u_sram.u_macro.memory[watch]);
     assign word_related[m] = related(u_original.g_link[m].u_sram.u_macro.memory[watch], u_mutant.g_link[m].u_sram.u_macro.memory[watch]);
   end
 
-  assign words_same = `SAME(u_heads.u_macro.memory[watch]) & (&word_related);
+  assign watched_related = `SAME(u_heads.u_macro.memory[watch]) & (&word_related);
 
   // Power up both copies alike, and with an empty write stage for a trace through a draw
   always_comb begin
@@ -201,7 +201,7 @@ module writer_miter
     end
     held[CONTROL] <= control_same & (&pointer_one_hot) & one_hot(u_original.u_head_arbiter.first)
                    & one_hot(u_original.u_reference_arbiter.first);
-    held[WORDS] <= words_same;
+    held[WORDS] <= watched_related;
   end
 
   always_comb begin
@@ -232,7 +232,7 @@ module writer_miter
       assert (one_hot(u_original.u_reference_arbiter.first));
     end
     if (INVARIANTS && checked[WORDS]) begin
-      assert (words_same);
+      assert (watched_related);
     end
   end
 
