@@ -2,6 +2,9 @@
 include = ["signoff/srr.limits.toml", "signoff/srr-$variant.toml"]
 name = "srr-$variant"
 design = "design.json"
+# The timing audits of about 140,000 endpoints take close to an hour on this machine, which the
+# default time-out cuts off under load
+patience = 6
 
 [vars]
 variant = "base"
