@@ -34,7 +34,7 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	model/murphi/run.sh build/murphi
 
-# Proof that mutant 17 of the sign-off cannot reach the ports, outside CI
+# Proof that mutant 17 of the sign-off cannot reach the ports, in make signoff and outside CI
 .PHONY: mutant-proof-link
 mutant-proof-link:
 	THREADS=$(THREADS) tests/formal/link_end/run.sh build/formal/link_end
@@ -112,7 +112,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_RESULTS)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof mutant-proof-link || status=1; \
 	exit $$status
 
 clean:

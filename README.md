@@ -34,7 +34,7 @@ RTL freeze holds again from commit 21ec641, which ends the RTL change of the bin
 | Tile request to first word | at most 9 cycles | 9 | r07, 21ec641 |
 | Same-bank rate | reported, no goal | 0.923 | r07, 21ec641 |
 | Bench coverage | 90% of lines and branches | 99.42% of lines, 99.31% of branches | r07, 21ec641 |
-| Mutants | the limits' scores | 28 of 30 and 20 of 20 control mutants caught; survivor 16 proven invisible at the ports by `make mutant-proof`, survivor 17 not yet proven (see Open items) | r07, 21ec641 |
+| Mutants | the limits' scores | 28 of 30 and 20 of 20 control mutants caught; survivors 16 and 17 proven invisible at the ports by `make mutant-proof` and `make mutant-proof-link` | r07, 21ec641 |
 | Equivalence of the routed netlist | proven | proven by sign-off (equiv, 6 of 6 items) | r07, 21ec641 |
 | Clock insertion at SS | | 322 ps mean at `clk` port registers with 14 ps skew, 316 ps at `fabric_clk` with 6 ps | r07, 21ec641 |
 
@@ -42,7 +42,7 @@ RTL freeze holds again from commit 21ec641, which ends the RTL change of the bin
 
 - **`make signoff` from a clean checkout** is being run on the landing commit; its result is not in this file yet.
 - **Six engines at once.** Each engine has one block fetch outstanding, so six engines that start tokens of many blocks together get about 3.2 bank reads per cycle in all, and in the bench's six-engine case five block words come a cycle late (listed in `tests/cases/known_misses.txt`). The interface states it as a miss of the base revision; the second ECO's bank priority is aimed at it.
-- **Mutants 16 and 17 survive** in sign-off's mutation test. Mutant 16 (state-store address bit 5 stuck at 0) is proven equivalent at the ports by `make mutant-proof` (scan off, from a core reset); only its raw `lookup_data` outside lookups differs, which the dictionary never takes. Mutant 17 inverts bit 14 of a new link's word, which lies in the next field of a chain end that the walk never reads and the next tail write replaces; its proof is not built yet.
+- **Mutants 16 and 17 survive** in sign-off's mutation test, which passes its score (28 of 30). Both are proven unable to reach the ports, with scan off and from a core reset: mutant 16 (state-store address bit 5 stuck at 0) by `make mutant-proof`, in CI, and mutant 17 (bit 14 of a new link's word, the next field of a chain end) by `make mutant-proof-link`, a compositional proof of the bin writer and the walk that takes about 6 minutes and runs in `make signoff`, not in CI. See the bench guide, Proof of the state-store mutant and Proof of mutant 17.
 - **ECO revision.** Neither ECO is applied to the routed base yet, and `signoff/srr-eco.toml` is not written. The first ECO's rule is in the plan and the reference model, and its bench runs are listed in the bench guide.
 
 ## Using the repository
@@ -65,6 +65,7 @@ Other targets:
 | `make clock-report` | insertion delay and skew at the port registers, for each corner |
 | `make function` | testbench, coverage and mutants |
 | `make mutant-proof` | the proof that mutant 16 is equivalent at the ports, with a visible mutant as a control (about a minute) |
+| `make mutant-proof-link` | the proof that mutant 17 cannot reach the ports, with visible changes as controls (about 6 minutes with four jobs) |
 | `make model` | the Murphi protocol models, outside CI (needs the `rumur` package) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make picture` | the layout picture (needs ImageMagick's `convert`) |
