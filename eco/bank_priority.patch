@@ -1,0 +1,156 @@
+--- a/rtl/block_store.sv
++++ b/rtl/block_store.sv
+@@ -18,7 +18,8 @@
+   input  logic [ENGINES-1:0][VERSION_BITS-1:0] fetch_version,
+   output logic [ENGINES-1:0]                   fetch_grant,
+   output logic [ENGINES-1:0]                   fill_valid,
+-  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data
++  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data,
++  input  logic [ENGINES-1:0]                   prefetch_empty
+ );
+ 
+   localparam int BANKS = 4;
+@@ -60,6 +61,9 @@
+     logic                  dict_read_here;
+     logic                  dict_write_here;
+     logic [ENGINES-1:0]    request;
++    logic                  any_urgent;
++    logic [ENGINES-1:0]    urgent_grant;
++    logic [ENGINES-1:0]    rest_grant;
+     logic                  engine_read;
+     logic [7:0]            engine_address;
+     logic                  enable;
+@@ -76,16 +80,29 @@
+       assign request[e] = fetch_valid[e] & (fetch_bank[e] == b);
+     end
+ 
+-    // Dictionary read, then engines, then dictionary write
++    // Dictionary read, then engines with an empty prefetch buffer, then the other engines, then
++    // dictionary write. Each engine level has a round robin of its own.
++    urgent_arbiter u_urgent (
++      .clk        (clk),
++      .core_rst_n (core_rst_n),
++      .hold       (dict_read_here),
++      .request    (request),
++      .empty      (prefetch_empty),
++      .any        (any_urgent),
++      .grant      (urgent_grant)
++    );
++
+     table_arbiter u_arbiter (
+       .clk        (clk),
+       .core_rst_n (core_rst_n),
+       .scan_en    (scan_en),
+-      .hold       (dict_read_here),
++      .hold       (dict_read_here | any_urgent),
+       .request    (request),
+-      .grant      (bank_grant[b])
++      .grant      (rest_grant)
+     );
+ 
++    assign bank_grant[b] = urgent_grant | rest_grant;
++
+     assign engine_read = |request;
+     assign bank_write[b] = dict_write_here & ~dict_read_here & ~engine_read;
+     assign enable = dict_read_here | engine_read | dict_write_here;
+--- a/rtl/replay_out.sv
++++ b/rtl/replay_out.sv
+@@ -16,6 +16,7 @@
+   input  logic [BIN_BITS-1:0]   token_bin,
+   input  logic                  fetch_grant,
+   output logic                  fetch_space,
++  output logic                  prefetch_empty,
+   input  logic                  fill_valid,
+   input  logic [BLOCK_BITS-1:0] fill_data,
+   output logic [WORD_BITS-1:0]  core_tdata,
+@@ -170,6 +171,9 @@
+   assign space_without_grant = free | (committed < USED_BITS'(PREFETCH_DEPTH));
+   assign fetch_space = fetch_grant ? space_with_grant : space_without_grant;
+ 
++  // No block held or on its way, from registers alone
++  assign prefetch_empty = (used == '0) & ~reserve;
++
+   // Block at the read slot
+   logic                  block_ready;
+   logic [BLOCK_BITS-1:0] block_data;
+--- a/rtl/srr.sv
++++ b/rtl/srr.sv
+@@ -141,6 +141,7 @@
+   logic [ENGINES-1:0]                   fetch_grant;
+   logic [ENGINES-1:0]                   fill_valid;
+   logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data;
++  logic [ENGINES-1:0]                   prefetch_empty;
+ 
+   // Engine ports of the bin writer's tables
+   logic [ENGINES-1:0]                   head_read_valid;
+@@ -253,7 +254,8 @@
+     .fetch_version      (fetch_version),
+     .fetch_grant        (fetch_grant),
+     .fill_valid         (fill_valid),
+-    .fill_data          (fill_data)
++    .fill_data          (fill_data),
++    .prefetch_empty     (prefetch_empty)
+   );
+ 
+   bin_writer u_bin_writer (
+@@ -378,6 +380,7 @@
+       .token_bin    (token_bin),
+       .fetch_grant  (fetch_grant[engine]),
+       .fetch_space  (fetch_space),
++      .prefetch_empty (prefetch_empty[engine]),
+       .fill_valid   (fill_valid[engine]),
+       .fill_data    (fill_data[engine]),
+       .core_tdata   (core_tdata[engine]),
+--- /dev/null
++++ b/rtl/urgent_arbiter.sv
+@@ -0,0 +1,50 @@
++// Urgent bank arbiter
++
++module urgent_arbiter
++  import srr_pkg::*;
++(
++  input  logic               clk,
++  input  logic               core_rst_n,
++  input  logic               hold,
++  input  logic [ENGINES-1:0] request,
++  input  logic [ENGINES-1:0] empty,
++  output logic               any,
++  output logic [ENGINES-1:0] grant
++);
++
++  // An engine is urgent when it requests with an empty prefetch buffer
++  logic [ENGINES-1:0] urgent;
++
++  assign urgent = request & empty;
++  assign any = |urgent;
++
++  // One-hot pointer to the urgent engine served first
++  logic [ENGINES-1:0] first;
++
++  for (genvar j = 0; j < ENGINES; j++) begin : g_grant
++    logic [ENGINES-1:0] ahead;
++
++    for (genvar k = 0; k < ENGINES; k++) begin : g_other
++      logic [ENGINES-1:0] starts;
++
++      for (genvar p = 0; p < ENGINES; p++) begin : g_start
++        assign starts[p] = ((k - p + ENGINES) % ENGINES) < ((j - p + ENGINES) % ENGINES);
++      end
++
++      assign ahead[k] = |(first & starts);
++    end
++
++    assign grant[j] = ~hold & urgent[j] & ~|(urgent & ahead);
++  end
++
++  // Move the pointer past each grant. It holds by a select, because a clock gate here would be a
++  // new cell in the clock tree of the routed block.
++  always_ff @(posedge clk) begin
++    if (!core_rst_n) begin
++      first <= ENGINES'(1);
++    end else if (|grant) begin
++      first <= {grant[ENGINES-2:0], grant[ENGINES-1]};
++    end
++  end
++
++endmodule
