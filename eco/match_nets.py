@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Base bank arbitration nets
+
+"""Find the nets of a routed netlist that carry the base revision's bank arbitration, by
+simulating the netlist on random register values and comparing each net with the arbitration
+worked out from the same values. Writes a Tcl file for the bank priority ECO."""
+
+import argparse
+import sys
+
+from gates import Library, Netlist, Simulator
+
+ENGINES = 6
+BANKS = 4
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="netlist written from the layout")
+    parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of one corner")
+    parser.add_argument("--out", required=True, help="Tcl file to write")
+    arguments = parser.parse_args()
+
+    print("match_nets: reading the libraries and the netlist")
+    library = Library(arguments.libs)
+    netlist = Netlist(arguments.netlist)
+    netlist.index(library)
+    simulator = Simulator(netlist, library)
+    order, missing = simulator.run()
+    if missing:
+        sys.exit(f"match_nets: {len(missing)} cells were not evaluated, first {missing[0]}")
+    print(f"match_nets: {len(order)} cells evaluated on {simulator.mask.bit_length()} random words")
+    mask = simulator.mask
+    values = simulator.values
+
+    registers = {}
+    for name, (master, connections) in netlist.cells.items():
+        if master in library.sequential and "$" in name:
+            registers[name.split("$")[0]] = name
+
+    def stored(register):
+        if register not in registers:
+            sys.exit(f"match_nets: no register {register}")
+        master, connections = netlist.cells[registers[register]]
+        return values[connections["QN"]] ^ mask
+
+    # Base arbitration from the register values
+    fetch_valid = [stored(f"g_engine[{e}].u_walk.fetch_valid") for e in range(ENGINES)]
+    bank_bits = [[stored(f"g_engine[{e}].u_walk.fetch_version[{bit}]") for bit in range(2)] for e in range(ENGINES)]
+    read_valid = stored("u_dictionary.s3_valid_q") & stored("u_dictionary.s3_candidate_valid_q")
+    candidate = [stored(f"u_dictionary.s3_candidate_q[{bit}]") for bit in range(10)]
+    dictionary_bank = [candidate[0] ^ candidate[2] ^ candidate[4] ^ candidate[6] ^ candidate[8],
+                       candidate[1] ^ candidate[3] ^ candidate[5] ^ candidate[7] ^ candidate[9]]
+
+    def equals_bank(bits, bank):
+        low = bits[0] if bank & 1 else bits[0] ^ mask
+        high = bits[1] if bank & 2 else bits[1] ^ mask
+        return low & high
+
+    targets = {}
+    for bank in range(BANKS):
+        first = [stored(f"u_block_store.g_bank[{bank}].u_arbiter.first[{p}]") for p in range(ENGINES)]
+        request = [fetch_valid[e] & equals_bank(bank_bits[e], bank) for e in range(ENGINES)]
+        hold = read_valid & equals_bank(dictionary_bank, bank)
+        targets[("hold", bank)] = hold
+        for engine in range(ENGINES):
+            targets[("request", bank, engine)] = request[engine]
+            blocked = 0
+            for other in range(ENGINES):
+                if other == engine:
+                    continue
+                ahead = 0
+                for p in range(ENGINES):
+                    if (other - p) % ENGINES < (engine - p) % ENGINES:
+                        ahead |= first[p]
+                blocked |= request[other] & ahead
+            targets[("grant", bank, engine)] = (hold ^ mask) & request[engine] & (blocked ^ mask)
+
+    # Nets by value
+    by_value = {}
+    for net, value in values.items():
+        by_value.setdefault(value, []).append(net)
+
+    def passes_through(name):
+        master = netlist.cells[name][0]
+        return master.startswith(("BUF", "INV", "HB"))
+
+    lines = ["# Nets of the base bank arbitration, found by match_nets.py", ""]
+    failed = []
+    for key, value in targets.items():
+        found = [(net, 1) for net in by_value.get(value, [])] + [(net, 0) for net in by_value.get(value ^ mask, [])]
+        found = [(net, polarity) for net, polarity in found if net in netlist.driver]
+        if not found:
+            failed.append(key)
+            continue
+        label = ",".join(str(part) for part in key)
+        if key[0] != "grant":
+            lines.append(f"set eco_match({label}) {{{' '.join('{' + net + ' ' + str(polarity) + '}' for net, polarity in found)}}}")
+            continue
+
+        # Roots are driven by logic; the rest hang below them through buffers and inverters
+        roots = [(net, polarity) for net, polarity in found
+                 if netlist.driver[net][0] is None or not passes_through(netlist.driver[net][0])]
+        lines.append(f"set eco_match({label}) {{{' '.join('{' + net + ' ' + str(polarity) + '}' for net, polarity in roots)}}}")
+        pointer_pins = classify(netlist, library, found, key[1])
+        lines.append(f"set eco_pointer_pins({label}) {{{' '.join('{' + ' '.join(pin) + '}' for pin in pointer_pins)}}}")
+        print(f"match_nets: grant of engine {key[2]} at bank {key[1]}: {len(roots)} roots, "
+              f"{len(found)} nets, {len(pointer_pins)} pointer loads")
+
+    if failed:
+        sys.exit(f"match_nets: no net carries {', '.join(':'.join(map(str, key)) for key in failed)}")
+    with open(arguments.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"match_nets: {len(targets)} functions found, written to {arguments.out}")
+
+
+def classify(netlist, library, found, bank):
+    """Return the load pins below a grant that serve only the base pointer of its bank, as
+    (instance, pin, polarity). Fails on a load whose logic reaches the pointer and other ends."""
+    pointer = f"u_block_store.g_bank[{bank}].u_arbiter."
+    found_nets = dict(found)
+    pins = []
+    for net, polarity in found:
+        for name, pin in netlist.loads.get(net, []):
+            output_nets = [value for key, value in netlist.cells[name][1].items()
+                           if key.split("[")[0] in library.outputs(netlist.cells[name][0])]
+            if any(output in found_nets for output in output_nets):
+                continue
+            ends = reached(netlist, library, name, pin)
+            to_pointer = {end for end in ends if end[0].startswith(pointer) and end[1] in ("D", "ENA")}
+            if to_pointer and to_pointer != ends:
+                sys.exit(f"match_nets: {name}/{pin} feeds the pointer of bank {bank} and other logic")
+            if to_pointer:
+                pins.append((name, pin, str(polarity)))
+    return pins
+
+
+def reached(netlist, library, name, pin):
+    """Register, clock gate, macro and port pins that a load pin's logic reaches."""
+    ends = set()
+    stack = [(name, pin)]
+    seen = set()
+    while stack:
+        cell, cell_pin = stack.pop()
+        if cell is None:
+            ends.add((cell_pin, "port"))
+            continue
+        master, connections = netlist.cells[cell]
+        if not library.is_combinational(master):
+            ends.add((cell, cell_pin))
+            continue
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for key, net in connections.items():
+            if key.split("[")[0] in library.outputs(master):
+                for load in netlist.loads.get(net, []):
+                    stack.append(load)
+                if netlist.ports.get(net) == "output":
+                    stack.append((None, net))
+    return ends
+
+
+if __name__ == "__main__":
+    main()
