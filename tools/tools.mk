@@ -70,6 +70,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The ECO revision takes the routed base through stages of its own in place of the flow's
+ifeq ($(VARIANT),eco)
+include $(TOOLS_DIR)/eco.mk
+else
+
 # The netlist is taken into the flow by date, and the floorplan and placement are redone from it
 $(STAMP_DIR)/place: $(SYNTH_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/pdn.tcl flow/scan.tcl flow/fences.tcl flow/place_repair.tcl FORCE
@@ -121,6 +126,7 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.gds
+endif
 
 # Final layout as DEF, for sign-off and the open tools
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def

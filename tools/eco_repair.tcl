@@ -1,0 +1,64 @@
+# Timing repair of an ECO's own cells on the routed layout, for laypnr
+
+# Hold every cell and net but the ECO's cells, the nets that they drive, and the logic nets that
+# the ECO loads with their drivers, so that the repair sizes and buffers only those. The clock
+# tree, the registers and the rest of the base stay as routed.
+set block [ord::get_db_block]
+set free_cells [dict create]
+set free_nets [dict create]
+foreach inst $::eco_added {
+  dict set free_cells $inst 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set free_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set clocked 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK SE SI}} {
+      set clocked 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$clocked} continue
+  dict set free_nets $net 1
+  if {$driver ne "" && ![[$driver getMaster] isSequential]} {
+    dict set free_cells $driver 1
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $free_cells $inst] || [$inst isDoNotTouch] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $free_nets $net] || [$net isDoNotTouch] || [$net isSpecial]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "eco repair: [llength $held_cells] cells and [llength $held_nets] nets held, [dict size $free_cells] cells and [dict size $free_nets] nets free"
+
+# Repair setup, hold and the limits with the margins of the base flow
+set_dont_use $::env(DONT_USE_CELLS)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules]
+
+# Release the base again
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco repair: done"
