@@ -10,7 +10,68 @@ CONFIG := signoff/srr.toml
 .PHONY: all ci lint model-test cases bench mutants function early check-floorplan check-route model signoff picture clean views
 all: place
 
+# ECO revision: the base RTL with each ECO's patch, built on the routed base in ECO_BASE. The
+# RTL files are those of the base and those that the patches add.
+ECO_BASE ?= build/base
+ECO_PATCHES = eco/cross_pass.patch eco/bank_priority.patch
+patched_rtl = $(1)/srr_pkg.sv $(addprefix $(1)/,$(filter-out srr_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)) \
+  $(shell sed -n 's|^+++ b/rtl/||p' $(2)))))
+
+ifeq ($(VARIANT),eco)
+RTL_FILES = $(call patched_rtl,$(BUILD_DIR)/rtl,$(ECO_PATCHES))
+ECO_CROSS_PASS_RTL = $(call patched_rtl,$(BUILD_DIR)/cross_pass/rtl,eco/cross_pass.patch)
+SIGNOFF_OUT = build/signoff/eco
+else
+SIGNOFF_OUT = build/signoff
+endif
+
 include tools/tools.mk
+
+ifeq ($(VARIANT),eco)
+# Copy the RTL and apply the patches in order
+$(BUILD_DIR)/cross_pass/rtl/.patched: $(wildcard rtl/*.sv) eco/cross_pass.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	cd $(BUILD_DIR)/cross_pass && patch -s -p1 < $(CURDIR)/eco/cross_pass.patch
+	touch $@
+
+$(BUILD_DIR)/rtl/.patched: $(BUILD_DIR)/cross_pass/rtl/.patched eco/bank_priority.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/cross_pass/rtl/*.sv $(@D)/
+	cd $(BUILD_DIR) && patch -s -p1 < $(CURDIR)/eco/bank_priority.patch
+	touch $@
+
+$(ECO_CROSS_PASS_RTL): $(BUILD_DIR)/cross_pass/rtl/.patched ;
+$(RTL_FILES): $(BUILD_DIR)/rtl/.patched ;
+
+# Bench of the ECO revision, with the ECO runs, and its design description for sign-off
+$(BUILD_DIR)/tb/srr_tb.sv: tb/srr_tb.sv eco/bench.patch
+	mkdir -p $(@D)
+	cp $< $@
+	patch -s $@ < eco/bench.patch
+
+$(BUILD_DIR)/design.json: design.json $(BUILD_DIR)/rtl/.patched
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[2:]; \
+	  design["bench"]["data"].append("tests/eco/cases"); json.dump(design, open(sys.argv[1], "w"), indent=1)' $@ $(RTL_FILES)
+
+BENCH_INPUTS = $(BUILD_DIR)/design.json $(BUILD_DIR)/tb/srr_tb.sv
+
+# Change count of each stage against the base, which fails above 1% of the base's instances
+$(BUILD_DIR)/%/layout/count.log: $(BUILD_DIR)/%/layout/eco.def $(ECO_BASE)/layout/results/asap7/srr/base/6_final.def eco/count_changes.py
+	$(PYTHON) eco/count_changes.py $(ECO_BASE)/layout/results/asap7/srr/base/6_final.def $< > $@ || (cat $@; exit 1)
+	cat $@
+
+# The whole ECO revision: both stages with their counts and timing, the final report and GDS
+.PHONY: eco
+eco: $(BUILD_DIR)/base_report.log $(addsuffix /count.log,$(ECO_STAGE_DIRS)) $(addsuffix /report.log,$(ECO_STAGE_DIRS)) \
+    $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DEF)
+else
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory VARIANT=eco eco
+endif
 
 # RTL lint, with models of the kit's macros and clock gate
 LINT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
@@ -22,9 +83,9 @@ lint:
 	  $(filter-out rtl/srr_pkg.sv,$(wildcard rtl/*.sv)) --top-module srr \
 	  $(LINT_MODELS:%=-v %)
 
-# Reference model and its generated cases
+# Reference model and its generated cases, and for the ECO revision its own cases
 model-test:
-	$(PYTHON) tests/test_model.py
+	$(PYTHON) $(if $(filter eco,$(VARIANT)),tests/eco/test_cases.py,tests/test_model.py)
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -35,16 +96,16 @@ model:
 	model/murphi/run.sh build/murphi
 
 # Testbench on the RTL, with its coverage
-bench:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
+bench: $(BENCH_INPUTS)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 # Mutants against the testbench
-mutants:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only mutants -j $(THREADS) --out build/signoff/mutants
+mutants: $(BENCH_INPUTS)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
 # Testbench, coverage and mutants
-function:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+function: $(BENCH_INPUTS)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -56,7 +117,8 @@ check-floorplan: $(PLACED_DEF)
 
 # Router violations and slack on the finished layout
 check-route: $(LAYOUT_RESULTS)/6_final.gds
-	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/logs/asap7/srr/base
+	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/logs/asap7/srr/base \
+	  $(if $(filter eco,$(VARIANT)),$(addprefix --route-log ,$(addsuffix /eco.log,$(ECO_STAGE_DIRS))))
 
 # Hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF for each corner
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,srr.gds srr.lef srr.v srr_func.sdc srr_shift.sdc srr_views.sdc \
@@ -90,17 +152,27 @@ picture: $(FINAL_DEF)
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -resize 560x doc/layout.png
 
-# Everything that CI runs, the layout through detailed routing and the final report
-ci: lint model-test bench mutants xcheck early check-floorplan check-route scan-sim equivalence
+# Everything that CI runs, the layout through detailed routing and the final report, and the bench
+# of the ECO revision on its RTL
+ci: lint model-test bench bench-eco mutants xcheck early check-floorplan check-route scan-sim equivalence
+
+.PHONY: bench-eco
+bench-eco:
+	status=0; $(MAKE) --no-print-directory VARIANT=eco model-test || status=1; \
+	$(MAKE) --no-print-directory VARIANT=eco bench || status=1; exit $$status
 
 # Build the layout to GDS, run the whole sign-off on it and then the project's own checks. Sign-off
 # at this size needs about 36 GB with four jobs.
 SIGNOFF_JOBS ?= 4
 
-signoff: $(LAYOUT_RESULTS)/6_final.gds
+SIGNOFF_INPUTS = $(LAYOUT_RESULTS)/6_final.gds $(if $(filter eco,$(VARIANT)),eco $(BENCH_INPUTS))
+SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence,\
+  check-floorplan check-route xcheck scan-sim clock-report equivalence)
+
+signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k --no-print-directory check-floorplan check-route xcheck scan-sim clock-report equivalence || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 clean:

@@ -25,20 +25,22 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the routed layout to zero router violations and no negative slack")
     parser.add_argument("logs", help="the flow's log folder of the design")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--route-log", action="append",
+                        help="log of a routing step, each of which must end clean; default the flow's detailed route")
     arguments = parser.parse_args()
     checks.read_pending(arguments.pending)
 
-    # Read the router's last count, after the repair of the routed layout
-    route_log = os.path.join(arguments.logs, "5_2_route.log")
-    say(f"reading {route_log}")
-    counts = []
-    if os.path.exists(route_log):
-        counts = re.findall(r"Number of violations = (\d+)", open(route_log).read())
-    if not counts:
-        checks.fail("no violation count in the router's log")
-    else:
-        violations = int(counts[-1])
-        expect(violations == 0, f"router violations {violations}", "drc")
+    # Read the router's last count of each routing step, after the repair of the routed layout
+    for route_log in arguments.route_log or [os.path.join(arguments.logs, "5_2_route.log")]:
+        say(f"reading {route_log}")
+        counts = []
+        if os.path.exists(route_log):
+            counts = re.findall(r"Number of violations = (\d+)", open(route_log).read())
+        if not counts:
+            checks.fail(f"no violation count in {route_log}")
+        else:
+            violations = int(counts[-1])
+            expect(violations == 0, f"router violations {violations} in {os.path.basename(route_log)}", "drc")
 
     # Read the final report's slack, worst over both corners
     report = os.path.join(arguments.logs, "6_report.json")
