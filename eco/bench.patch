@@ -1,0 +1,127 @@
+--- tb/srr_tb.sv
++++ tb/srr_tb.sv
+@@ -12,6 +12,7 @@
+   localparam int READY_ALWAYS = 0;
+   localparam int READY_RANDOM = 1;
+   localparam int READY_LONG = 2;
++  localparam int READY_BEHIND = 3;
+ 
+   localparam int GAPS_NONE = 0;
+   localparam int GAPS_RANDOM = 1;
+@@ -26,6 +27,11 @@
+   localparam int DRAIN_CYCLES = 400;
+   localparam int FIRST_WORD_EDGES = 9;
+ 
++  // Idle edges with the core ready in front of a block word: an engine with an empty prefetch
++  // buffer that is granted at once, and one that waits for the other five engines
++  localparam int URGENT_WAIT = 3;
++  localparam int ANY_WAIT = URGENT_WAIT + ENGINES - 1;
++
+   // Run options
+   string  test = "basic";
+   int     seed = 1;
+@@ -239,6 +245,15 @@
+   longint class_words[ENGINES + 1][ENGINES];
+   longint class_cycles[ENGINES + 1][ENGINES];
+ 
++  // Block waits
++  bit     wait_check = 0;
++  int     urgent_engine = -1;
++  bit     word_seen[ENGINES] = '{default: 0};
++  bit     ready_dropped[ENGINES] = '{default: 0};
++  longint last_word_edge[ENGINES] = '{default: 0};
++  longint block_wait_max[ENGINES] = '{default: 0};
++  longint block_waits[ENGINES] = '{default: 0};
++
+   // Tile latency, uncontended requests only
+   bit     latency_armed[ENGINES] = '{default: 0};
+   longint latency_start[ENGINES] = '{default: 0};
+@@ -536,6 +551,7 @@
+     end
+     if (stream != STATUS && !ready) begin
+       latency_armed[engine] = 0;
++      ready_dropped[engine] = 1;
+     end
+ 
+     if (!(valid && ready)) begin
+@@ -641,6 +657,14 @@
+       end
+     end
+ 
++    // Idle edges with the core ready before each block word
++    if (layout.block_word && word_seen[engine] && !ready_dropped[engine]) begin
++      measure_block_wait(engine, edge_count - last_word_edge[engine] - 1);
++    end
++    word_seen[engine] = 1;
++    ready_dropped[engine] = 0;
++    last_word_edge[engine] = edge_count;
++
+     // Rate window from the first block word to the last word
+     if (layout.block_word && !window_open[engine]) begin
+       window_open[engine] = 1;
+@@ -653,6 +677,23 @@
+     end
+   endfunction
+ 
++  function automatic void measure_block_wait(int engine, longint wait_edges);
++    block_waits[engine] += wait_edges;
++    if (wait_edges > block_wait_max[engine]) begin
++      block_wait_max[engine] = wait_edges;
++    end
++    if (!wait_check) begin
++      return;
++    end
++    if (wait_edges > ANY_WAIT) begin
++      fail($sformatf("core%0d waited %0d edges with its core ready for a block word, at most %0d expected",
++                     engine, wait_edges, ANY_WAIT));
++    end else if (engine == urgent_engine && wait_edges > URGENT_WAIT) begin
++      fail($sformatf("core%0d waited %0d edges for a block word among engines holding blocks, at most %0d expected",
++                     engine, wait_edges, URGENT_WAIT));
++    end
++  endfunction
++
+   // Compaction burst after a draw's last word
+ 
+   // A burst is the run of edges with s_axis_tready low that starts within
+@@ -845,6 +886,9 @@
+           ready_hold[stream] = random_source.range(20, 200);
+         end
+       end
++      READY_BEHIND: begin
++        out_ready[stream] = expected[urgent_engine + 1].size() == 0;
++      end
+       default: begin
+         out_ready[stream] = 1'b1;
+       end
+@@ -1424,6 +1468,19 @@
+         case_paths = {"tests/cases/basic.txt"};
+         l2_phases = 1;
+       end
++      "stale_versions": case_paths = {"tests/eco/cases/stale_versions.txt", "tests/eco/cases/stale_reset.txt"};
++      "bank_priority": begin
++        case_paths = {"tests/eco/cases/bank_priority.txt"};
++        wait_check = 1;
++        urgent_engine = 0;
++        for (int stream = 2; stream < STREAMS; stream++) begin
++          ready_mode[stream] = READY_BEHIND;
++        end
++      end
++      "bank_wait": begin
++        case_paths = {"tests/cases/samebank.txt", "tests/cases/workload.txt", "tests/cases/tables.txt"};
++        wait_check = 1;
++      end
+       default: begin
+         fail($sformatf("unknown test '%s'", test));
+       end
+@@ -1467,6 +1524,11 @@
+ 
+     if (!failed) begin
+       $display("%0d pass-through beats checked, %0d core resets, %0d fabric resets", beats_passed, core_resets, fabric_resets);
++      if (wait_check) begin
++        for (int engine = 0; engine < ENGINES; engine++) begin
++          $display("core%0d: longest wait for a block word %0d edges, %0d in all", engine, block_wait_max[engine], block_waits[engine]);
++        end
++      end
+       case (test)
+         "workload": report_workload();
+         "samebank": report_samebank();
