@@ -1,7 +1,6 @@
 # Malaga-SRR sign-off, base and ECO revisions
 include = ["signoff/srr.limits.toml", "signoff/srr-$variant.toml"]
 name = "srr-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
