@@ -51,8 +51,9 @@ puts "eco repair: [llength $held_cells] cells and [llength $held_nets] nets held
 # Repair setup, hold and the limits with the margins of the base flow
 set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules] {*}$extra
 
 # Release the base again
 foreach inst $held_cells {
