@@ -65,8 +65,8 @@ $(BUILD_DIR)/%/layout/count.log: $(BUILD_DIR)/%/layout/eco.def $(ECO_BASE)/layou
 
 # The whole ECO revision: both stages with their counts and timing, the final report and GDS
 .PHONY: eco
-eco: $(BUILD_DIR)/base_report.log $(addsuffix /count.log,$(ECO_STAGE_DIRS)) $(addsuffix /report.log,$(ECO_STAGE_DIRS)) \
-    $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DEF)
+eco: $(SYNTH_NETLIST) $(BUILD_DIR)/base_report.log $(addsuffix /count.log,$(ECO_STAGE_DIRS)) \
+    $(addsuffix /report.log,$(ECO_STAGE_DIRS)) $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DEF)
 else
 .PHONY: eco
 eco:
@@ -78,9 +78,11 @@ LINT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
   $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v rtl/models/fakeram7_64x256.sv \
   tests/models/asap7_clock_gates.sv
 
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP -Irtl tests/lint.vlt rtl/srr_pkg.sv \
-	  $(filter-out rtl/srr_pkg.sv,$(wildcard rtl/*.sv)) --top-module srr \
+LINT_RULES = tests/lint.vlt $(if $(filter eco,$(VARIANT)),tests/eco/lint.vlt)
+
+lint: $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-MULTITOP -I$(dir $(firstword $(RTL_FILES))) \
+	  $(LINT_RULES) $(RTL_FILES) --top-module srr \
 	  $(LINT_MODELS:%=-v %)
 
 # Reference model and its generated cases, and for the ECO revision its own cases
@@ -88,7 +90,7 @@ model-test:
 	$(PYTHON) $(if $(filter eco,$(VARIANT)),tests/eco/test_cases.py,tests/test_model.py)
 
 cases:
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/$(if $(filter eco,$(VARIANT)),gen_eco_cases.py,gen_cases.py)
 
 # Protocol models, outside CI
 model:
@@ -158,8 +160,9 @@ ci: lint model-test bench bench-eco mutants xcheck early check-floorplan check-r
 
 .PHONY: bench-eco
 bench-eco:
-	status=0; $(MAKE) --no-print-directory VARIANT=eco model-test || status=1; \
-	$(MAKE) --no-print-directory VARIANT=eco bench || status=1; exit $$status
+	status=0; for target in lint model-test bench; do \
+	  $(MAKE) --no-print-directory VARIANT=eco $$target || status=1; \
+	done; exit $$status
 
 # Build the layout to GDS, run the whole sign-off on it and then the project's own checks. Sign-off
 # at this size needs about 36 GB with four jobs.
