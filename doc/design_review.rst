@@ -59,7 +59,7 @@ First review
      - The second ECO adds a priority level and six long nets in front of a grant path that closure leaves near zero slack, so the ECO revision fails setup.
      - medium
      - The bank-grant and hit-decision paths keep at least 60 ps of setup slack at the slow corner, each reported as a path group.
-     - Path groups ``hit_decision`` and ``bank_grant`` in the functional constraints. Every placement, clock-tree, global-route, routing and final stage prints their worst setup slack (``eco groups:`` lines of the stage logs), and the run records give them.
+     - Path groups ``hit_decision`` and ``bank_grant`` in the functional constraints. Every placement, clock-tree, global-route, routing and final stage prints their worst setup slack (``eco groups:`` lines of the stage logs), and so does the timing report of each ECO stage, with the paths that the ECOs add. The run records give them, those of the ECO revision in r06 and r07.
    * - DR10
      - West to east, the macro columns and their channels use 202 of the 220 um width and leave 18 um for the output slices.
      - high
@@ -84,7 +84,7 @@ Second review
      - The first ECO compares the candidate with ``base_version`` alone. With versions 0 to 699 allocated and the base moved to 700, candidate 100 is stale, yet a wrap-aware compare gives (100 - 700) mod 1024 = 424 and accepts it. After 424 more misses version 100 is overwritten and earlier draws replay another block.
      - high (ECO)
      - A hit is refused when ``(candidate - base) mod 1024 >= (next - base) mod 1024``. The second operand is part of the ECO's timing allowance and of the reference model.
-     - Not built yet: the first ECO. Its bench case moves the base by more than 512.
+     - ECO bench run ``stale_versions`` (the base moved by 700 and by 300, allocation across the wrap, the base at the next version) and the reference model's ``stale_refusal`` check. On the base RTL the run fails.
    * - DR12
      - Block 3 is written A, drawn, written B and drawn, then the next header marks it dirty with no new write. Compaction reads its pending slot, which holds A.
      - high

@@ -262,6 +262,8 @@ Lookups take effect in the order of compaction, across draws and passes, exactly
 
 A miss may allocate only while ``(next + 1) mod 1024 != base_version``, where ``base_version`` is the pass's. A miss that cannot allocate overflows the pass for versions. In the base revision a hit is accepted on any candidate whose content matches, so you must keep ``base_version`` fixed between core resets unless you restart allocation. A pass with ``restart_versions`` set starts from an empty index with ``next = base_version``, so it can allocate 1,023 versions.
 
+In the ECO revision a candidate is accepted only while it is live, and a lookup whose candidate is not live is a miss. The candidate is not live when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``, with ``next`` the next version to allocate as the lookup takes effect. A version becomes live when it is allocated and stops being live when ``base_version`` moves past it, so you can reclaim versions by moving ``base_version`` without a restart, provided that no tile still to be replayed refers to them. When ``base_version`` equals the next version, every candidate is refused.
+
 Overflow
 ~~~~~~~~
 
@@ -405,7 +407,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more engines read the same block-store bank in one cycle
-     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves.
+     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves. In the ECO revision an engine whose prefetch buffer is empty is granted before engines whose buffers hold blocks, so with its core ready it waits at most 8 cycles for a block word inside a draw token.
    * - Two engines read the heads, link or reference tables in one cycle
      - Round-robin arbitration; order free, results unchanged.
    * - A bucket is read and written in one cycle (two blocks of one draw, or of consecutive draws, with one bucket)

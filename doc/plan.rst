@@ -225,6 +225,60 @@ Two functional changes will come after netlist freeze as ECOs on the routed base
 
 The hit decision and the bank-grant paths therefore keep at least 60 ps of setup slack at the slow corner, each in its own path group, and the arbiters in the crossbar's middle keep local placement density below 70% so that about 100 new gates fit there.
 
+ECO revision
+------------
+
+The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout.
+
+.. list-table:: Registers that the ECOs add
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Next value
+   * - ``u_dictionary.live_span_q``
+     - 10
+     - 0
+     - ``(next_q - pass_base_version) mod 1024``
+   * - ``u_block_store.g_bank[b].u_urgent.first``
+     - 6 in each bank
+     - engine 0 first
+     - one past the urgent grant, held without one
+
+Cross-pass references
+~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is live when it lies on the ring from ``pass_base_version`` up to, but not including, the next version to allocate. ``live_span_q`` holds the distance from the base to ``next_q`` one cycle late, so S4 compares ``(candidate - base) mod 1024`` with it and folds the result into ``s5_candidate_valid_q``. The span misses only the allocations of the two lookups ahead, and their versions are live by construction: S4 takes the one of the lookup two ahead from ``recent_allocated_q[1]`` and ``s4_version_match_q``, and S5 takes the one of the lookup ahead from ``recent_allocated_q[1]`` and ``s5_version_match_q[1]``. ``pass_base_version`` changes only when a header is taken, while no lookup is in flight, so the cycle of lag never meets a lookup. The base revision's decision paths keep their timing: S5 gains one gate in front of the candidate's valid bit, and the subtractions and the compare have a whole cycle in S4.
+
+Bank priority
+~~~~~~~~~~~~~
+
+An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is reserved (``used == 0`` and no ``reserve``). Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent the base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
+
+The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
+
+- An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. Nothing else can fill its buffer, so it stays urgent until it is granted.
+- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine. That is at most five cycles, one grant a cycle.
+- Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
+- A block granted in the cycle in which the buffer runs empty is reserved at the next edge, returns two edges after the grant, and leaves the output register at the fourth edge, so the core sees 3 idle edges between the previous word and the block word.
+
+An urgent engine therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+
+Building the ECOs
+~~~~~~~~~~~~~~~~~
+
+``make eco VARIANT=eco`` builds the revision from the base layout in ``build/base`` (``ECO_BASE``), in two stages that each keep their database, DEF, scan chains, log, timing report and change count in ``build/eco/cross_pass/layout`` and ``build/eco/bank_priority/layout``:
+
+1. The patches are applied to copies of the RTL, one stage's RTL for each ECO, and each stage's RTL is synthesized as the reference of its equivalence check.
+2. The patch module of each ECO is synthesized alone against its own constraints in ``eco/``.
+3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names.
+4. The new cells are placed near their fan-in and fan-out in the room of fill and decap cells that they replace, with every other cell locked around the detailed placement. New flops join the nearest clock leaf of their clock and the scan chain in front of a flop on that leaf.
+5. The touched nets lose their wires and are routed again from an incremental global route. A repair on extracted wires then sizes and buffers the new logic and the base nets that it loads, with everything else held, and the gaps are filled again.
+6. The last stage takes the flow's final report and GDS merge.
+
+Macros, pins, the clock tree and the outline stay as in the base, and ``eco/count_changes.py`` fails a stage that adds or moves more than 1% of the base's instances.
+
 Size estimate
 -------------
 
