@@ -48,6 +48,29 @@ foreach net [$block getNets] {
 }
 puts "eco repair: [llength $held_cells] cells and [llength $held_nets] nets held, [dict size $free_cells] cells and [dict size $free_nets] nets free"
 
+# Lock the places of the clock tree and of the base's registers, which the repair's legalizer
+# would otherwise push aside with other neighbours. With every base cell locked the repair found
+# too little room and stopped at -193 ps, so the base's logic cells may still move.
+set new_cells [dict create]
+foreach inst $::eco_added {
+  dict set new_cells $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set clock [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
+}
+puts "eco repair: [llength $locked] clock tree cells and registers locked in place"
+
 # Repair setup, hold and the limits with the margins of the base flow
 set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -56,6 +79,9 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::e
   -extract_args [list -ext_model_file $rules] {*}$extra
 
 # Release the base again
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
