@@ -37,7 +37,7 @@ proc matched_net {key polarity point} {
 set empty {}
 for {set engine 0} {$engine < $engines} {incr engine} {
   set out "g_engine\[$engine\].u_out"
-  lappend empty [eco_net bank_priority_empty_$engine]
+  lappend empty [eco_net bank_priority_empty_${engine}_net]
   eco_add bank_priority_empty_$engine AND4x1_ASAP7_75t_R [list \
     A [eco_pin_net [eco_register $out.used\[0\]] QN] B [eco_pin_net [eco_register $out.used\[1\]] QN] \
     C [eco_pin_net [eco_register $out.used\[2\]] QN] D [eco_pin_net [eco_register $out.reserve] QN] \
@@ -74,8 +74,8 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     lassign $root name polarity
     set base [[eco_block] findNet [eco_db_name $name]]
     set loads [eco_functional_loads $base]
-    set granted [eco_net ${prefix}grant_$engine]
-    set rest [eco_net ${prefix}rest_$engine]
+    set granted [eco_net ${prefix}grant_${engine}_net]
+    set rest [eco_net ${prefix}rest_${engine}_net]
     if {$polarity} {
       eco_add ${prefix}grant_$engine AO21x2_ASAP7_75t_R [list A1 $base A2 $any_n B $urgent Y $granted]
       eco_add ${prefix}rest_$engine AND2x2_ASAP7_75t_R [list A $base B $any_n Y $rest]
@@ -108,8 +108,8 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   # Let the base pointer move only when no engine is urgent, or in reset
   set gate [eco_inst "u_block_store.g_bank\[$bank\].u_arbiter.u_pointer_gate.u_icg"]
   set enable [eco_pin_net $gate ENA]
-  set quiet [eco_net ${prefix}pointer_quiet]
-  set moves [eco_net ${prefix}pointer_enable]
+  set quiet [eco_net ${prefix}pointer_quiet_net]
+  set moves [eco_net ${prefix}pointer_enable_net]
   eco_add ${prefix}pointer_quiet NAND2x1_ASAP7_75t_R [list A $any B $reset Y $quiet]
   eco_add ${prefix}pointer_enable AND2x2_ASAP7_75t_R [list A $enable B $quiet Y $moves]
   eco_connect $gate ENA $moves

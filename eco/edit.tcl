@@ -43,9 +43,14 @@ proc eco_touch {net} {
   }
 }
 
+# A net and a cell of one name stop the netlist readers of sign-off, so neither may take the
+# other's name
 proc eco_net {name} {
   set net [[eco_block] findNet $name]
   if {$net eq "NULL"} {
+    if {[[eco_block] findInst $name] ne "NULL"} {
+      error "eco: a cell is named $name already"
+    }
     set net [odb::dbNet_create [eco_block] $name]
   }
   return $net
@@ -76,7 +81,7 @@ proc eco_pin_net {inst pin} {
 # Add a cell with its pins on the nets given
 proc eco_add {name master pins} {
   global eco_added
-  if {[[eco_block] findInst $name] ne "NULL"} {
+  if {[[eco_block] findInst $name] ne "NULL" || [[eco_block] findNet $name] ne "NULL"} {
     error "eco: $name exists already"
   }
   set inst [odb::dbInst_create [eco_block] [eco_master $master] $name]
