@@ -1,7 +1,6 @@
 # Malaga-SRR sign-off, base and ECO revisions
 include = ["signoff/srr.limits.toml", "signoff/srr-$variant.toml"]
 name = "srr-$variant"
-design = "design.json"
 # The timing audits of about 140,000 endpoints take close to an hour on this machine, which the
 # default time-out cuts off under load
 patience = 6
