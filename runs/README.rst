@@ -79,3 +79,12 @@ Runs
      - +11.7 (sign-off +8.7)
      - 196 over adjusted capacity, none over the tracks / 0
      - 43,415 um2 (67%), 79,936 cells synthesized
+   * - :doc:`r08_clean_signoff`
+     - 73075be, clean checkout
+     - GDS and the whole sign-off from ``make signoff`` (SIGNOFF FAIL on the audit's time-out)
+     - +37.1 (sign-off +42.1)
+     - n/a
+     - 0
+     - +11.7 (sign-off +8.7)
+     - 196 over adjusted capacity, none over the tracks / 0
+     - 43,415 um2 (67%), 79,936 cells synthesized

@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished layout of run r07 (macros 
 
 ## Status
 
-The base revision's layout of run r07 (RTL of 21ec641, flow of 4f1a379) passed every check of the whole sign-off in both modes. That run, `signoff run signoff/srr.toml --record`, ended in SIGNOFF FAIL on one item alone, the pending row of the capture goal, which the new bin writer had met and which was then removed (the goal itself passed at 1.000). `signoff/pending` is empty. Whether `make signoff` from a clean checkout ends in SIGNOFF PASS is stated under Open items. The ECO revision is not built yet.
+This revision is **not signed off yet**, although every check has passed on its layout. The base revision's layout of run r07 (RTL of 21ec641, flow of 4f1a379) went through the whole sign-off in both modes with `signoff run signoff/srr.toml --record`, and every check and every goal passed (the die area included). The run still ended in SIGNOFF FAIL, on the capture goal's pending row alone, which the new bin writer had made stale and which was then removed, so `signoff/pending` is empty. `make signoff` then ran as one command from a clean checkout of 73075be (run r08): it rebuilt the same layout figure for figure, and its project checks and 23 sign-off checks passed, but the four checks of the slow-corner timing audit stopped on their 60-minute time-out under load, after passing in r07 in 63 minutes. The time-outs are doubled since 297e84c, and a whole sign-off that ends in SIGNOFF PASS is still to be run. The ECO revision is not built on this base yet.
 
 RTL freeze holds again from commit 21ec641, which ends the RTL change of the bin writer of one bin per cycle and the walk's earlier reads. The outline stays as the first RTL freeze (801f8e2) fixed it: die 232.038 x 289.440 um (67,161 um2), core 227.718 x 285.120 um (64,927 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -40,7 +40,7 @@ RTL freeze holds again from commit 21ec641, which ends the RTL change of the bin
 
 ## Open items
 
-- **`make signoff` from a clean checkout** is being run on the landing commit; its result is not in this file yet.
+- **SIGNOFF PASS.** No single run has ended in SIGNOFF PASS. r07 failed only on the stale pending row and r08 (the clean-checkout `make signoff`) only on the time-out of the timing audit, which r07 had passed on the same layout. The next whole run, with the doubled time-outs, is the one to record.
 - **Six engines at once.** Each engine has one block fetch outstanding, so six engines that start tokens of many blocks together get about 3.2 bank reads per cycle in all, and in the bench's six-engine case five block words come a cycle late (listed in `tests/cases/known_misses.txt`). The interface states it as a miss of the base revision; the second ECO's bank priority is aimed at it.
 - **Mutants 16 and 17 survive** in sign-off's mutation test, which passes its score (28 of 30). Both are proven unable to reach the ports, with scan off and from a core reset: mutant 16 (state-store address bit 5 stuck at 0) by `make mutant-proof`, in CI, and mutant 17 (bit 14 of a new link's word, the next field of a chain end) by `make mutant-proof-link`, a compositional proof of the bin writer and the walk that takes about 6 minutes and runs in `make signoff`, not in CI. See the bench guide, Proof of the state-store mutant and Proof of mutant 17.
 - **ECO revision.** Neither ECO is applied to the routed base yet, and `signoff/srr-eco.toml` is not written. The first ECO's rule is in the plan and the reference model, and its bench runs are listed in the bench guide.
