@@ -139,7 +139,7 @@ The bin writer of one covered bin per cycle was reviewed from the requirements, 
      - Draw A covers one bin and draw B has two dirty blocks, and draw C follows at once. C's compaction starts only after B is handed over, which waits for B's lookups, so C is held beyond its own blocks although A's binning ended long before. The stated hold rule names binning alone.
      - medium
      - :doc:`interface` names both causes of a hold: the lookups of the draw before, and the binning of the draw before that. The bench's rate cases separate their draws by state writes, so that only binning holds the stream.
-     - Bench ``binrate`` and ``workload`` (``capture_blocks_per_cycle``).
+     - Bench ``review`` (``binrate.txt``) and ``workload`` (``capture_blocks_per_cycle``).
    * - DR20
      - The tails move from the heads-and-tails macro into 5,120 flops, which the size table and the outline fixed at RTL freeze do not allow for. The fixed core then starts near 60% instead of 56%.
      - medium
