@@ -51,7 +51,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. A clean run of 12ce73a took 27 minutes at `THREADS=8`. It also runs the proof of mutant 16 (`make mutant-proof`, which needs yosys, sby and yices).
+It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of mutant 16 (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 23a9b13 took 28 minutes at `THREADS=8`.
 
 Other targets:
 
