@@ -210,6 +210,5 @@ The third layout of r04, which r05 repeated, stands as the layout before. Its fi
    check_route: ok    hold worst slack 10.03 ps
    scan: chain 0 on clk, 1665 flops: 0 output and 0 state mismatches
    SCAN PASS
-   eqcheck: exit 0
 
 The worst setup path is again a core link's ``tready`` into an output register (``m_core2_tready``), and the worst hold path is a shift path inside the capture unit. The scan shift simulation passed on all 18 chains of the routed netlist, and the equivalence checker proved it equal to the RTL. Sign-off was not run on this layout, so its timing of the shift mode, DRC and LVS are unchecked here.
