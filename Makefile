@@ -46,15 +46,17 @@ $(BUILD_DIR)/rtl/.patched: $(BUILD_DIR)/cross_pass/rtl/.patched eco/bank_priorit
 $(ECO_CROSS_PASS_RTL): $(BUILD_DIR)/cross_pass/rtl/.patched ;
 $(RTL_FILES): $(BUILD_DIR)/rtl/.patched ;
 
-# Bench of the ECO revision, with the ECO runs, and its design description for sign-off
+# Bench of the ECO revision, with the ECO cases in its runs, and its design description for sign-off
 $(BUILD_DIR)/tb/srr_tb.sv: tb/srr_tb.sv eco/bench.patch
 	mkdir -p $(@D)
 	cp $< $@
 	patch -s $@ < eco/bench.patch
 
-$(BUILD_DIR)/design.json: design.json $(BUILD_DIR)/rtl/.patched
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[2:]; \
-	  design["bench"]["data"].append("tests/eco/cases"); json.dump(design, open(sys.argv[1], "w"), indent=1)' $@ $(RTL_FILES)
+$(BUILD_DIR)/design.json: design.json $(BUILD_DIR)/rtl/.patched $(BUILD_DIR)/tb/srr_tb.sv
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[3:]; \
+	  design["bench"]["files"] = [sys.argv[2] if name == "tb/srr_tb.sv" else name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"].append("tests/eco/cases"); json.dump(design, open(sys.argv[1], "w"), indent=1)' \
+	  $@ $(BUILD_DIR)/tb/srr_tb.sv $(RTL_FILES)
 
 BENCH_INPUTS = $(BUILD_DIR)/design.json $(BUILD_DIR)/tb/srr_tb.sv
 

@@ -8,19 +8,24 @@
  
    localparam int GAPS_NONE = 0;
    localparam int GAPS_RANDOM = 1;
-@@ -28,6 +29,11 @@
-   localparam string MISSES_PATH = "tests/cases/known_misses.txt";
+@@ -25,9 +26,15 @@
+   localparam longint STALL_LIMIT = 20000;
+   localparam int DRAIN_CYCLES = 400;
+   localparam int FIRST_WORD_EDGES = 9;
+-  localparam string MISSES_PATH = "tests/cases/known_misses.txt";
++  localparam string MISSES_PATH = "tests/eco/cases/known_misses.txt";
    localparam int BUSY_BINS = 64;
  
 +  // Idle edges with the core ready in front of a block word: an engine with an empty prefetch
 +  // buffer that is granted at once, and one that waits for the other five engines
 +  localparam int URGENT_WAIT = 3;
 +  localparam int ANY_WAIT = URGENT_WAIT + ENGINES - 1;
++  localparam string PRIORITY_PATH = "tests/eco/cases/bank_priority.txt";
 +
    // Run options
    string  test = "basic";
    int     seed = 1;
-@@ -241,6 +247,15 @@
+@@ -241,6 +248,15 @@
    longint class_words[ENGINES + 1][ENGINES];
    longint class_cycles[ENGINES + 1][ENGINES];
  
@@ -36,7 +41,7 @@
    // Tile latency, uncontended requests only
    bit     latency_armed[ENGINES] = '{default: 0};
    longint latency_start[ENGINES] = '{default: 0};
-@@ -695,6 +710,7 @@
+@@ -695,6 +711,7 @@
      end
      if (stream != STATUS && !ready) begin
        latency_armed[engine] = 0;
@@ -44,7 +49,7 @@
      end
  
      if (!(valid && ready)) begin
-@@ -814,6 +830,14 @@
+@@ -814,6 +831,14 @@
        end
      end
  
@@ -59,7 +64,7 @@
      // Rate window from the first block word to the last word, in which the
      // replay cases want a word in every cycle
      if (layout.block_word && !window_open[engine]) begin
-@@ -834,6 +858,23 @@
+@@ -834,6 +859,23 @@
      word_before[engine] = word_text;
    endfunction
  
@@ -83,7 +88,7 @@
    // Compaction burst after a draw's last word
  
    // A burst is the run of edges with s_axis_tready low that starts within
-@@ -1033,6 +1074,9 @@
+@@ -1033,6 +1075,9 @@
            ready_hold[stream] = random_source.range(20, 200);
          end
        end
@@ -93,27 +98,85 @@
        default: begin
          out_ready[stream] = 1'b1;
        end
-@@ -1873,6 +1917,19 @@
+@@ -1747,13 +1792,36 @@
+       if (index > 0) begin
+         core_reset(8);
+       end
++      if (case_paths[index] == PRIORITY_PATH) begin
++        start_priority_case();
++      end
+       play_case(case_paths[index]);
+       if (failed) begin
+         return;
+       end
++      if (case_paths[index] == PRIORITY_PATH) begin
++        end_priority_case();
++      end
+     end
+   endtask
+ 
++  // Hold cores 2 to 5 ready only while core 1 has nothing to take, so that their engines keep
++  // full prefetch buffers, and hold engine 0 to the urgent engine's wait
++  function automatic void start_priority_case();
++    wait_check = 1;
++    urgent_engine = 0;
++    for (int stream = 2; stream < STREAMS; stream++) begin
++      ready_mode[stream] = READY_BEHIND;
++    end
++  endfunction
++
++  function automatic void end_priority_case();
++    urgent_engine = -1;
++    for (int stream = 2; stream < STREAMS; stream++) begin
++      ready_mode[stream] = READY_ALWAYS;
++    end
++  endfunction
++
+   // Each partial play starts from a reset, so that its expectations hold
+   // up to the trigger.
+   task automatic run_reset_core();
+@@ -1836,19 +1904,27 @@
+ 
+     // Cases and driver modes by test
+     case (test)
+-      "workload": case_paths = {"tests/cases/workload.txt"};
+-      "basic": case_paths = {"tests/cases/basic.txt"};
+-      "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt"};
++      "workload": begin
++        case_paths = {"tests/cases/workload.txt"};
++        wait_check = 1;
++      end
++      "basic": case_paths = {"tests/cases/basic.txt", PRIORITY_PATH};
++      "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt",
++                            "tests/eco/cases/stale_versions.txt", "tests/eco/cases/stale_reset.txt"};
+       "review": begin
+         case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/binrate.txt",
+                       "tests/cases/lone_ends.txt", "tests/cases/engines.txt", "tests/cases/slots.txt",
+                       "tests/cases/tails.txt"};
+         ready_mode[STATUS] = READY_RANDOM;
+         ready_percent[STATUS] = 60;
++        wait_check = 1;
+       end
+       "config_errors": case_paths = {"tests/cases/config_errors.txt"};
+       "overflow": case_paths = {"tests/cases/overflow_draws.txt", "tests/cases/overflow_links.txt", "tests/cases/overflow_versions.txt"};
+-      "samebank": case_paths = {"tests/cases/samebank.txt"};
++      "samebank": begin
++        case_paths = {"tests/cases/samebank.txt"};
++        wait_check = 1;
++      end
+       "random": begin
+         case_paths = {"tests/cases/random_1.txt", "tests/cases/random_2.txt", "tests/cases/random_3.txt"};
+         input_gaps = GAPS_RANDOM;
+@@ -1873,6 +1949,8 @@
          case_paths = {"tests/cases/basic.txt"};
          l2_phases = 1;
        end
 +      "stale_versions": case_paths = {"tests/eco/cases/stale_versions.txt", "tests/eco/cases/stale_reset.txt"};
-+      "bank_priority": begin
-+        case_paths = {"tests/eco/cases/bank_priority.txt"};
-+        wait_check = 1;
-+        urgent_engine = 0;
-+        for (int stream = 2; stream < STREAMS; stream++) begin
-+          ready_mode[stream] = READY_BEHIND;
-+        end
-+      end
-+      "bank_wait": begin
-+        case_paths = {"tests/cases/samebank.txt", "tests/cases/workload.txt", "tests/cases/tables.txt"};
-+        wait_check = 1;
-+      end
++      "bank_priority": case_paths = {PRIORITY_PATH};
        default: begin
          fail($sformatf("unknown test '%s'", test));
        end
-@@ -1916,6 +1973,11 @@
+@@ -1916,6 +1994,11 @@
  
      if (!failed) begin
        $display("%0d pass-through beats checked, %0d core resets, %0d fabric resets", beats_passed, core_resets, fabric_resets);

@@ -13,8 +13,3 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_dictionary.live_span_q*", "u_block_store.g_bank*.u_urgent.first*"]
 reason = "the ECOs add logic on the routed base without a change of the ports, pins or outline, and their new flops hang on existing clock leaves, so that no tree cell is added or moved"
 
-# The ECO runs of the bench, with the ECO case files
-[[extra_bench]]
-top = "srr_tb"
-files = ["tb/srr_tb_pkg.sv", "build/eco/tb/srr_tb.sv"]
-plusargs = ["+test=stale_versions", "+test=bank_priority", "+test=bank_wait"]

@@ -246,14 +246,15 @@ def check_stale_refusal():
 KNOWN_MISSES = "known_misses.txt"
 
 
-def check_known_misses(path):
+def check_known_misses(path, case_folders=None):
     # Name a case file at the start of every listed finding
+    folders = case_folders or [path.parent]
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         case_name, _, finding = line.partition(": ")
         assert finding, f"{path.name} line {number}: no case file before the finding"
-        assert case_name != KNOWN_MISSES and (path.parent / case_name).is_file(), \
+        assert case_name != KNOWN_MISSES and any((folder / case_name).is_file() for folder in folders), \
             f"{path.name} line {number}: no case file {case_name}"
 
 

@@ -11,8 +11,11 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+sys.path.insert(0, str(ROOT / "tests"))
+
 from gen_eco_cases import EcoModel
 from srr_model import ModelError, SrrModel
+from test_model import KNOWN_MISSES, check_known_misses
 
 
 def replay(path, model):
@@ -55,6 +58,15 @@ def main():
 
     passed = failed = 0
     for path in paths:
+        if path.name == KNOWN_MISSES:
+            try:
+                check_known_misses(path, [path.parent, ROOT / "tests" / "cases"])
+                print("ok    known misses")
+                passed += 1
+            except AssertionError as error:
+                print(f"FAIL  known misses: {error}")
+                failed += 1
+            continue
         difference = replay(path, EcoModel())
         try:
             base_difference = replay(path, SrrModel())
