@@ -67,26 +67,52 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   # pointer must see only its own grants, so its loads take the masked grant.
   for {set engine 0} {$engine < $engines} {incr engine} {
     set urgent [dict get $outputs grant\[$engine\]]
-    set root [lindex $eco_match(grant,$bank,$engine) 0]
-    if {[llength $eco_match(grant,$bank,$engine)] != 1} {
-      error "eco: the grant of engine $engine at bank $bank has [llength $eco_match(grant,$bank,$engine)] roots"
+    set roots {}
+    foreach item $eco_match(grant,$bank,$engine) {
+      lassign $item name polarity
+      lappend roots [list [[eco_block] findNet [eco_db_name $name]] $polarity]
     }
-    lassign $root name polarity
-    set base [[eco_block] findNet [eco_db_name $name]]
-    set loads [eco_functional_loads $base]
-    set granted [eco_net ${prefix}grant_${engine}_net]
+
+    # Mask each root of the base grant. Repair can leave a second root, such as a NAND of the
+    # first with a request, so a load that drives another root keeps the base grant.
+    set root_nets [lmap root $roots {lindex $root 0}]
+    set index 0
+    foreach root $roots {
+      lassign $root base polarity
+      set loads {}
+      foreach iterm [eco_functional_loads $base] {
+        set drives_root 0
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [lsearch -exact $root_nets [$output getNet]] >= 0} {
+            set drives_root 1
+          }
+        }
+        if {!$drives_root} {
+          lappend loads $iterm
+        }
+      }
+      set suffix [expr {$index == 0 ? "" : "_$index"}]
+      set granted [eco_net ${prefix}grant_${engine}${suffix}_net]
+      if {$polarity} {
+        eco_add ${prefix}grant_${engine}${suffix} AO21x2_ASAP7_75t_R [list A1 $base A2 $any_n B $urgent Y $granted]
+      } else {
+        set urgent_n [eco_net ${prefix}urgent_n_${engine}${suffix}]
+        eco_add ${prefix}urgent_inverter_${engine}${suffix} INVx1_ASAP7_75t_R [list A $urgent Y $urgent_n]
+        eco_add ${prefix}grant_${engine}${suffix} OA21x2_ASAP7_75t_R [list A1 $base A2 $any B $urgent_n Y $granted]
+      }
+      foreach iterm $loads {
+        eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $granted
+      }
+      incr index
+    }
+
+    # The base pointer's grant, from the first root
+    lassign [lindex $roots 0] base polarity
     set rest [eco_net ${prefix}rest_${engine}_net]
     if {$polarity} {
-      eco_add ${prefix}grant_$engine AO21x2_ASAP7_75t_R [list A1 $base A2 $any_n B $urgent Y $granted]
       eco_add ${prefix}rest_$engine AND2x2_ASAP7_75t_R [list A $base B $any_n Y $rest]
     } else {
-      set urgent_n [eco_net ${prefix}urgent_n_$engine]
-      eco_add ${prefix}urgent_inverter_$engine INVx1_ASAP7_75t_R [list A $urgent Y $urgent_n]
-      eco_add ${prefix}grant_$engine OA21x2_ASAP7_75t_R [list A1 $base A2 $any B $urgent_n Y $granted]
       eco_add ${prefix}rest_$engine OR2x2_ASAP7_75t_R [list A $base B $any Y $rest]
-    }
-    foreach iterm $loads {
-      eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $granted
     }
     set moved 0
     foreach item $eco_pointer_pins(grant,$bank,$engine) {
@@ -102,7 +128,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
       }
       incr moved
     }
-    puts "eco: bank $bank engine $engine: [llength $loads] grant loads moved, $moved of them to the base pointer's grant"
+    puts "eco: bank $bank engine $engine: [llength $roots] roots, $moved loads moved to the base pointer's grant"
   }
 
   # Let the base pointer move only when no engine is urgent, or in reset
