@@ -603,10 +603,34 @@ proc eco_functional_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    if {[eco_scan_only $iterm]} continue
     lappend loads $iterm
   }
   return $loads
+}
+
+# Tell whether an input pin serves only the scan chain: a scan input, or a buffer or inverter
+# whose loads serve only the scan chain, such as a hold buffer between two chain flops
+proc eco_scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![eco_scan_only $load]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
 }
 
 # Open the stage: both corners, the layout with the base's constraints, its scan chains and an
