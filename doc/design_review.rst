@@ -84,7 +84,7 @@ Second review
      - The first ECO compares the candidate with ``base_version`` alone. With versions 0 to 699 allocated and the base moved to 700, candidate 100 is stale, yet a wrap-aware compare gives (100 - 700) mod 1024 = 424 and accepts it. After 424 more misses version 100 is overwritten and earlier draws replay another block.
      - high (ECO)
      - A hit is refused when ``(candidate - base) mod 1024 >= (next - base) mod 1024``. The second operand is part of the ECO's timing allowance and of the reference model.
-     - ECO bench run ``stale_versions`` (the base moved by 700 and by 300, allocation across the wrap, the base at the next version) and the reference model's ``stale_refusal`` check. On the base RTL the run fails.
+     - The ECO bench's ``hand`` run with ``stale_versions.txt`` (the base moved by 700 and by 300, allocation across the wrap, the base at the next version) and the reference model's ``stale_refusal`` check. On the base RTL the run fails.
    * - DR12
      - Block 3 is written A, drawn, written B and drawn, then the next header marks it dirty with no new write. Compaction reads its pending slot, which holds A.
      - high

@@ -146,7 +146,7 @@
 +        case_paths = {"tests/cases/workload.txt"};
 +        wait_check = 1;
 +      end
-+      "basic": case_paths = {"tests/cases/basic.txt", PRIORITY_PATH};
++      "basic": case_paths = {"tests/cases/basic.txt", PRIORITY_PATH, "tests/eco/cases/bank_pairs.txt"};
 +      "hand": case_paths = {"tests/cases/hand_basic.txt", "tests/cases/hand_errors.txt", "tests/cases/hand_boundary.txt",
 +                            "tests/eco/cases/stale_versions.txt", "tests/eco/cases/stale_reset.txt"};
        "review": begin

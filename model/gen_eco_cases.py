@@ -193,7 +193,38 @@ def case_bank_priority(seed):
     return case
 
 
-ECO_CASES = [case_stale_versions, case_stale_reset, case_bank_priority]
+def case_bank_pairs(seed):
+    """All six engines start together with empty buffers on one bank, each fetching 32 versions of
+    its own, so that the urgent round robin sees several urgent engines in one cycle. One pass for
+    each of the four banks."""
+    case = EcoCase("bank_pairs", seed, "six engines with empty buffers on one bank, distinct versions")
+    case.config(0, 8, 2, 0)
+
+    # Versions in every bank, from draws that cover no bin, each content in a bucket of its own
+    contents = allocate(case, 0, 900, tracked=set(range(900)))
+    dictionary = case.model.dictionary
+    for bank in range(4):
+        pool = [data for data in contents if bank_of(version_of(case, data)) == bank
+                and dictionary.store[version_of(case, data)] == data]
+        expect(len(pool) >= ENGINES * BLOCKS, f"pairs: pool of {len(pool)} in bank {bank}")
+
+        # One draw a bin, each with 32 contents of its own in this bank
+        case.comment(f"bank {bank}: six engines from the same edge, 32 versions each")
+        builder = case.new_pass(0)
+        for engine in range(ENGINES):
+            for block in range(BLOCKS):
+                builder.write(block, pool[engine * BLOCKS + block])
+            builder.draw((engine, 0, engine, 0))
+        active, _ = case.run(builder)
+        expect(active.versions == 0, "pairs: the visible pass must not allocate")
+        expect(all(bank_of(version) == bank for references in active.references for version in references),
+               f"pairs: a version outside bank {bank}")
+        case.tiles([(engine, engine) for engine in range(ENGINES)], f"pairs {bank}")
+        case.wait()
+    return case
+
+
+ECO_CASES = [case_stale_versions, case_stale_reset, case_bank_priority, case_bank_pairs]
 
 
 def main():
