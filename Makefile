@@ -99,10 +99,27 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	model/murphi/run.sh build/murphi
 
+# The mutant proofs read the RTL at ../../rtl from their folder, so the ECO revision's proofs run
+# in a copy of tests/ beside a copy of its patched RTL
+ifeq ($(VARIANT),eco)
+PROOF_TREE = $(BUILD_DIR)/proof
+PROOF_DIR = $(PROOF_TREE)/tests/formal
+
+$(PROOF_TREE)/.copied: $(BUILD_DIR)/rtl/.patched $(shell find tests/formal tests/models rtl/models -type f)
+	rm -rf $(PROOF_TREE)
+	mkdir -p $(PROOF_TREE)/tests $(PROOF_TREE)/rtl
+	cp -r tests/formal tests/models $(PROOF_TREE)/tests/
+	cp $(BUILD_DIR)/rtl/*.sv $(PROOF_TREE)/rtl/
+	cp -r rtl/models $(PROOF_TREE)/rtl/
+	touch $@
+else
+PROOF_DIR = tests/formal
+endif
+
 # Proof that mutant 17 of the sign-off cannot reach the ports, in make signoff and outside CI
 .PHONY: mutant-proof-link
-mutant-proof-link:
-	THREADS=$(THREADS) tests/formal/link_end/run.sh build/formal/link_end
+mutant-proof-link: $(if $(PROOF_TREE),$(PROOF_TREE)/.copied)
+	THREADS=$(THREADS) $(PROOF_DIR)/link_end/run.sh $(BUILD_DIR:build/base=build)/formal/link_end
 
 # Testbench on the RTL, with its coverage
 bench: $(BENCH_INPUTS)
@@ -114,8 +131,8 @@ mutants: $(BENCH_INPUTS)
 
 # Proof that the surviving state-store mutant is equivalent at the ports, with a visible
 # mutant that must fail
-mutant-proof:
-	tests/formal/run.sh build/formal
+mutant-proof: $(if $(PROOF_TREE),$(PROOF_TREE)/.copied)
+	$(PROOF_DIR)/run.sh $(BUILD_DIR:build/base=build)/formal
 
 # Testbench, coverage and mutants
 function: $(BENCH_INPUTS)
@@ -183,7 +200,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_INPUTS = $(LAYOUT_RESULTS)/6_final.gds $(if $(filter eco,$(VARIANT)),eco $(BENCH_INPUTS))
-SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence,\
+SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence \
+  mutant-proof mutant-proof-link,\
   check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof mutant-proof-link)
 
 signoff: $(SIGNOFF_INPUTS)
