@@ -100,9 +100,11 @@ model:
 	model/murphi/run.sh build/murphi
 
 # The mutant proofs read the RTL at ../../rtl from their folder, so the ECO revision's proofs run
-# in a copy of tests/ beside a copy of its patched RTL
+# in a copy of tests/ beside a copy of its patched RTL. The scripts that read the whole block also
+# read the modules that the patches add.
 ifeq ($(VARIANT),eco)
 PROOF_TREE = $(BUILD_DIR)/proof
+ECO_ADDED_RTL = $(filter-out $(notdir $(wildcard rtl/*.sv)),$(sort $(shell sed -n 's|^+++ b/rtl/||p' $(ECO_PATCHES))))
 PROOF_DIR = $(PROOF_TREE)/tests/formal
 
 $(PROOF_TREE)/.copied: $(BUILD_DIR)/rtl/.patched $(shell find tests/formal tests/models rtl/models -type f)
@@ -111,6 +113,9 @@ $(PROOF_TREE)/.copied: $(BUILD_DIR)/rtl/.patched $(shell find tests/formal tests
 	cp -r tests/formal tests/models $(PROOF_TREE)/tests/
 	cp $(BUILD_DIR)/rtl/*.sv $(PROOF_TREE)/rtl/
 	cp -r rtl/models $(PROOF_TREE)/rtl/
+	for script in $(PROOF_DIR)/lookup_loads.ys $(PROOF_DIR)/link_end/fanout.ys; do \
+	  sed -i 's#\(\(\.\./\)*rtl/\)srr\.sv#&'"$$(for file in $(ECO_ADDED_RTL); do printf ' \\1%s' $$file; done)"'#' $$script; \
+	done
 	touch $@
 else
 PROOF_DIR = tests/formal
