@@ -156,12 +156,14 @@ check-route: $(LAYOUT_RESULTS)/6_final.gds
 	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/logs/asap7/srr/base \
 	  $(if $(filter eco,$(VARIANT)),$(addprefix --route-log ,$(addsuffix /eco.log,$(ECO_STAGE_DIRS))))
 
-# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF for each corner
+# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and SPEF for each corner, of the
+# base revision and then of the ECO revision
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,srr.gds srr.lef srr.v srr_func.sdc srr_shift.sdc srr_views.sdc \
   $(foreach corner,$(VIEW_CORNERS),srr_$(corner).lib srr_$(corner).spef))
 
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
+	$(if $(filter eco,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco views)
 
 $(VIEWS_DIR)/srr.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(@D)
