@@ -191,12 +191,12 @@ picture: $(FINAL_DEF)
 	convert $(BUILD_DIR)/layout.png -resize 560x doc/layout.png
 
 # Everything that CI runs, the layout through detailed routing and the final report, and the bench
-# of the ECO revision on its RTL
+# and the mutants of the ECO revision on its RTL, with the proof of its state-store mutant
 ci: lint model-test bench bench-eco mutants mutant-proof xcheck early check-floorplan check-route scan-sim equivalence
 
 .PHONY: bench-eco
 bench-eco:
-	status=0; for target in lint model-test bench; do \
+	status=0; for target in lint model-test bench mutants mutant-proof; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$target || status=1; \
 	done; exit $$status
 
