@@ -60,6 +60,12 @@ $(BUILD_DIR)/design.json: design.json $(BUILD_DIR)/rtl/.patched $(BUILD_DIR)/tb/
 
 BENCH_INPUTS = $(BUILD_DIR)/design.json $(BUILD_DIR)/tb/srr_tb.sv
 
+# Lay out the base first when the ECO revision starts from a build without it
+ifeq ($(ECO_BASE),build/base)
+$(addprefix build/base/layout/results/asap7/srr/base/,6_final.odb 6_final.def 6_final.sdc 5_route.sdc scan_chains.txt) &:
+	$(MAKE) --no-print-directory VARIANT=base THREADS=$(THREADS) build/base/layout/results/asap7/srr/base/6_final.gds
+endif
+
 # Change count of each stage against the base, which fails above 1% of the base's instances
 $(BUILD_DIR)/%/layout/count.log: $(BUILD_DIR)/%/layout/eco.def $(ECO_BASE)/layout/results/asap7/srr/base/6_final.def eco/count_changes.py
 	$(PYTHON) eco/count_changes.py $(ECO_BASE)/layout/results/asap7/srr/base/6_final.def $< > $@ || (cat $@; exit 1)
