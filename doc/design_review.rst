@@ -59,7 +59,7 @@ First review
      - The second ECO adds a priority level and six long nets in front of a grant path that closure leaves near zero slack, so the ECO revision fails setup.
      - medium
      - The bank-grant and hit-decision paths keep at least 60 ps of setup slack at the slow corner, each reported as a path group.
-     - Path groups ``hit_decision`` and ``bank_grant`` in the functional constraints. Every placement, clock-tree, global-route, routing and final stage prints their worst setup slack (``eco groups:`` lines of the stage logs), and so does the timing report of each ECO stage, with the paths that the ECOs add. The run records give them, those of the ECO revision in r06 and r07.
+     - Path groups ``hit_decision`` and ``bank_grant`` in the functional constraints. Every placement, clock-tree, global-route, routing and final stage prints their worst setup slack (``eco groups:`` lines of the stage logs), and so does the timing report of each ECO stage, with the paths that the ECOs add. The run records give them, those of the ECO revision in r10 and r11.
    * - DR10
      - West to east, the macro columns and their channels use 202 of the 220 um width and leave 18 um for the output slices.
      - high

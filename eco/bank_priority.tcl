@@ -33,6 +33,55 @@ proc matched_net {key polarity point} {
   error "eco: no net carries $key"
 }
 
+# Complement of a net from an inverter of the given name, added when first asked for
+proc flipped {net inverter} {
+  set inst [[eco_block] findInst $inverter]
+  if {$inst ne "NULL"} {
+    return [eco_pin_net $inst Y]
+  }
+  set output [eco_net ${inverter}_net]
+  eco_add $inverter INVx1_ASAP7_75t_R [list A $net Y $output]
+  return $output
+}
+
+# Driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
+# Root net above a net through buffers and inverters, with the number of inversions modulo 2, or
+# an empty list when logic comes first
+proc root_above {net root_nets} {
+  set parity 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[lsearch -exact $root_nets $net] >= 0} {
+      return [list $net $parity]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set parity [expr {!$parity}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return {}
+    }
+    set net [eco_pin_net $driver A]
+  }
+  return {}
+}
+
 # Give each engine's prefetch buffer an empty flag, (used == 0) & ~reserve, beside its output unit
 set empty {}
 for {set engine 0} {$engine < $engines} {incr engine} {
@@ -72,25 +121,48 @@ for {set bank 0} {$bank < $banks} {incr bank} {
       lassign $item name polarity
       lappend roots [list [[eco_block] findNet [eco_db_name $name]] $polarity]
     }
-
-    # Mask each root of the base grant. Repair can leave a second root, such as a NAND of the
-    # first with a request, so a load that drives another root keeps the base grant.
     set root_nets [lmap root $roots {lindex $root 0}]
-    set index 0
+
+    # Find the root above each pin of the base pointer before any load moves
+    set pointer_pins {}
+    foreach item $eco_pointer_pins(grant,$bank,$engine) {
+      lassign $item inst pin pin_polarity
+      set above [root_above [eco_pin_net [eco_inst $inst] $pin] $root_nets]
+      if {$above eq ""} {
+        error "eco: $inst/$pin of the pointer of bank $bank hangs below no grant root of engine $engine"
+      }
+      lappend pointer_pins [list $inst $pin $pin_polarity [lindex $above 0]]
+    }
+
+    # Repair can leave a second root, such as a NAND of the first with another net. Such a root
+    # follows the first once the first's loads move, so only the others are masked.
+    set independent {}
+    set derived {}
     foreach root $roots {
-      lassign $root base polarity
-      set loads {}
-      foreach iterm [eco_functional_loads $base] {
-        set drives_root 0
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [lsearch -exact $root_nets [$output getNet]] >= 0} {
-            set drives_root 1
-          }
-        }
-        if {!$drives_root} {
-          lappend loads $iterm
+      lassign $root net polarity
+      set from {}
+      foreach pin [[net_driver $net] getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set above [root_above [$pin getNet] $root_nets]
+        if {$above ne "" && [lindex $above 0] ne $net} {
+          lappend from [list [[$pin getMTerm] getName] [lindex $above 1]]
         }
       }
+      if {$from eq ""} {
+        lappend independent $root
+      } else {
+        lappend derived [list $net $polarity $from]
+      }
+    }
+    if {$independent eq ""} {
+      error "eco: every grant root of engine $engine at bank $bank reads another"
+    }
+
+    # Mask each independent root and move its loads, buffers and derived roots included
+    set index 0
+    foreach root $independent {
+      lassign $root base polarity
+      set loads [eco_functional_loads $base]
       set suffix [expr {$index == 0 ? "" : "_$index"}]
       set granted [eco_net ${prefix}grant_${engine}${suffix}_net]
       if {$polarity} {
@@ -106,29 +178,56 @@ for {set bank 0} {$bank < $banks} {incr bank} {
       incr index
     }
 
-    # The base pointer's grant, from the first root
-    lassign [lindex $roots 0] base polarity
+    # The base pointer's grant, from the first independent root, in both polarities
+    lassign [lindex $independent 0] base polarity
     set rest [eco_net ${prefix}rest_${engine}_net]
     if {$polarity} {
       eco_add ${prefix}rest_$engine AND2x2_ASAP7_75t_R [list A $base B $any_n Y $rest]
     } else {
       eco_add ${prefix}rest_$engine OR2x2_ASAP7_75t_R [list A $base B $any Y $rest]
     }
-    set moved 0
-    foreach item $eco_pointer_pins(grant,$bank,$engine) {
-      lassign $item inst pin pin_polarity
-      if {$pin_polarity != $polarity} {
-        set rest_flipped [eco_net ${prefix}rest_flipped_$engine]
-        if {[[eco_block] findInst ${prefix}rest_inverter_$engine] eq "NULL"} {
-          eco_add ${prefix}rest_inverter_$engine INVx1_ASAP7_75t_R [list A $rest Y $rest_flipped]
+    set pointer_net($base) [list $rest ${prefix}rest_inverter_$engine $polarity]
+
+    # Give each derived root a copy of its driver on the pointer's grant, for the pointer's pins
+    # below it
+    set index 0
+    foreach root $derived {
+      lassign $root net net_polarity from
+      set driver [net_driver $net]
+      set copy [eco_net ${prefix}rest_${engine}_derived_${index}_net]
+      set pins {}
+      foreach pin [$driver getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {[$pin isOutputSignal]} {
+          lappend pins $name $copy
+        } elseif {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set taken [lsearch -index 0 -inline $from $name]
+          if {$taken eq ""} {
+            lappend pins $name [$pin getNet]
+          } else {
+            lappend pins $name [expr {[lindex $taken 1] ? [flipped $rest ${prefix}rest_inverter_$engine] : $rest}]
+          }
         }
-        eco_connect [eco_inst $inst] $pin $rest_flipped
+      }
+      eco_add ${prefix}rest_${engine}_derived_$index [[$driver getMaster] getName] $pins
+      set pointer_net($net) [list $copy ${prefix}rest_inverter_${engine}_derived_$index $net_polarity]
+      incr index
+    }
+
+    # Move the base pointer's pins onto the pointer's grant below their root
+    set moved 0
+    foreach item $pointer_pins {
+      lassign $item inst pin pin_polarity root_net
+      lassign $pointer_net($root_net) same inverter root_polarity
+      if {$pin_polarity == $root_polarity} {
+        eco_connect [eco_inst $inst] $pin $same
       } else {
-        eco_connect [eco_inst $inst] $pin $rest
+        eco_connect [eco_inst $inst] $pin [flipped $same $inverter]
       }
       incr moved
     }
-    puts "eco: bank $bank engine $engine: [llength $roots] roots, $moved loads moved to the base pointer's grant"
+    puts "eco: bank $bank engine $engine: [llength $independent] roots masked, [llength $derived] derived, $moved loads moved to the base pointer's grant"
+    array unset pointer_net
   }
 
   # Let the base pointer move only when no engine is urgent, or in reset
