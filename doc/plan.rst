@@ -278,7 +278,7 @@ Building the ECOs
 
 1. The patches are applied to copies of the RTL, one stage's RTL for each ECO, and each stage's RTL is synthesized as the reference of its equivalence check.
 2. The patch module of each ECO is synthesized alone against its own constraints in ``eco/``.
-3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names.
+3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names. Where repair has left a grant with a second root built from the first (a NAND of the grant with another net, at bank 2 of the r07 base), only the first is masked, the second follows it, and the pointer's pins below the second take a copy of its gate on the pointer's own grant. Loads that serve only the scan chain, through hold buffers too, never move.
 4. The new cells are placed near their fan-in and fan-out in the room of fill and decap cells that they replace, with every other cell locked around the detailed placement. New flops join the nearest clock leaf of their clock and the scan chain in front of a flop on that leaf.
 5. The touched nets lose their wires and are routed again from an incremental global route. A repair on extracted wires then sizes and buffers the new logic and the base nets that it loads, with everything else held, and the gaps are filled again.
 6. The last stage takes the flow's final report and GDS merge.
