@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r07); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (runs r07 and r09 for the base revision, r11 for the ECO revision); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +88,30 @@ Runs
      - +11.7 (sign-off +8.7)
      - 196 over adjusted capacity, none over the tracks / 0
      - 43,415 um2 (67%), 79,936 cells synthesized
+   * - :doc:`r09_base_signoff_pass`
+     - 5376ba8, clean checkout
+     - GDS and the whole sign-off from ``make signoff`` (SIGNOFF PASS), project checks passed
+     - +37.1 (sign-off +42.1)
+     - n/a
+     - 0
+     - +11.7 (sign-off +8.7)
+     - 196 over adjusted capacity, none over the tracks / 0
+     - 43,415 um2 (67%), 79,936 cells synthesized
+   * - :doc:`r10_eco_cross_pass`
+     - c11a894 (first ECO on the r07 base)
+     - first ECO stage, change count, equivalence
+     - +36.8
+     - n/a
+     - 0
+     - +11.7
+     - n/a / 0
+     - 154 instances added or moved (0.054%)
+   * - :doc:`r11_eco_bank_priority`
+     - 1d8a574 (second ECO), 8229ad5 (sign-off)
+     - the ECO revision to GDS and its whole sign-off (SIGNOFF PASS, recorded)
+     - +16.2 (sign-off +28.3)
+     - n/a (sign-off +85.6)
+     - 0
+     - +5.7 (sign-off +5.3)
+     - n/a / 0
+     - 21,568 um2 of standard cells (sign-off; 21,512 in the base), 130,154 cells; 726 instances added or moved (0.257%)
