@@ -15,12 +15,63 @@ Resets
 
 ``rst_n`` and ``fabric_rst_n`` are active low and synchronous to their own clocks, and each must be deasserted synchronously at the top. Either may be asserted alone. A core reset clears the configuration table, so you must send every configuration again after it, and write every state block that the next pass uses, because the reset sweep leaves every block at zero.
 
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at the block's own registers, and the block meets its part of the period with it at SS. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and every port carries 4 fF. Both revisions have the same budgets, from ``constraints/srr_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Command input
+     - ``s_axis_*``
+     - ``clk``
+     - 425 ps
+     - 425 ps (``tready``)
+   * - Tile requests
+     - ``tile_req_*``
+     - ``clk``
+     - 340 ps
+     - 340 ps (``ready``)
+   * - Status stream
+     - ``m_status_*``
+     - ``clk``
+     - 380 ps (``tready``)
+     - 380 ps
+   * - Core links
+     - ``m_core0_*`` to ``m_core5_*``
+     - ``clk``
+     - 460 ps (``tready``)
+     - 460 ps
+   * - L2 read return
+     - ``l2_in_*``, ``l2_out_*``
+     - ``fabric_clk``
+     - 430 ps
+     - 430 ps
+   * - Resets and scan
+     - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 425.5 ps
+     - 425.5 ps
+   * - Fabric reset and fabric scan
+     - ``fabric_rst_n``, ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``fabric_clk``
+     - 476 ps
+     - 476 ps
+
+In scan shift (``constraints/srr_shift.sdc``) both clocks run at 10 ns, ``scan_en`` is held high, and every port has 4 ns outside the block.
+
 Command processor
 -----------------
 
 - Send a configuration packet for every id before the first pass that names it.
 - Present the next pass header only after every core has received every tile it needs from the previous pass. The block cannot see which tiles are still wanted: once the header is taken, the previous pass's chains are gone.
-- In the base revision, keep ``base_version`` fixed between core resets, or set ``restart_versions`` in a pass's configuration. Watch the versions-free word of the status record and set ``restart_versions`` before it reaches zero. A restart costs the deduplication of the first draw of that pass.
+- In the base revision, keep ``base_version`` fixed between core resets, or set ``restart_versions`` in a pass's configuration. In the ECO revision you may also move ``base_version`` forward to reclaim versions, once no tile still to be replayed refers to the versions that it leaves behind. Watch the versions-free word of the status record and set ``restart_versions`` before it reaches zero. A restart costs the deduplication of the first draw of that pass.
 - A pass that overflows completes with the overflow flag and replays what was binned. The status record's overflow word tells which limit was reached.
 
 Cores
@@ -51,7 +102,71 @@ The scan pins sit on the west edge beside the ends of their chains, and the layo
 
 Signals route on M1 to M7 inside the block. M8 and M9 carry the power mesh, and you feed VDD and VSS from the top-level grid on M9. Static drop inside the block is held to 3% of the supply. In a hierarchy the drops of the levels add, so the top must keep its own share within what remains of its budget.
 
+Scan chains
+-----------
+
+The block has 18 chains of SDFH flops, whose ``QN`` drives the next scan input, so every stage inverts. Chains 0 to 15 shift on ``clk`` and chains 16 and 17, the pass-through flops, on ``fabric_clk``. Hold ``scan_en`` high and shift at 100 MHz or slower. The ECO revision's 34 new flops join chains 4 to 7 next to flops on their own clock leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Base revision
+     - ECO revision
+   * - 0 to 3, 8 to 14
+     - 2,000 flops each
+     - 2,000 flops each
+   * - 4
+     - 2,000
+     - 2,017
+   * - 5
+     - 2,000
+     - 2,007
+   * - 6
+     - 2,000
+     - 2,009
+   * - 7
+     - 2,000
+     - 2,001
+   * - 15
+     - 2,001
+     - 2,001
+   * - 16, 17
+     - 577 each
+     - 577 each
+
+Revisions
+---------
+
+The two revisions have the same ports, pins, pin order, outline, macros and clock tree, so either drops into the same place at the top. The ECO revision is the base's routed layout with two changes made on it by script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What you see at the ports
+   * - Cross-pass references
+     - A dictionary hit on a version that predates the pass's ``base_version`` is refused and becomes a miss (see :doc:`interface`, Versions).
+   * - Bank arbitration
+     - Each block-store bank grants first to an engine whose prefetch buffer is empty. Words and their order are unchanged, only their timing moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - ECO revision
+   * - Instances added or moved against the base
+     - none
+     - 726 (0.257%): the new cells, fill around them, and logic cells of the base that the repair moved; no macro, register or clock-tree cell
+   * - Setup at SS, hold at FF (sign-off)
+     - +42.1 ps, +8.7 ps (r09)
+     - +28.3 ps, +5.3 ps (r11)
+   * - Static IR drop, VDD and VSS (sign-off)
+     - 1.93%, 1.95% (r09)
+     - 1.94%, 1.95% (r11)
+
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty for each corner, the final netlist, SPEF and the SDC of each mode into build/views. The Liberty views are written one corner per session, from an SDC without driving cells, so that the fast view carries the fast clock-to-output.
+``make views`` writes the GDS, LEF, Liberty for each corner, the final netlist, SPEF for each corner and the SDC of each mode, for the base revision into ``build/base/views`` and for the ECO revision into ``build/eco/views``. The Liberty views are written one corner per session, from an SDC without driving cells, so that the fast view carries the fast clock-to-output.
