@@ -1,7 +1,7 @@
 Second ECO, and the ECO revision
 ================================
 
-This run applied the bank priority ECO to the layout of r10 in the same ``make eco VARIANT=eco``, at ``THREADS=6``, and took the result through the flow's final report and GDS merge in ``build/eco/layout``. The revision was then signed off as a whole with ``signoff run signoff/srr.toml -D variant=eco --record -j 6``.
+This run applied the bank priority ECO to the layout of r10 in the same ``make eco VARIANT=eco``, at ``THREADS=6``, and took the result through the flow's final report and GDS merge in ``build/eco/layout``. The revision was then signed off as a whole with ``signoff run signoff/srr.toml -D variant=eco --record -j 8``. A first attempt at ``-j 6``, beside the base's sign-off of r09 and other builds, was ended by the kernel's out-of-memory killer after 9 minutes with 46.5 GB in use, so whole sign-offs now run one at a time.
 
 The patch
 ---------
@@ -17,7 +17,7 @@ Synthesis left the base arbiter's grants, requests and holds without names, so `
 
 On this base the repair had left the grant of engine 0 at bank 2 with two roots, the grant itself and a NAND of it with another net (``remap19324``). The script first stopped on it. Masking each root on its own then gave a layout that the equivalence checker could not decide: after 17 minutes it still held the pointer's clock gate of bank 2 open, and it was stopped. The NAND is the complement of the grant only while its other input is high, so a second mask changes it where that input is low. The script now lets a root that reads another root follow it (its input moves to the masked grant with the other loads) and gives the pointer's pins below it a copy of its gate on the pointer's own grant. The checker then proved the revision in under a minute.
 
-The repair's rounds on extracted wires are in ``tools/excerpts/r11_eco_bank_priority.txt``. Before the repair the new logic missed by 177 ps, on the base's request and hold nets, which were left on weak drivers with long wires for one load. With the clock tree and the registers locked and the base's logic cells free to move, two rounds took it to +16.3 ps.
+The repair's rounds on extracted wires are in ``tools/excerpts/r11_eco_bank_priority.txt``. Before the repair the routed ECO missed setup by 177 ps, with the new cells at the sizes that synthesis gave them. With the clock tree and the registers locked and the base's logic cells free to move, two rounds took it to +16.3 ps.
 
 Results of the flow
 -------------------
