@@ -115,3 +115,12 @@ Runs
      - +5.7 (sign-off +5.3)
      - n/a / 0
      - 21,568 um2 of standard cells (sign-off; 21,512 in the base), 130,154 cells; 726 instances added or moved (0.257%)
+   * - :doc:`r12_release`
+     - 55d5f8a (base), 939eb1c clean clone (ECO), 6906191 (CI)
+     - ``signoff run --release`` of both revisions (SIGNOFF PASS each), the ECO revision rebuilt from a clean checkout, CI
+     - +37.1 / +16.2 (sign-off +42.1 / +28.3)
+     - n/a (sign-off +85.7 / +85.6)
+     - 0
+     - +11.7 / +5.7 (sign-off +8.7 / +5.3)
+     - 196 over adjusted capacity, none over the tracks / 0
+     - the layouts of r09 and r11, unchanged
