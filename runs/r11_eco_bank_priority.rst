@@ -151,7 +151,7 @@ The frozen check found no change of ports, pins, pin order or outline, and no ch
      - 79,911
      - 80,369
 
-The worst hold path of the revision is a scan hop between two flops of the base, from bank 1's base pointer to engine 0's reserve flop, which keeps 5.3 ps after the 8 ps uncertainty; the base's worst hold path was a core-link input (+8.7 ps). Why this hop lost margin was not traced; neither flop moved, because the repair locked every register. The two mutation survivors are those of the base (numbered 18 and 19 in this draw), in modules that the patches do not change, and ``make mutant-proof VARIANT=eco`` (5 of 5) and ``make mutant-proof-link VARIANT=eco`` prove them on the revision's RTL. The ECO cases in the bench's runs catch the control mutant that inverts the urgent pointer's enable, which survived before ``bank_pairs.txt`` was added.
+The worst hold path of the revision is a scan hop between two flops of the base, from bank 1's base pointer to engine 0's reserve flop, which keeps 5.3 ps after the 8 ps uncertainty; the base's worst hold path was a core-link input (+8.7 ps). Neither flop moved, because the repair locked every register. The loss comes from the capture flop's clock leaf, which took 17 of the new urgent-pointer flops, as r13 traces. The two mutation survivors are those of the base (numbered 18 and 19 in this draw), in modules that the patches do not change, and ``make mutant-proof VARIANT=eco`` (5 of 5) and ``make mutant-proof-link VARIANT=eco`` prove them on the revision's RTL. The ECO cases in the bench's runs catch the control mutant that inverts the urgent pointer's enable, which survived before ``bank_pairs.txt`` was added.
 
 What was not checked
 --------------------

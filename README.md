@@ -49,7 +49,7 @@ The base column comes from r09 (5376ba8, layout of RTL 21ec641 and flow 4f1a379)
 - **Mutants 16 and 17 survive** in sign-off's mutation test of the base, which passes its score (28 of 30), and the same two (numbered 18 and 19 in the ECO revision's draw) in the ECO revision's. Both are proven unable to reach the ports, with scan off and from a core reset, on each revision's RTL: the state-store address bit 5 stuck at 0 by `make mutant-proof`, in CI, and bit 14 of a new link's word by `make mutant-proof-link`, a compositional proof that takes about 6 minutes and runs in `make signoff`, not in CI. See the bench guide, Proof of the state-store mutant and Proof of mutant 17.
 - **Starting utilization.** 56% was met by the netlist that sized the outline; the frozen RTL starts at 60% in it, because the lock's die-area goal fixes the outline.
 - **The ECO revision from a clean checkout took two commands.** In a fresh clone of 939eb1c, `make eco VARIANT=eco THREADS=8` rebuilt the base and both ECO stages in 15 minutes, with the same DEF and netlist as r11, and `make signoff VARIANT=eco SIGNOFF_FLAGS=--release` then ran the release sign-off and the project checks there (r12). A single `make signoff VARIANT=eco` from a clean checkout was not run: one whole sign-off needs about 32 GB of this machine's 47, so the ECO build was overlapped with the base's release run, whose sign-off could not share the memory with another.
-- **Thin hold margin in the ECO revision.** Its worst hold path at FF keeps +5.3 ps (base +8.7 ps), a scan hop between two flops of the base whose loss of margin was not traced.
+- **Thin hold margin in the ECO revision.** Its worst hold path at FF keeps +5.3 ps (base +12.0 ps on the same hop, +8.7 ps worst), a scan hop into `g_engine[0].u_out.reserve`. That flop's clock leaf took 17 of the second ECO's urgent-pointer flops, the leaf nearest them, and went from 10 to 27 sinks, so the capture clock arrives 5.7 ps later and the hold time rises 1.7 ps with the slower edge (r13). The target is met. Spreading new flops over the leaves near them by load would keep the margin in a later ECO.
 
 ## Using the repository
 
@@ -57,7 +57,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6906191 took 28 minutes at `THREADS=8` (run r12).
+It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/` (run r13). `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
 
 Other targets:
 
