@@ -124,3 +124,12 @@ Runs
      - +11.7 / +5.7 (sign-off +8.7 / +5.3)
      - 196 over adjusted capacity, none over the tracks / 0
      - the layouts of r09 and r11, unchanged
+   * - :doc:`r13_disk_and_eco_hold`
+     - 6cbcaa1 (CI), f81e9a2 clean clone (ECO)
+     - CI on a clean clone; the ECO revision from an empty ``build/`` to GDS and its whole ``--release`` sign-off in one ``make signoff VARIANT=eco`` (SIGNOFF PASS), every project check passed; hold trace of the ECO revision
+     - +16.2 (sign-off +28.3)
+     - n/a (sign-off +85.6)
+     - 0
+     - +5.7 (sign-off +5.3)
+     - n/a / 0
+     - the layout of r11, unchanged

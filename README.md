@@ -14,7 +14,7 @@ Both revisions are built in the same outline from this repository. The **base re
 
 RTL freeze holds from commit 21ec641, which ends the RTL change of the bin writer of one bin per cycle and the walk's earlier reads. The outline stays as the first RTL freeze (801f8e2) fixed it: die 232.038 x 289.440 um (67,161 um2), core 227.718 x 285.120 um (64,927 um2). A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their patches and scripts.
 
-**Release 1.0** is the commit that adds this line. Both revisions passed `signoff run --release` in run r12, with nothing pending and every recorded figure matched: the base at 55d5f8a (29 checks) and the ECO revision in a clean clone of 939eb1c (30 checks); the commits after those change documents and run records only. The figures below come from the base layout of 5376ba8 (RTL 21ec641, flow 4f1a379) and the ECO layout of 1d8a574, as r09 and r11 signed them off and r12 judged them again.
+**Release 1.0** is the commit that adds this line. Both revisions passed `signoff run --release` in run r12, with nothing pending and every recorded figure matched: the base at 55d5f8a (29 checks) and the ECO revision in a clean clone of 939eb1c (30 checks); the commits after those change documents and run records only. In run r13, one `make signoff VARIANT=eco THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in a clean clone of f81e9a2 took the ECO revision from an empty `build/` through both ECO stages, the whole release sign-off (SIGNOFF PASS, 30 checks, every recorded figure matched) and every project check in 41 minutes. The figures below come from the base layout of 5376ba8 (RTL 21ec641, flow 4f1a379) and the ECO layout of 1d8a574, as r09 and r11 signed them off and r12 judged them again.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -48,7 +48,6 @@ The base column comes from r09 (5376ba8, layout of RTL 21ec641 and flow 4f1a379)
 - **Six engines at once.** Each engine has one block fetch outstanding, so six engines that start tokens of many blocks together get about 3.2 bank reads per cycle in all, and in the bench's six-engine case five block words come a cycle late in the base revision (listed in `tests/cases/known_misses.txt`). The second ECO's bank priority does not mend it: eleven words come a cycle late in the ECO revision (listed in `tests/eco/cases/known_misses.txt`). The interface states both.
 - **Mutants 16 and 17 survive** in sign-off's mutation test of the base, which passes its score (28 of 30), and the same two (numbered 18 and 19 in the ECO revision's draw) in the ECO revision's. Both are proven unable to reach the ports, with scan off and from a core reset, on each revision's RTL: the state-store address bit 5 stuck at 0 by `make mutant-proof`, in CI, and bit 14 of a new link's word by `make mutant-proof-link`, a compositional proof that takes about 6 minutes and runs in `make signoff`, not in CI. See the bench guide, Proof of the state-store mutant and Proof of mutant 17.
 - **Starting utilization.** 56% was met by the netlist that sized the outline; the frozen RTL starts at 60% in it, because the lock's die-area goal fixes the outline.
-- **The ECO revision from a clean checkout took two commands.** In a fresh clone of 939eb1c, `make eco VARIANT=eco THREADS=8` rebuilt the base and both ECO stages in 15 minutes, with the same DEF and netlist as r11, and `make signoff VARIANT=eco SIGNOFF_FLAGS=--release` then ran the release sign-off and the project checks there (r12). A single `make signoff VARIANT=eco` from a clean checkout was not run: one whole sign-off needs about 32 GB of this machine's 47, so the ECO build was overlapped with the base's release run, whose sign-off could not share the memory with another.
 - **Thin hold margin in the ECO revision.** Its worst hold path at FF keeps +5.3 ps (base +12.0 ps on the same hop, +8.7 ps worst), a scan hop into `g_engine[0].u_out.reserve`. That flop's clock leaf took 17 of the second ECO's urgent-pointer flops, the leaf nearest them, and went from 10 to 27 sinks, so the capture clock arrives 5.7 ps later and the hold time rises 1.7 ps with the slower edge (r13). The target is met. Spreading new flops over the leaves near them by load would keep the margin in a later ECO.
 
 ## Using the repository
