@@ -5,6 +5,9 @@ BUILD_DIR := build/$(VARIANT)
 THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# The open flow's home, which the machine's environment normally gives
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 CONFIG := signoff/srr.toml
 
 .PHONY: all ci lint model-test cases bench mutants mutant-proof function early check-floorplan check-route model signoff picture clean views
