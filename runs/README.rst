@@ -125,8 +125,8 @@ Runs
      - 196 over adjusted capacity, none over the tracks / 0
      - the layouts of r09 and r11, unchanged
    * - :doc:`r13_disk_and_eco_hold`
-     - 6cbcaa1 (CI), f81e9a2 clean clone (ECO)
-     - CI on a clean clone; the ECO revision from an empty ``build/`` to GDS and its whole ``--release`` sign-off in one ``make signoff VARIANT=eco`` (SIGNOFF PASS), every project check passed; hold trace of the ECO revision
+     - 6cbcaa1 and 150533f (CI), f81e9a2 clean clone (ECO)
+     - CI on clean clones, one with a bare environment; the ECO revision from an empty ``build/`` to GDS and its whole ``--release`` sign-off in one ``make signoff VARIANT=eco`` (SIGNOFF PASS), every project check passed; hold trace of the ECO revision
      - +16.2 (sign-off +28.3)
      - n/a (sign-off +85.6)
      - 0

@@ -1,5 +1,5 @@
-CI disk, ECO hold margin and the ECO revision in one command
-============================================================
+CI disk and environment, ECO hold margin, and the ECO revision in one command
+=============================================================================
 
 CI on a full disk
 -----------------
@@ -20,6 +20,11 @@ The design and its scripts were not at fault. Old build folders of earlier runs 
    ci: not enough disk for the build
 
 A clean clone of 6cbcaa1 then passed ``.ci/run`` in 29 minutes at ``THREADS=8`` (eqcheck exit 0 at the end). Sampled every 30 seconds, its ``build/`` grew to 4.2 GB at most, so the bar leaves about three times the need.
+
+CI with a bare environment
+--------------------------
+
+Run with nothing in its environment but ``PATH`` (``env -i``), a clean clone of c86d1e7 failed ``.ci/run`` after 7 minutes with exit 2: lint found no SRAM models, synthesis stopped on an unset ``FLOW_HOME``, and no layout stage followed. The machine's login environment sets ``FLOW_HOME``, and nothing in the repository gave it a value. The Makefile now defaults it to the machine's flow, ``/opt/orfs/flow``, and exports it, and ``.ci/run`` stops at the start with a plain message when no flow is there (seen with ``FLOW_HOME`` pointed at a missing folder: ``ci: no layout flow at /nonexistent``). A clean clone of 150533f then passed ``.ci/run`` with the same bare environment in 14 minutes (exit 0; bench, coverage and mutants of both revisions, both state-store proofs 5 of 5, floorplan and routed-layout checks, 18 scan chains, equivalence exit 0), on an otherwise idle machine.
 
 Hold margin of the ECO revision
 -------------------------------
