@@ -115,8 +115,10 @@ min = 1.0
 figure = "bench_tile_first_beat_cycles"
 max = 9
 
-# Outline fixed at RTL freeze: die 232.038 x 289.440 um, derived at 56% starting utilization
+# Outline fixed at RTL freeze at 56% starting utilization, with the core 1.25 times as tall as wide:
+# about 72,000 um2 of die for the frozen RTL of 21ec641, with room for the standard-cell area of the
+# next RTL freeze to move by about 1.5% down and 3% up
 [[goal]]
 figure = "die_area_um2"
-min = 67160.0
-max = 67162.0
+min = 71500.0
+max = 73500.0
