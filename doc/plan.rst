@@ -22,16 +22,16 @@ Units
      - Bucket hash, index lookup, candidate compare, hit or allocation, write queue with forwarding, current reference vector (32 x 10 bits), pass counters
      - index: 4 x fakeram7_256x32
    * - ``block_store``
-     - Four banks of 256 versions x 256 bits, one arbiter per bank, bank registers, return crossbar to six engines and the dictionary
+     - Four banks of 256 versions x 256 bits, one arbiter per bank, bank registers, return crossbar of two lanes to each of six engines, and the dictionary's read path
      - 8 x fakeram_256x128
    * - ``bin_writer``
      - Reference-vector store, link allocation and per-bin chains, table read ports for the engines
      - reference store: 3 x fakeram_256x128; link pool: 8 x fakeram7_256x32; heads: 1 x fakeram7_256x32
    * - ``replay_walk`` (x6)
-     - Tile request port, chain walk, sent vector, changed mask, draw tokens, block fetches
+     - Tile request port, chain walk, sent vector, changed mask, draw tokens, block fetches on two lanes
      - none
    * - ``replay_out`` (x6)
-     - Prefetch buffer of ``PREFETCH_DEPTH`` x 256 bits, output sequencer, core-link register with skid stage
+     - Prefetch buffer of ``PREFETCH_DEPTH`` x 256 bits with slot reservation and two fill lanes, output sequencer, core-link register with skid stage
      - none
    * - ``status``
      - Status record and completion response, replay open and idle tracking
@@ -104,11 +104,31 @@ The tails move out of the heads-and-tails macro because the capture rate of one 
 Throughput and latency
 ----------------------
 
-A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version. Each engine has one fetch outstanding, so six engines that wait on different versions in random banks get about 3.2 reads per cycle in all rather than four, which leaves little margin when all six start tokens of many blocks at once (see :doc:`interface`, where the resulting miss is stated).
+A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version.
+
+Each engine presents up to two fetches at once, to two different banks (see `Replay fetch`_). When all six engines have two fetches waiting in random pairs of banks, a bank has no request only when none of the six pairs covers it, with probability (1/2)^6, so the banks serve 4 x 63/64 = 3.94 reads per cycle, against 2.9 needed. With one fetch per engine, as in release 1.0, the same six engines kept a bank busy with probability 1 - (3/4)^6 and got 3.29 reads per cycle, too close to 2.9 when all six started tokens of many blocks together.
 
 The request-to-first-word latency is set by registered stages: request (0), heads read (1), heads word (2), link read (3), link word (4), reference read (5), reference word (6), compare and token (7), token in the output register (8), so the first word is transferred at edge 9 with ``tready`` high. Arbiters grant in the cycle of the request, so an uncontended read adds no cycle.
 
 Each engine holds one queued request and walks it while the current tile drains, and the walk runs at least one draw ahead of the output, so tile boundaries cost no output cycle. The prefetch buffer covers the two-cycle fetch latency and bank contention. At 1 entry every fetch waits for the previous block to be sent, and bank conflicts stall words.
+
+Replay fetch
+~~~~~~~~~~~~
+
+The walk picks the changed blocks of a draw in ascending block order and stages their versions, in bank form, two ahead. It has two fetch ports, lane 0 and lane 1, each holding one version and its valid bit. The prefetch buffer's slots are reserved in token order by a reserve pointer, and slot i belongs to lane i mod 2. The walk loads the staged version into the port of the lane of the next slot, which reserves that slot, when all of these hold in the cycle:
+
+- a slot is free after this cycle's free (fewer than ``PREFETCH_DEPTH`` slots reserved, or a block leaves the buffer in this cycle),
+- the lane's port is empty or granted in this cycle,
+- the other port is empty, granted in this cycle, or waiting on another bank.
+
+The two ports of an engine therefore never wait on one bank, so each bank sees at most one request from each engine, and the bank arbiters are those of release 1.0. A version that shares the bank of the other port's fetch waits in the stage until that fetch is granted. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted. At depth 1 only lane 0 is used.
+
+A bank grant serves one port. One read still serves every port of every engine that waits on the same version, and since a version names one bank, no engine can take two grants for one version. An engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
+
+A core reset clears both ports, both lanes' return registers and the buffer's pointers, so a fetch in flight is dropped. The walk has no version to fetch until a tile request has reached the reference read, so no fetch can be made in the first cycles after a core reset.
+
+The dictionary's reads go before the engines at every bank, as in release 1.0. Replay never overlaps a dictionary read, because a header is taken only when every engine is idle and a pass completes only after the dictionary's queues have drained.
+
 
 The dictionary runs one lookup per cycle. Same-bucket and same-version hazards are forwarded from the pipeline registers and from the write queue, which holds the index and block-store writes of misses until their macro has a cycle without a read. The queue is sized so that a draw of 32 misses never stalls capture, and a pass completes only after it has drained.
 
@@ -260,14 +280,14 @@ A candidate is live when it lies on the ring from ``pass_base_version`` up to, b
 Bank priority
 ~~~~~~~~~~~~~
 
-An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is reserved (``used == 0`` and no ``reserve``). Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent the base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
+An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty at its head: the slot that it sends next holds no block and its fetch has not been granted. The two lanes return out of order, so a buffer can hold a later block while the one at its head is still waiting, and its core is then starved exactly as with an empty buffer. A buffer that holds no block and has none on its way is empty at its head too. Both fetches of an urgent engine are urgent, and the one for the head stays urgent until it is granted. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent the base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
 
 The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
 
-- An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. Nothing else can fill its buffer, so it stays urgent until it is granted.
-- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine. That is at most five cycles, one grant a cycle.
+- An engine whose buffer runs empty at its head while the head's fetch waits is urgent from that cycle. Nothing else can fill that slot, and a grant on its other lane leaves it urgent, so it stays urgent until the head's fetch is granted.
+- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine, and an engine has at most one request at a bank. That is at most five cycles, one grant a cycle.
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
-- A block granted in the cycle in which the buffer runs empty is reserved at the next edge, returns two edges after the grant, and leaves the output register at the fourth edge, so the core sees 3 idle edges between the previous word and the block word.
+- A head fetch granted in the cycle in which the buffer runs empty at its head comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
 An urgent engine therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
