@@ -145,3 +145,53 @@ The bin writer of one covered bin per cycle was reviewed from the requirements, 
      - medium
      - The plan gives the reason for the registers (one table port cannot bin at one bin per cycle), keeps the 25 macros and the heads in the 256 x 32 macro, remeasures the sizes and reports the starting utilization of the new netlist in the fixed outline. The outline stays as the specification's die-area limit fixes it.
      - Synthesis and placement of the new netlist (size table of the plan, floorplan check), and sign-off's die-area goal.
+
+Two fetch lanes
+---------------
+
+The change of the replay fetch to two lanes, with slot reservation and returns out of order, was reviewed from the requirements, the plan with the change and the interface alone. The review worked through two fetches of one engine to one version and to one bank, returns out of order, a tile end between fetches in flight, a core reset with fetches in flight and a fetch right after it, the dictionary's read against replay, depths 1 and 7, the second ECO's priority and the six-engine budget, and found no fault in 14 of these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR21
+     - Engine 0 fetches versions 0 to 31 and engines 1 to 5 fetch 32 versions each whose banks follow one sequence, all starting at once. Engine 0's second fetch loses bank 1 to the five others in cycles 1 to 5, so three cycles pass without a word right after its first block word, and at a depth of 7 more gaps follow inside the token.
+     - high
+     - A stream's first mask word is held until the token's first four blocks are in the buffer (Malaga-SRR plan, Replay fetch), and the depth is 6, which has no wrap of lane 0. The hold was first set at three blocks, which left one word of the ECO revision's six-engine case a cycle late.
+     - Bench ``review``: the six segments of the second pass of ``engines.txt`` (six engines starting 32-block tokens at once in ascending versions, one seed each), with empty known-miss lists in both revisions; the depth table of the plan.
+   * - DR22
+     - The budget's 3.94 reads per cycle assumes both lanes of every engine loaded. An engine whose younger fetch is granted first loads nothing until its older one is granted, because the next slot belongs to the older lane, so under saturation it falls back towards one fetch.
+     - medium
+     - The plan states the limit and gives the measured rate of the six-engine case at each depth instead of the 3.94 figure.
+     - Plan, Throughput and latency and Replay fetch; bench ``review``.
+   * - DR23
+     - At an odd depth the last slot and slot 0 are both on lane 0, and consecutive versions can share a bank (7 and 8 are both in bank 2), so two fetches are serialized once per turn of the buffer and at each such pair.
+     - medium
+     - The plan states both cases. The depth is 6, which has no wrap of lane 0; a slot number on each lane's return path was not adopted, because it would need a select of both lanes at every slot.
+     - Plan, Replay fetch; bench ``review`` at depths 1, 2, 4, 6 and 7 (table in the plan).
+   * - DR24
+     - The second ECO's urgency was first written for a buffer empty at its head. An engine with no block held and its head's fetch in flight was then not urgent, and one holding a later block while its head waits was urgent, so the rule departed from the requirement's empty buffer both ways.
+     - medium
+     - An engine is urgent when no block is held and none is on its way, as the requirement states. The plan's wait bound of 3 and 8 idle edges is restated for an engine whose first grant is for its next block, and the case that it does not cover (its other lane granted first) is named.
+     - ECO bench, every run with the wait check (longest wait 6 edges, run ``basic``); plan, Bank priority.
+   * - DR25
+     - The interface's rate at depths 1 and 2 is one word per cycle, but at depth 1 three cycles pass after every block and at depth 2 one in every five, even without contention.
+     - medium
+     - The interface says that the depth sets how much contention an engine rides out and that at depth 1 bank conflicts stall words. The plan's table gives the rate at each depth.
+     - Plan, Replay fetch (depth table).
+   * - DR26
+     - The size, utilization and density figures predate the second lane: twelve 256-bit return selects and twice the return wires through the crossbar's middle.
+     - medium
+     - The design was synthesized again (86,589 cells at depth 7 and 83,979 at depth 6), the outline was sized from the new netlist at 56%, and the layout was built and routed in it.
+     - Synthesis of the frozen RTL, the floorplan check and the routed base (runs r14 and r15).
+   * - DR27
+     - Several statements were unclear: the base arbiter's hold, a grant that serves one port against a read that serves all ports on its version, the reset of the buffer's filled bits, the interface's 8 cycles against the plan's 8 idle edges, and no row for one engine's two fetches in one bank.
+     - low
+     - Each statement is reworded in the plan and the interface, and the interface has a row for two fetches of one engine in one bank.
+     - Plan, Replay fetch; interface, Where requests meet.

@@ -397,7 +397,7 @@ Without contention, the first word of a tile's response is transferred at most 9
 
 A draw token with c changed blocks is ``2c + 3`` words. When every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine sends one word in every cycle from its first block word to its last, across tile boundaries, provided that the versions its draws fetch spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. Versions allocated in ascending order, as one lookup per block gives them, satisfy this. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
 
-Each engine can have two block fetches waiting at once, in two different banks, and each bank's round-robin arbiter grants one version per cycle. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out: at a depth of 1 an engine has one fetch outstanding, and bank conflicts stall its words.
+Each engine can have two block fetches waiting at once, in two different banks, and each bank's round-robin arbiter grants one version per cycle. A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out: at a depth of 1 an engine has one fetch outstanding, and bank conflicts stall its words.
 
 The capture side compacts one dirty block per cycle.
 
@@ -411,7 +411,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more engines read the same block-store bank in one cycle
-     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves. In the ECO revision an engine whose prefetch buffer is empty at its head, so that it has no block to send next, is granted before the other engines, so with its core ready it waits at most 8 cycles for a block word inside a draw token.
+     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves. In the ECO revision an engine whose prefetch buffer is empty, with no block held and none on its way, is granted before engines whose buffers hold blocks, so with its core ready it waits at most 8 idle edges for a block word inside a draw token when its first grant is for that block.
+   * - One engine has two fetches waiting, for versions in one bank
+     - The later version waits until the earlier one is granted. An engine never waits on two versions of one bank, and never twice on one version.
    * - Two engines read the heads, link or reference tables in one cycle
      - Round-robin arbitration; order free, results unchanged.
    * - A bucket is read and written in one cycle (two blocks of one draw, or of consecutive draws, with one bucket)

@@ -106,7 +106,7 @@ Throughput and latency
 
 A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version.
 
-Each engine presents up to two fetches at once, to two different banks (see `Replay fetch`_). When all six engines have two fetches waiting in random pairs of banks, a bank has no request only when none of the six pairs covers it, with probability (1/2)^6, so the banks serve 4 x 63/64 = 3.94 reads per cycle, against 2.9 needed. With one fetch per engine, as in release 1.0, the same six engines kept a bank busy with probability 1 - (3/4)^6 and got 3.29 reads per cycle, too close to 2.9 when all six started tokens of many blocks together.
+Each engine presents up to two fetches at once, to two different banks (see `Replay fetch`_). While all six engines have both lanes loaded in random pairs of banks, a bank has no request only when none of the six pairs covers it, with probability (1/2)^6, so the banks could serve up to 4 x 63/64 = 3.94 reads per cycle. A lane stays loaded only until its fetch is granted, however. When an engine's older fetch waits, its younger one can be granted once, and the engine then loads nothing until the older one is granted, because the next slot belongs to the older fetch's lane. Under saturation an engine therefore falls back towards one fetch outstanding, which gave 3.29 reads per cycle in release 1.0 (1 - (3/4)^6 of each bank), too close to 2.9 when all six engines start tokens of many blocks together. The rate is held by the two lanes, the start hold of `Replay fetch`_ and the buffer's depth together, and the six-engine case of the bench measures it (see the table in `Replay fetch`_).
 
 The request-to-first-word latency is set by registered stages: request (0), heads read (1), heads word (2), link read (3), link word (4), reference read (5), reference word (6), compare and token (7), token in the output register (8), so the first word is transferred at edge 9 with ``tready`` high. Arbiters grant in the cycle of the request, so an uncontended read adds no cycle.
 
@@ -121,11 +121,40 @@ The walk picks the changed blocks of a draw in ascending block order and stages 
 - the lane's port is empty or granted in this cycle,
 - the other port is empty, granted in this cycle, or waiting on another bank.
 
-The two ports of an engine therefore never wait on one bank, so each bank sees at most one request from each engine, and the bank arbiters are those of release 1.0. A version that shares the bank of the other port's fetch waits in the stage until that fetch is granted. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted. At depth 1 only lane 0 is used.
+The two ports of an engine therefore never wait on one bank, so each bank sees at most one request from each engine, and the bank arbiters are those of release 1.0. A version that shares the bank of the other port's fetch waits in the stage until that fetch is granted. Consecutive versions can share a bank (7 and 8 are both in bank 2), and then the second waits for the first. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
 
-A bank grant serves one port. One read still serves every port of every engine that waits on the same version, and since a version names one bank, no engine can take two grants for one version. An engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
+A bank's grant goes to one engine's port, and its read serves every port of every engine that waits on the same version. Since a version names one bank, no engine can take two grants for one version. An engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
 
-A core reset clears both ports, both lanes' return registers and the buffer's pointers, so a fetch in flight is dropped. The walk has no version to fetch until a tile request has reached the reference read, so no fetch can be made in the first cycles after a core reset.
+A core reset clears both ports, both lanes' return registers, and the buffer's pointers, count and filled bits, so a fetch in flight is dropped. The walk has no version to fetch until a tile request has reached the reference read, so no fetch can be made in the first cycles after a core reset.
+
+Six engines that start their streams together still ask for more than the banks give for the first cycles, because each loads one fetch per cycle while it sends one block every two cycles: up to six requests per cycle against four banks, and a fetch can lose up to five grants at its bank. When no block word has been sent since the link's last cycle without a word, the output therefore holds a token's mask word until the buffer holds the token's first four blocks, or all of them when the token has fewer or the buffer is shallower. The four blocks give eight words of cover before the first block word, and from then on the engine asks for 0.48 reads per cycle. The first-word latency is unchanged, since the kind and field words are not held, and a token inside a running stream is never held. With a hold of three blocks, one block word of the ECO revision's six-engine case still came a cycle late, because its bank priority lets engines with empty buffers go first at the start.
+
+The six-engine rate depends on the buffer's depth as follows, from the bench's ``review`` run on RTL that differs only in ``PREFETCH_DEPTH``. The late words were counted in the six-engine case file, and the rate of the slowest engine is the ``workload`` run's figure. The count stopped at 400 for the two smallest depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``PREFETCH_DEPTH``
+     - Block words a cycle late, six-engine case
+     - Slowest engine, workload (words per cycle)
+   * - 1
+     - more than 400
+     - 0.550
+   * - 2
+     - more than 400
+     - 0.871
+   * - 4
+     - 21
+     - 0.999
+   * - 6
+     - 0
+     - 1.000
+   * - 7
+     - 0
+     - 1.000
+
+The depth is 6, the size that comes nearest the first estimate (see `Size estimate`_).
 
 The dictionary's reads go before the engines at every bank, as in release 1.0. Replay never overlaps a dictionary read, because a header is taken only when every engine is idle and a pass completes only after the dictionary's queues have drained.
 
@@ -280,16 +309,16 @@ A candidate is live when it lies on the ring from ``pass_base_version`` up to, b
 Bank priority
 ~~~~~~~~~~~~~
 
-An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty at its head: the slot that it sends next holds no block and its fetch has not been granted. The two lanes return out of order, so a buffer can hold a later block while the one at its head is still waiting, and its core is then starved exactly as with an empty buffer. A buffer that holds no block and has none on its way is empty at its head too. Both fetches of an urgent engine are urgent, and the one for the head stays urgent until it is granted. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent the base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
+An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is on its way (no slot filled, and no grant of either lane in the two cycles before its block returns). Both fetches of an urgent engine are urgent. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent at a bank, that bank's base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
 
 The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
 
-- An engine whose buffer runs empty at its head while the head's fetch waits is urgent from that cycle. Nothing else can fill that slot, and a grant on its other lane leaves it urgent, so it stays urgent until the head's fetch is granted.
+- An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. It stays urgent until one of its fetches is granted.
 - The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine, and an engine has at most one request at a bank. That is at most five cycles, one grant a cycle.
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
-- A head fetch granted in the cycle in which the buffer runs empty at its head comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
+- A fetch granted in the cycle in which the buffer runs empty comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
-An urgent engine therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's other lane is granted first, its buffer is no longer empty, and the fetch it waits on goes on in the base round robin, which urgent engines hold. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 6 edges (run ``basic``). An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. A stream's first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
 Building the ECOs
 ~~~~~~~~~~~~~~~~~

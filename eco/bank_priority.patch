@@ -1,16 +1,16 @@
 --- a/rtl/block_store.sv
 +++ b/rtl/block_store.sv
 @@ -18,7 +18,8 @@
-   input  logic [ENGINES-1:0][VERSION_BITS-1:0] fetch_version,
-   output logic [ENGINES-1:0]                   fetch_grant,
-   output logic [ENGINES-1:0]                   fill_valid,
--  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data
-+  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data,
-+  input  logic [ENGINES-1:0]                   prefetch_empty
+   input  logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version,
+   output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant,
+   output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
+-  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
++  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data,
++  input  logic [ENGINES-1:0]                                    prefetch_empty
  );
  
    localparam int BANKS = 4;
-@@ -60,6 +61,9 @@
+@@ -77,6 +78,9 @@
      logic                  dict_read_here;
      logic                  dict_write_here;
      logic [ENGINES-1:0]    request;
@@ -20,8 +20,8 @@
      logic                  engine_read;
      logic [7:0]            engine_address;
      logic                  enable;
-@@ -76,16 +80,29 @@
-       assign request[e] = fetch_valid[e] & (fetch_bank[e] == b);
+@@ -97,16 +101,29 @@
+       assign request[e] = |bank_port[b][e * FETCH_LANES +: FETCH_LANES];
      end
  
 -    // Dictionary read, then engines, then dictionary write
@@ -55,31 +55,42 @@
      assign enable = dict_read_here | engine_read | dict_write_here;
 --- a/rtl/replay_out.sv
 +++ b/rtl/replay_out.sv
-@@ -16,6 +16,7 @@
-   input  logic [BIN_BITS-1:0]   token_bin,
-   input  logic                  fetch_grant,
-   output logic                  fetch_space,
-+  output logic                  prefetch_empty,
-   input  logic                  fill_valid,
-   input  logic [BLOCK_BITS-1:0] fill_data,
-   output logic [WORD_BITS-1:0]  core_tdata,
-@@ -170,6 +171,9 @@
-   assign space_without_grant = free | (committed < USED_BITS'(PREFETCH_DEPTH));
-   assign fetch_space = fetch_grant ? space_with_grant : space_without_grant;
+@@ -17,6 +17,8 @@
+   input  logic                                   slot_reserve,
+   output logic                                   slot_free,
+   output logic                                   next_lane,
++  input  logic [FETCH_LANES-1:0]                 fetch_grant,
++  output logic                                   prefetch_empty,
+   input  logic [FETCH_LANES-1:0]                 fill_valid,
+   input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
+   output logic [WORD_BITS-1:0]                   core_tdata,
+@@ -191,6 +193,19 @@
+ 
+   assign block_ready = |(filled & read_slot);
  
 +  // No block held or on its way, from registers alone
-+  assign prefetch_empty = (used == '0) & ~reserve;
++  logic [FETCH_LANES-1:0] granted;
 +
-   // Block at the read slot
-   logic                  block_ready;
-   logic [BLOCK_BITS-1:0] block_data;
++  always_ff @(posedge clk) begin
++    if (!core_rst_n) begin
++      granted <= '0;
++    end else begin
++      granted <= fetch_grant;
++    end
++  end
++
++  assign prefetch_empty = ~|filled & ~|granted & ~|fill_valid;
++
+   always_comb begin
+     block_data = '0;
+     for (int i = 0; i < PREFETCH_DEPTH; i++) begin
 --- a/rtl/srr.sv
 +++ b/rtl/srr.sv
 @@ -141,6 +141,7 @@
-   logic [ENGINES-1:0]                   fetch_grant;
-   logic [ENGINES-1:0]                   fill_valid;
-   logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data;
-+  logic [ENGINES-1:0]                   prefetch_empty;
+   logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
+   logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
+   logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
++  logic [ENGINES-1:0]                                    prefetch_empty;
  
    // Engine ports of the bin writer's tables
    logic [ENGINES-1:0]                   head_read_valid;
@@ -93,10 +104,11 @@
    );
  
    bin_writer u_bin_writer (
-@@ -378,6 +380,7 @@
-       .token_bin    (token_bin),
-       .fetch_grant  (fetch_grant[engine]),
-       .fetch_space  (fetch_space),
+@@ -383,6 +385,8 @@
+       .slot_reserve (slot_reserve),
+       .slot_free    (slot_free),
+       .next_lane    (next_lane),
++      .fetch_grant  (fetch_grant[engine]),
 +      .prefetch_empty (prefetch_empty[engine]),
        .fill_valid   (fill_valid[engine]),
        .fill_data    (fill_data[engine]),

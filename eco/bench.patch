@@ -16,7 +16,7 @@
 +  localparam string MISSES_PATH = "tests/eco/cases/known_misses.txt";
    localparam int BUSY_BINS = 64;
  
-+  // Idle edges with the core ready in front of a block word: an engine with an empty prefetch
++  // Idle edges with the core ready in front of a block word: an engine whose prefetch buffer is empty
 +  // buffer that is granted at once, and one that waits for the other five engines
 +  localparam int URGENT_WAIT = 3;
 +  localparam int ANY_WAIT = URGENT_WAIT + ENGINES - 1;

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from srr_model import (BINS, BLOCKS, ENGINES, KIND_CONFIG, KIND_DRAW, KIND_PASS, KIND_TOKEN,
-                       KIND_WRITE, LINKS, SrrModel, bank_of, bucket_of, merge_words)
+                       KIND_WRITE, LINKS, VERSIONS, SrrModel, bank_of, bucket_of, merge_words)
 
 ALL_WORDS = 0xFF
 LONE_ENDS = 24
@@ -381,7 +381,8 @@ def case_lone_ends(seed):
 
 
 def case_engines(seed):
-    case = Case("engines", seed, "six engines at once on distinct bins, on one bin and on bins whose chains share link-pool macros")
+    case = Case("engines", seed, "six engines at once on distinct bins, on one bin and on bins whose chains share link-pool macros, "
+                                 "then on 32-block tokens in all four banks")
     case.config(0, 16, 15, 0)
 
     # Draws over whole rows 0 to 2, so that every draw covers a multiple of 8 bins and bin b takes
@@ -406,13 +407,16 @@ def case_engines(seed):
 
     segments = []
 
-    def segment(label, requests):
+    def segment(label, requests, notes=()):
         segments.append(label)
         case.comment(f"segment {len(segments)}: {label}")
+        for note in notes:
+            case.comment(note)
         replies = case.tiles(requests)
         expect(min(changed_counts(replies)) >= 3, f"engines: {label}: token with fewer than three blocks")
         expect(all(replies[engine] for engine in range(ENGINES)), f"engines: {label}: an engine without tiles")
         case.wait()
+        return replies
 
     # Six distinct bins in six macros, six bins of one macro, one bin for all, pairs on one bin, and
     # the bins of one macro in one order with engine e starting at the e-th
@@ -448,6 +452,59 @@ def case_engines(seed):
             requests += [(engine, pick(engine, turn)) for turn in range(2) for engine in range(ENGINES)]
             segment(f"{style}, {step} x e modulo 6 lone tile ends {'out of the grid' if step % 2 else 'uncovered'} first",
                     requests)
+
+    # Second pass of rows 0 to 14 and then columns 0 to 7, each draw on 32 fresh blocks. Every draw
+    # allocates 32 ascending versions from a multiple of 4, so it holds 8 versions of each bank. Bin
+    # (x, y) replays row y's draw, then column x's draw for x below 8.
+    rectangles = [(0, row, 15, row) for row in range(15)] + [(column, 0, column, 14) for column in range(8)]
+    case.comment(f"pass 2: {len(rectangles)} draws of rows and then columns, each on 32 fresh blocks")
+    builder = case.new_pass(0)
+    for rectangle in rectangles:
+        for block in range(BLOCKS):
+            builder.write(block, case.fresh())
+        builder.draw(rectangle)
+    active, _ = case.run(builder)
+    versions = [version for references in active.references for version in references]
+    expect(active.draws == len(rectangles) and active.hits == 0, "engines: pass 2 must store every draw on misses alone")
+    expect(versions == [(versions[0] + number) % VERSIONS for number in range(len(versions))],
+           "engines: pass 2 versions out of order")
+    expect(versions[0] % 4 == 0, "engines: pass 2 versions must start on a multiple of 4")
+
+    # Six engines start 32-block tokens at once, each on a row of its own in every turn. Each
+    # segment's own seed picks the rows, the columns and the order of the requests. A tile never
+    # starts on the engine's last draw, because that token would carry no block.
+    last = [None] * ENGINES
+    for number in range(6):
+        rng = random.Random(f"{seed}/engines/{len(segments) + 1}")
+        requests = []
+        firsts = []
+        for turn in range(3):
+            rows = rng.sample(range(15), ENGINES)
+            while any(rows[engine] == last[engine] for engine in range(ENGINES)):
+                rows = rng.sample(range(15), ENGINES)
+            columns = [rng.randrange(16) for _ in range(ENGINES)]
+            if turn == 0:
+                firsts = [(16 * rows[engine] + columns[engine], rows[engine]) for engine in range(ENGINES)]
+            for engine in rng.sample(range(ENGINES), ENGINES):
+                requests.append((engine, 16 * rows[engine] + columns[engine]))
+            last = [15 + columns[engine] if columns[engine] < 8 else rows[engine] for engine in range(ENGINES)]
+
+        notes = []
+        for engine, (bin_number, draw) in enumerate(firsts):
+            first, final = active.references[draw][0], active.references[draw][-1]
+            notes.append(f"core{engine}: bin 0x{bin_number:02x} first, draw {draw}, versions {first} to {final}")
+        label = f"32-block tokens from all six engines at once, random set {number + 1}, 3 tiles each"
+        replies = segment(label, requests, notes)
+
+        # Check the first tokens and their banks
+        drawn = set()
+        for engine in range(ENGINES):
+            draw, mask = parse_tokens(replies[engine])[0][0]
+            expect(mask == (1 << BLOCKS) - 1, f"engines: {label}: core{engine} starts on {bin(mask).count('1')} blocks")
+            expect({bank_of(version) for version in active.references[draw]} == set(range(4)),
+                   f"engines: {label}: core{engine} misses a bank")
+            drawn.update(active.references[draw])
+        expect(len(drawn) == BLOCKS * ENGINES, f"engines: {label}: first tokens share versions")
     return case
 
 

@@ -3,22 +3,22 @@
 module block_store
   import srr_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 core_rst_n,
-  input  logic                                 scan_en,
-  input  logic                                 dict_read_valid,
-  input  logic [VERSION_BITS-1:0]              dict_read_version,
-  output logic                                 dict_read_grant,
-  output logic [BLOCK_BITS-1:0]                dict_read_data,
-  input  logic                                 dict_write_valid,
-  input  logic [VERSION_BITS-1:0]              dict_write_version,
-  input  logic [BLOCK_BITS-1:0]                dict_write_data,
-  output logic                                 dict_write_grant,
-  input  logic [ENGINES-1:0]                   fetch_valid,
-  input  logic [ENGINES-1:0][VERSION_BITS-1:0] fetch_version,
-  output logic [ENGINES-1:0]                   fetch_grant,
-  output logic [ENGINES-1:0]                   fill_valid,
-  output logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data
+  input  logic                                                  clk,
+  input  logic                                                  core_rst_n,
+  input  logic                                                  scan_en,
+  input  logic                                                  dict_read_valid,
+  input  logic [VERSION_BITS-1:0]                               dict_read_version,
+  output logic                                                  dict_read_grant,
+  output logic [BLOCK_BITS-1:0]                                 dict_read_data,
+  input  logic                                                  dict_write_valid,
+  input  logic [VERSION_BITS-1:0]                               dict_write_version,
+  input  logic [BLOCK_BITS-1:0]                                 dict_write_data,
+  output logic                                                  dict_write_grant,
+  input  logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_valid,
+  input  logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version,
+  output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant,
+  output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
+  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
 );
 
   localparam int BANKS = 4;
@@ -28,30 +28,47 @@ module block_store
     return version[1:0] ^ version[3:2] ^ version[5:4] ^ version[7:6] ^ version[9:8];
   endfunction
 
-  // Bank of every request
+  // Banks of the dictionary's requests
   logic [1:0]              dict_read_bank;
   logic [1:0]              dict_write_bank;
-  logic [ENGINES-1:0][1:0] fetch_bank;
 
   assign dict_read_bank = bank_of(dict_read_version);
   assign dict_write_bank = bank_of(dict_write_version);
 
-  // Engines send their versions in bank form, with the bank in bits [1:0]
-  for (genvar e = 0; e < ENGINES; e++) begin : g_fetch_bank
-    assign fetch_bank[e] = fetch_version[e][1:0];
-  end
+  // Engines send their versions in bank form, with the bank in bits [1:0]. The two lanes of an
+  // engine never wait on one bank, so each bank sees at most one request from each engine.
+  localparam int PORTS = ENGINES * FETCH_LANES;
 
-  // Engines waiting on one version share its read
-  logic [ENGINES-1:0][ENGINES-1:0] same_version;
+  logic [PORTS-1:0]                   port_valid;
+  logic [PORTS-1:0][VERSION_BITS-1:0] port_version;
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_same
-    for (genvar j = 0; j < ENGINES; j++) begin : g_other
-      assign same_version[e][j] = fetch_version[e] == fetch_version[j];
+  assign port_valid = fetch_valid;
+  assign port_version = fetch_version;
+
+  // Ports waiting on one version share its read. Each pair of ports is compared once.
+  logic [PORTS-1:0][PORTS-1:0] equal;
+  logic [PORTS-1:0][PORTS-1:0] same_version;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_same
+    for (genvar j = 0; j < PORTS; j++) begin : g_other
+      if (i < j) begin : g_compare
+        assign equal[i][j] = port_version[i] == port_version[j];
+      end else begin : g_mirror
+        assign equal[i][j] = (i == j) ? 1'b1 : equal[j][i];
+      end
+
+      // The two lanes of an engine are in different banks
+      if (i != j && i / FETCH_LANES == j / FETCH_LANES) begin : g_lane
+        assign same_version[i][j] = 1'b0;
+      end else begin : g_port
+        assign same_version[i][j] = port_valid[j] & equal[i][j];
+      end
     end
   end
 
   // Banks
   logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
+  logic [BANKS-1:0][PORTS-1:0]      bank_port;
   logic [BANKS-1:0]                 bank_write;
   logic [BANKS-1:0][BLOCK_BITS-1:0] bank_read_data;
   logic [BANKS-1:0][BLOCK_BITS-1:0] bank_data;
@@ -72,8 +89,12 @@ module block_store
     assign dict_read_here = dict_read_valid & (dict_read_bank == b);
     assign dict_write_here = dict_write_valid & (dict_write_bank == b);
 
+    for (genvar i = 0; i < PORTS; i++) begin : g_port
+      assign bank_port[b][i] = port_valid[i] & (port_version[i][1:0] == b);
+    end
+
     for (genvar e = 0; e < ENGINES; e++) begin : g_request
-      assign request[e] = fetch_valid[e] & (fetch_bank[e] == b);
+      assign request[e] = |bank_port[b][e * FETCH_LANES +: FETCH_LANES];
     end
 
     // Dictionary read, then engines, then dictionary write
@@ -92,8 +113,8 @@ module block_store
 
     always_comb begin
       engine_address = '0;
-      for (int e = 0; e < ENGINES; e++) begin
-        engine_address = engine_address | (fetch_version[e][VERSION_BITS-1:2] & {8{bank_grant[b][e]}});
+      for (int i = 0; i < PORTS; i++) begin
+        engine_address = engine_address | (port_version[i][VERSION_BITS-1:2] & {8{bank_grant[b][i / FETCH_LANES] & bank_port[b][i]}});
       end
     end
 
@@ -140,53 +161,64 @@ module block_store
     assign bank_data[b] = data;
   end
 
-  // Grants
-  logic [ENGINES-1:0] winner;
+  // Grants, for the port at the granted bank and every port waiting on its version
+  logic [PORTS-1:0] winner;
+  logic [PORTS-1:0] port_grant;
 
   always_comb begin
     winner = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      winner = winner | bank_grant[b];
+    for (int i = 0; i < PORTS; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        winner[i] = winner[i] | (bank_grant[b][i / FETCH_LANES] & bank_port[b][i]);
+      end
     end
   end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_grant
-    assign fetch_grant[e] = fetch_valid[e] & (|(winner & same_version[e]));
+  for (genvar i = 0; i < PORTS; i++) begin : g_grant
+    assign port_grant[i] = port_valid[i] & (|(winner & same_version[i]));
   end
+
+  assign fetch_grant = port_grant;
 
   assign dict_read_grant = dict_read_valid;
   assign dict_write_grant = |bank_write;
 
-  // Return crossbar, two cycles after the grant, with the bank selects held one-hot
-  logic [ENGINES-1:0]            granted;
-  logic [ENGINES-1:0][BANKS-1:0] read_bank;
-  logic [ENGINES-1:0][BANKS-1:0] fill_bank;
+  // Return crossbar of one path for each lane, two cycles after the grant, with the bank selects
+  // held one-hot
+  logic [PORTS-1:0]            granted;
+  logic [PORTS-1:0]            port_fill_valid;
+  logic [PORTS-1:0][BANKS-1:0] read_bank;
+  logic [PORTS-1:0][BANKS-1:0] fill_bank;
+  logic [PORTS-1:0][BLOCK_BITS-1:0] port_fill_data;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       granted <= '0;
-      fill_valid <= '0;
+      port_fill_valid <= '0;
     end else begin
-      granted <= fetch_grant;
-      fill_valid <= granted;
+      granted <= port_grant;
+      port_fill_valid <= granted;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      read_bank[e] <= BANKS'(1) << fetch_bank[e];
+    for (int i = 0; i < PORTS; i++) begin
+      read_bank[i] <= BANKS'(1) << port_version[i][1:0];
     end
     fill_bank <= read_bank;
   end
 
   always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      fill_data[e] = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      port_fill_data[i] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        fill_data[e] = fill_data[e] | (bank_data[b] & {BLOCK_BITS{fill_bank[e][b]}});
+        port_fill_data[i] = port_fill_data[i] | (bank_data[b] & {BLOCK_BITS{fill_bank[i][b]}});
       end
     end
   end
+
+  assign fill_valid = port_fill_valid;
+  assign fill_data = port_fill_data;
 
   // Dictionary reads take the macro outputs directly
   logic [BANKS-1:0] dict_bank;

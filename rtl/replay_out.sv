@@ -3,26 +3,27 @@
 module replay_out
   import srr_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  core_rst_n,
-  input  logic                  ports_open,
-  input  logic                  scan_en,
-  input  logic                  token_valid,
-  output logic                  token_ready,
-  input  logic                  token_end,
-  input  logic [DRAW_BITS-1:0]  token_draw,
-  input  logic [BLOCKS-1:0]     token_mask,
-  input  logic [BIN_BITS-1:0]   token_bin,
-  input  logic                  fetch_grant,
-  output logic                  fetch_space,
-  input  logic                  fill_valid,
-  input  logic [BLOCK_BITS-1:0] fill_data,
-  output logic [WORD_BITS-1:0]  core_tdata,
-  output logic                  core_tvalid,
-  input  logic                  core_tready,
-  output logic                  core_tlast,
-  output logic                  idle
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   core_rst_n,
+  input  logic                                   ports_open,
+  input  logic                                   scan_en,
+  input  logic                                   token_valid,
+  output logic                                   token_ready,
+  input  logic                                   token_end,
+  input  logic [DRAW_BITS-1:0]                   token_draw,
+  input  logic [BLOCKS-1:0]                      token_mask,
+  input  logic [BIN_BITS-1:0]                    token_bin,
+  input  logic                                   slot_reserve,
+  output logic                                   slot_free,
+  output logic                                   next_lane,
+  input  logic [FETCH_LANES-1:0]                 fill_valid,
+  input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
+  output logic [WORD_BITS-1:0]                   core_tdata,
+  output logic                                   core_tvalid,
+  input  logic                                   core_tready,
+  output logic                                   core_tlast,
+  output logic                                   idle
 );
 
   localparam int USED_BITS = $clog2(PREFETCH_DEPTH + 1);
@@ -113,62 +114,75 @@ module replay_out
   assign kind_ready = ~queue_empty | token_valid;
   assign kind_end = queue_empty ? token_end : head_end;
 
-  // Prefetch buffer
+  // Prefetch buffer. Slots are reserved in token order, and slot i is filled from lane i mod 2.
+  // A lane holds one fetch at a time and its returns keep their order, so each lane fills its own
+  // slots in turn, and the two lanes fill out of order with each other.
+  logic [PREFETCH_DEPTH-1:0]                 reserve_slot;
   logic [PREFETCH_DEPTH-1:0]                 fill_slot;
+  logic [PREFETCH_DEPTH-1:0]                 fill_slot_next;
+  logic [PREFETCH_DEPTH-1:0]                 fill_enable;
   logic [PREFETCH_DEPTH-1:0]                 read_slot;
   logic [PREFETCH_DEPTH-1:0]                 filled;
-  logic [USED_BITS-1:0]                      used;
-  logic                                      reserve;
-  logic [USED_BITS-1:0]                      committed;
-  logic                                      space_with_grant;
-  logic                                      space_without_grant;
+  logic [PREFETCH_DEPTH-1:0]                 odd_slots;
+  logic [USED_BITS-1:0]                      held;
   logic [PREFETCH_DEPTH-1:0][BLOCK_BITS-1:0] prefetch;
 
+  // Last slot of each lane, where its fill pointer wraps
+  localparam int LAST_EVEN = (PREFETCH_DEPTH - 1) - ((PREFETCH_DEPTH - 1) % 2);
+  localparam int LAST_ODD = (PREFETCH_DEPTH % 2 == 0) ? PREFETCH_DEPTH - 1 : PREFETCH_DEPTH - 2;
+
   for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_prefetch
+    localparam int LANE = i % 2;
+    localparam int PREVIOUS = (i >= 2) ? i - 2 : ((LANE == 0) ? LAST_EVEN : LAST_ODD);
+
     logic                  gclk;
     logic [BLOCK_BITS-1:0] block;
 
+    assign odd_slots[i] = LANE == 1;
+    assign fill_enable[i] = fill_valid[LANE] & fill_slot[i];
+    assign fill_slot_next[i] = fill_valid[LANE] ? fill_slot[PREVIOUS] : fill_slot[i];
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (fill_valid & fill_slot[i]),
+      .enable      (fill_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      block <= fill_data;
+      block <= fill_data[LANE];
     end
 
     assign prefetch[i] = block;
   end
 
+  // Each lane's fill pointer starts at its first slot
+  localparam logic [PREFETCH_DEPTH-1:0] FIRST_FILLS = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH'(3) : PREFETCH_DEPTH'(1);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      fill_slot <= PREFETCH_DEPTH'(1);
+      reserve_slot <= PREFETCH_DEPTH'(1);
+      fill_slot <= FIRST_FILLS;
       read_slot <= PREFETCH_DEPTH'(1);
       filled <= '0;
-      used <= '0;
-      reserve <= 1'b0;
+      held <= '0;
     end else begin
-      if (fill_valid) begin
-        fill_slot <= (fill_slot << 1) | (fill_slot >> (PREFETCH_DEPTH - 1));
+      if (slot_reserve) begin
+        reserve_slot <= (reserve_slot << 1) | (reserve_slot >> (PREFETCH_DEPTH - 1));
       end
       if (free) begin
         read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
       end
-      filled <= (filled | (fill_slot & {PREFETCH_DEPTH{fill_valid}})) & ~(read_slot & {PREFETCH_DEPTH{free}});
-      used <= used + USED_BITS'(reserve) - USED_BITS'(free);
-      reserve <= fetch_grant;
+      fill_slot <= fill_slot_next;
+      filled <= (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
+      held <= held + USED_BITS'(slot_reserve) - USED_BITS'(free);
     end
   end
 
-  // Space is judged after this cycle's grant and free, because the walk registers its request.
-  // The grant is counted a cycle late, and everything but the grant comes from registers, so the
-  // grant only picks between two answers. The committed count never exceeds the depth.
-  assign committed = used + USED_BITS'(reserve);
-  assign space_with_grant = free ? (committed < USED_BITS'(PREFETCH_DEPTH)) : (committed < USED_BITS'(PREFETCH_DEPTH - 1));
-  assign space_without_grant = free | (committed < USED_BITS'(PREFETCH_DEPTH));
-  assign fetch_space = fetch_grant ? space_with_grant : space_without_grant;
+  // A slot is free after this cycle's free, and the walk reserves it as it loads a fetch port.
+  // Both answers come from registers, so no grant reaches them.
+  assign slot_free = free | (held < USED_BITS'(PREFETCH_DEPTH));
+  assign next_lane = |(reserve_slot & odd_slots);
 
   // Block at the read slot
   logic                  block_ready;
@@ -206,7 +220,7 @@ module replay_out
         word_last = head_end;
       end
       STEP_MASK: begin
-        word_valid = 1'b1;
+        word_valid = flowing | start_ready;
         word_data[BLOCKS-1:0] = head_mask;
       end
       default: begin
@@ -284,6 +298,56 @@ module replay_out
       remaining <= head_mask;
     end else begin
       remaining <= remaining & ~lowest;
+    end
+  end
+
+  // Start of a block stream. When no block word has been sent since the last cycle without a
+  // word, a token's mask word waits until the buffer holds the token's first blocks, up to
+  // START_BLOCKS of them. Bank contention between engines that start together is then taken up
+  // before the stream starts and not inside it.
+  localparam int START_BLOCKS = (PREFETCH_DEPTH < 4) ? PREFETCH_DEPTH : 4;
+
+  function automatic logic [BLOCKS-1:0] lowest_block(input logic [BLOCKS-1:0] blocks);
+    logic [GROUPS-1:0] any;
+    logic [BLOCKS-1:0] found;
+    for (int g = 0; g < GROUPS; g++) begin
+      any[g] = |blocks[g * GROUP +: GROUP];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < GROUP; i++) begin
+        found[g * GROUP + i] = blocks[g * GROUP + i] & ~|(blocks[g * GROUP +: GROUP] & GROUP'((1 << i) - 1))
+                               & ~|(any & GROUPS'((1 << g) - 1));
+      end
+    end
+    return found;
+  endfunction
+
+  logic                                       flowing;
+  logic                                       start_ready;
+  logic [START_BLOCKS-1:0][BLOCKS-1:0]        start_left;
+  logic [START_BLOCKS-1:0][PREFETCH_DEPTH-1:0] start_slot;
+  logic [START_BLOCKS-1:0]                    start_held;
+
+  // Blocks of the token from the first on, and the slot of each
+  assign start_left[0] = head_mask;
+  assign start_slot[0] = read_slot;
+
+  for (genvar k = 1; k < START_BLOCKS; k++) begin : g_start
+    assign start_left[k] = start_left[k - 1] & ~lowest_block(start_left[k - 1]);
+    assign start_slot[k] = (start_slot[k - 1] << 1) | (start_slot[k - 1] >> (PREFETCH_DEPTH - 1));
+  end
+
+  for (genvar k = 0; k < START_BLOCKS; k++) begin : g_held
+    assign start_held[k] = (start_left[k] == '0) | (|(filled & start_slot[k]));
+  end
+
+  assign start_ready = &start_held;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flowing <= 1'b0;
+    end else begin
+      flowing <= push & (flowing | (step == STEP_LOW) | (step == STEP_HIGH));
     end
   end
 

@@ -3,46 +3,48 @@
 module replay_walk
   import srr_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    core_rst_n,
-  input  logic                    ports_open,
-  input  logic                    scan_en,
-  input  logic                    tile_req_valid,
-  output logic                    tile_req_ready,
-  input  logic [BIN_BITS-1:0]     tile_req_bin,
-  input  logic                    replay_open,
-  input  logic                    pass_start,
-  input  logic [4:0]              pass_grid_width,
-  input  logic [4:0]              pass_grid_height,
-  output logic                    head_read_valid,
-  output logic [BIN_BITS-1:0]     head_read_bin,
-  input  logic                    head_read_grant,
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     core_rst_n,
+  input  logic                                     ports_open,
+  input  logic                                     scan_en,
+  input  logic                                     tile_req_valid,
+  output logic                                     tile_req_ready,
+  input  logic [BIN_BITS-1:0]                      tile_req_bin,
+  input  logic                                     replay_open,
+  input  logic                                     pass_start,
+  input  logic [4:0]                               pass_grid_width,
+  input  logic [4:0]                               pass_grid_height,
+  output logic                                     head_read_valid,
+  output logic [BIN_BITS-1:0]                      head_read_bin,
+  input  logic                                     head_read_grant,
   // The walk reads neither the spare bits of a heads word nor those of a link word.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]             head_read_data,
+  input  logic [31:0]                              head_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                    link_read_valid,
-  output logic [LINK_BITS-1:0]    link_read_link,
-  input  logic                    link_read_grant,
+  output logic                                     link_read_valid,
+  output logic [LINK_BITS-1:0]                     link_read_link,
+  input  logic                                     link_read_grant,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]             link_read_data,
+  input  logic [31:0]                              link_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                    ref_read_valid,
-  output logic [DRAW_BITS-1:0]    ref_read_draw,
-  input  logic                    ref_read_grant,
-  input  logic [REFVEC_BITS-1:0]  ref_read_data,
-  output logic                    fetch_valid,
-  output logic [VERSION_BITS-1:0] fetch_version,
-  input  logic                    fetch_grant,
-  input  logic                    fetch_space,
-  output logic                    token_valid,
-  input  logic                    token_ready,
-  output logic                    token_end,
-  output logic [DRAW_BITS-1:0]    token_draw,
-  output logic [BLOCKS-1:0]       token_mask,
-  output logic [BIN_BITS-1:0]     token_bin,
-  output logic                    idle
+  output logic                                     ref_read_valid,
+  output logic [DRAW_BITS-1:0]                     ref_read_draw,
+  input  logic                                     ref_read_grant,
+  input  logic [REFVEC_BITS-1:0]                   ref_read_data,
+  output logic [FETCH_LANES-1:0]                   fetch_valid,
+  output logic [FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version,
+  input  logic [FETCH_LANES-1:0]                   fetch_grant,
+  input  logic                                     slot_free,
+  input  logic                                     next_lane,
+  output logic                                     slot_reserve,
+  output logic                                     token_valid,
+  input  logic                                     token_ready,
+  output logic                                     token_end,
+  output logic [DRAW_BITS-1:0]                     token_draw,
+  output logic [BLOCKS-1:0]                        token_mask,
+  output logic [BIN_BITS-1:0]                      token_bin,
+  output logic                                     idle
 );
 
   typedef enum logic [2:0] {
@@ -418,9 +420,10 @@ module replay_walk
     end
   end
 
-  // Stage up to two versions ahead of the request register, so that the request register takes
-  // a register's output and can sit by the block store, and so that no grant reaches the stage's
-  // or the pick's clock gates.
+  // Stage up to two versions ahead of the fetch ports, in bank form, so that a port takes a
+  // register's output and can sit by the block store, and so that no grant reaches the stage's or
+  // the pick's clock gates. Bits [9:2] and the bank name a version just as well, and the block
+  // store then needs no bank logic.
   localparam int STAGES = 2;
 
   logic [STAGES-1:0]                   stage_full;
@@ -428,15 +431,16 @@ module replay_walk
   logic                                stage_write;
   logic                                stage_read;
   logic                                stage_load;
-  logic                                fetch_load;
-  logic                                fetch_loaded;
+  logic                                stage_take;
+  logic [VERSION_BITS-1:0]             stage_head;
+  logic [VERSION_BITS-1:0]             pick_bank_form;
   logic                                remaining_enable;
   logic                                remaining_gclk;
-  logic                                fetch_gclk;
 
   assign stage_load = ~remaining_empty & ~&stage_full;
-  assign fetch_load = stage_full[stage_read] & (~fetch_loaded | fetch_grant);
   assign remaining_enable = issue_draw | stage_load | ~core_rst_n;
+  assign pick_bank_form = {pick_version[VERSION_BITS-1:2],
+                           pick_version[1:0] ^ pick_version[3:2] ^ pick_version[5:4] ^ pick_version[7:6] ^ pick_version[9:8]};
 
   clock_gate u_remaining_gate (
     .clk         (clk),
@@ -477,46 +481,59 @@ module replay_walk
     );
 
     always_ff @(posedge gclk) begin
-      version <= pick_version;
+      version <= pick_bank_form;
     end
 
     assign stage_version[i] = version;
   end
 
-  clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (fetch_load),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_gclk)
-  );
-
-  // Fetch each version in bank form, with its bank in place of bits [1:0]. Bits [9:2] and the
-  // bank name the version just as well, and the block store then needs no bank logic.
-  logic [VERSION_BITS-1:0] stage_head;
-
   assign stage_head = stage_version[stage_read];
 
-  always_ff @(posedge fetch_gclk) begin
-    fetch_version <= {stage_head[VERSION_BITS-1:2], stage_head[1:0] ^ stage_head[3:2] ^ stage_head[5:4] ^ stage_head[7:6] ^ stage_head[9:8]};
+  // Load the staged version into the port of the next slot's lane once the slot is free. A port
+  // is open when it is empty or granted in this cycle, and the other port must not wait on the
+  // same bank, so that each bank sees one request from the engine at most.
+  logic [FETCH_LANES-1:0] lane_open;
+  logic [FETCH_LANES-1:0] bank_clear;
+  logic [FETCH_LANES-1:0] fetch_load;
+
+  for (genvar p = 0; p < FETCH_LANES; p++) begin : g_lane
+    logic gclk;
+    logic [VERSION_BITS-1:0] version;
+
+    assign lane_open[p] = ~fetch_valid[p] | fetch_grant[p];
+    assign bank_clear[p] = lane_open[p] | (fetch_version[p][1:0] != stage_head[1:0]);
+    assign fetch_load[p] = stage_full[stage_read] & slot_free & (next_lane == 1'(p)) & lane_open[p] & bank_clear[1 - p];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      version <= stage_head;
+    end
+
+    assign fetch_version[p] = version;
   end
 
-  // Load a version ahead of its space, and request it once an entry is free. The grant picks
-  // between two answers at the last gate.
+  assign stage_take = |fetch_load;
+  assign slot_reserve = stage_take;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stage_full <= '0;
       stage_write <= 1'b0;
       stage_read <= 1'b0;
-      fetch_loaded <= 1'b0;
-      fetch_valid <= 1'b0;
+      fetch_valid <= '0;
     end else begin
       for (int i = 0; i < STAGES; i++) begin
-        stage_full[i] <= (stage_full[i] & ~(fetch_load & (stage_read == 1'(i)))) | (stage_load & (stage_write == 1'(i)));
+        stage_full[i] <= (stage_full[i] & ~(stage_take & (stage_read == 1'(i)))) | (stage_load & (stage_write == 1'(i)));
       end
       stage_write <= stage_write ^ stage_load;
-      stage_read <= stage_read ^ fetch_load;
-      fetch_loaded <= fetch_grant ? stage_full[stage_read] : (stage_full[stage_read] | fetch_loaded);
-      fetch_valid <= fetch_grant ? (stage_full[stage_read] & fetch_space) : ((stage_full[stage_read] | fetch_loaded) & (fetch_valid | fetch_space));
+      stage_read <= stage_read ^ stage_take;
+      fetch_valid <= fetch_load | (fetch_valid & ~fetch_grant);
     end
   end
 
@@ -542,7 +559,7 @@ module replay_walk
     end else begin
       control_empty <= ~port_valid & (walk_state == WALK_IDLE) & ~link_full & slot_empty;
       token_empty <= ~token_valid;
-      fetch_empty <= remaining_empty & ~|stage_full & ~fetch_loaded;
+      fetch_empty <= remaining_empty & ~|stage_full & ~|fetch_valid;
       accepted <= accept;
       idle_near <= control_empty & token_empty & fetch_empty & ~accepted & ~accept;
       idle <= idle_near & ~accept;

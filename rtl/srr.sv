@@ -136,11 +136,11 @@ module srr
   logic                     dict_write_grant;
 
   // Engine ports of the block store
-  logic [ENGINES-1:0]                   fetch_valid;
-  logic [ENGINES-1:0][VERSION_BITS-1:0] fetch_version;
-  logic [ENGINES-1:0]                   fetch_grant;
-  logic [ENGINES-1:0]                   fill_valid;
-  logic [ENGINES-1:0][BLOCK_BITS-1:0]   fill_data;
+  logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_valid;
+  logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version;
+  logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
+  logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
+  logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
 
   // Engine ports of the bin writer's tables
   logic [ENGINES-1:0]                   head_read_valid;
@@ -324,7 +324,9 @@ module srr
     logic [DRAW_BITS-1:0] token_draw;
     logic [BLOCKS-1:0]    token_mask;
     logic [BIN_BITS-1:0]  token_bin;
-    logic                 fetch_space;
+    logic                 slot_free;
+    logic                 next_lane;
+    logic                 slot_reserve;
 
     replay_walk u_walk (
       .clk              (clk),
@@ -354,7 +356,9 @@ module srr
       .fetch_valid      (fetch_valid[engine]),
       .fetch_version    (fetch_version[engine]),
       .fetch_grant      (fetch_grant[engine]),
-      .fetch_space      (fetch_space),
+      .slot_free        (slot_free),
+      .next_lane        (next_lane),
+      .slot_reserve     (slot_reserve),
       .token_valid      (token_valid),
       .token_ready      (token_ready),
       .token_end        (token_end),
@@ -376,8 +380,9 @@ module srr
       .token_draw   (token_draw),
       .token_mask   (token_mask),
       .token_bin    (token_bin),
-      .fetch_grant  (fetch_grant[engine]),
-      .fetch_space  (fetch_space),
+      .slot_reserve (slot_reserve),
+      .slot_free    (slot_free),
+      .next_lane    (next_lane),
       .fill_valid   (fill_valid[engine]),
       .fill_data    (fill_data[engine]),
       .core_tdata   (core_tdata[engine]),

@@ -3,10 +3,11 @@
 package srr_pkg;
 
   // Sizing
-  parameter int PREFETCH_DEPTH = 7;
+  parameter int PREFETCH_DEPTH = 6;
 
   // Engines and state
   parameter int ENGINES = 6;
+  parameter int FETCH_LANES = 2;
   parameter int BLOCKS = 32;
   parameter int BLOCK_BITS = 256;
   parameter int WORD_BITS = 128;
