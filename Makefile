@@ -158,7 +158,7 @@ early: $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) flow/check_floorplan.py --scan $(PLACED_DEF)
+	$(PYTHON) flow/check_floorplan.py --scan --netlist $(SYNTH_NETLIST) $(PLACED_DEF)
 
 # Router violations and slack on the finished layout
 check-route: $(LAYOUT_RESULTS)/6_final.gds

@@ -162,7 +162,28 @@ def check_settings(settings):
     expect(settings.get("MAX_ROUTING_LAYER") == "M7", f"highest signal layer is M7 ({settings.get('MAX_ROUTING_LAYER')})")
 
 
-def check_outline(design, masters, settings):
+def netlist_area(path, masters):
+    """Area of the synthesized netlist's cells and macros, each flop at the size of its scan twin."""
+    cell_area = 0.0
+    macro_area = 0.0
+    text = open(path).read()
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M):
+        cell = match.group(1)
+        if cell == "module":
+            continue
+        cell = re.sub(r"^DFFHQNx", "SDFHx", cell)
+        master = masters.get(cell)
+        if master is None:
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        else:
+            cell_area += area
+    return cell_area, macro_area
+
+
+def check_outline(design, masters, settings, netlist):
     say("outline")
     dbu = design["dbu"]
     rows = design["rows"]
@@ -189,18 +210,21 @@ def check_outline(design, masters, settings):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
     target = float(settings.get("CORE_UTILIZATION", "56"))
-    figure = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
+    say(f"placed utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
 
-    # Hold a frozen outline to its sites and rows. It was sized at the target when the RTL was
-    # frozen, so a later netlist only reports its own starting utilization.
+    # Starting utilization of the synthesized netlist, as the floorplan sizes the core
+    cell_area, macro_area = netlist_area(netlist, masters)
+    expect(macro_area > 0 and cell_area > 0, f"cells of {netlist} found in the LEF files")
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    figure = f"starting utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
+
+    # Hold a frozen outline to its sites and rows, and the netlist to the target in it
     if settings.get("CORE_SITES") and settings.get("CORE_ROWS"):
         sites = int(settings["CORE_SITES"])
         core_rows = int(settings["CORE_ROWS"])
         expect(round(width / SITE_WIDTH) == sites and round(height / ROW_HEIGHT) == core_rows,
                f"core of {round(width / SITE_WIDTH)} sites by {round(height / ROW_HEIGHT)} rows, the outline frozen at {sites} by {core_rows}")
-        say(f"{figure} in the frozen outline, which was sized at {target:.0f}%")
-    else:
-        expect(abs(utilization - target) <= 3.0, f"{figure} within 3 points of {target:.0f}%")
+    expect(abs(utilization - target) <= 0.5, f"{figure} within 0.5 points of {target:.0f}%")
     return core
 
 
@@ -536,6 +560,7 @@ def check_flavours(design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk"))
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files")
     parser.add_argument("--chains", type=int, default=18)
@@ -554,7 +579,7 @@ def main():
 
     checks.read_pending(arguments.pending)
     check_settings(settings)
-    core = check_outline(design, masters, settings)
+    core = check_outline(design, masters, settings, arguments.netlist)
     check_macros(design, masters, settings, core)
     check_pins(design)
     check_scan(design, masters, arguments.chains, arguments.scan)

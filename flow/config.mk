@@ -32,9 +32,9 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN = 2.16
 
-# Outline fixed at RTL freeze: a core of 227.718 x 285.120 um in a die of 232.038 x 289.440 um
-export CORE_SITES = 4217
-export CORE_ROWS = 1056
+# Outline fixed at RTL freeze: a core of 235.548 x 294.840 um in a die of 239.868 x 299.160 um
+export CORE_SITES = 4362
+export CORE_ROWS = 1092
 
 export MACRO_EDGE_KEEPOUT = 10
 export MACRO_CHANNEL = 12

@@ -30,6 +30,8 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_target / $aspect) / $site_width))}]
 set rows [expr {2 * int(ceil($sites * $site_width * $aspect / (2 * $row_height)))}]
 
+puts [format "floorplan: sized at %.0f%% the core is %d sites by %d rows" [expr {100.0 * $utilization}] $sites $rows]
+
 # Keep the outline of the RTL freeze, where it is set
 if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
   set sites $::env(CORE_SITES)
