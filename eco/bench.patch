@@ -4,7 +4,7 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_LONG = 2;
-+  localparam int READY_BEHIND = 3;
++  localparam int READY_QUARTER = 3;
  
    localparam int GAPS_NONE = 0;
    localparam int GAPS_RANDOM = 1;
@@ -92,8 +92,8 @@
            ready_hold[stream] = random_source.range(20, 200);
          end
        end
-+      READY_BEHIND: begin
-+        out_ready[stream] = expected[urgent_engine + 1].size() == 0;
++      READY_QUARTER: begin
++        out_ready[stream] = (edge_count % 4) == 0;
 +      end
        default: begin
          out_ready[stream] = 1'b1;
@@ -115,13 +115,13 @@
      end
    endtask
  
-+  // Hold cores 2 to 5 ready only while core 1 has nothing to take, so that their engines keep
-+  // full prefetch buffers, and hold engine 0 to the urgent engine's wait
++  // Hold cores 2 to 5 ready at every fourth edge, so that their engines hold blocks and still ask
++  // bank 0 for more than engine 0 leaves free, and hold engine 0 to the urgent engine's wait
 +  function automatic void start_priority_case();
 +    wait_check = 1;
 +    urgent_engine = 0;
 +    for (int stream = 2; stream < STREAMS; stream++) begin
-+      ready_mode[stream] = READY_BEHIND;
++      ready_mode[stream] = READY_QUARTER;
 +    end
 +  endfunction
 +

@@ -159,8 +159,8 @@ def case_stale_reset(seed):
 
 
 def case_bank_priority(seed):
-    """Five engines fill their prefetch buffers from bank 0 while their cores stall, and engine 0
-    starts a tile among them with its core ready. Every fetched version lies in bank 0, and no two
+    """Five engines hold blocks from bank 0 while their cores take a word every fourth cycle, and
+    engine 0 starts a tile among them with its core ready. Every fetched version lies in bank 0, and no two
     engines share one."""
     case = EcoCase("bank_priority", seed, "an engine with an empty buffer among engines filling theirs")
     case.config(0, 8, 2, 0)
