@@ -1,9 +1,9 @@
 Replay protocol models
 ======================
 
-The dictionary's hit and allocation rules and the engines' sent-vector rule decide what every core receives, so they are checked in two Murphi models before their RTL is written. The message model follows one block's state from the command input to the cores through capture, dictionary, bin writer and engines, with versions reused across passes. The pipeline model follows the dictionary cycle by cycle, with its index, block store, write queues and bypasses, and checks that it gives the results of one lookup at a time.
+The dictionary's hit and allocation rules and the engines' sent-vector rule decide what every core receives, so they are checked in Murphi models before their RTL is written. The message model follows one block's state from the command input to the cores through capture, dictionary, bin writer and engines, with versions reused across passes. The pipeline model follows the dictionary cycle by cycle, with its index, block store, write queues and bypasses, and checks that it gives the results of one lookup at a time. The fetch model follows two engines' block fetches through the bank arbiters and the two return lanes into their prefetch buffers.
 
-Both models are run with rumur 2025.02.02 (Debian package ``rumur``). The generated C is compiled with ``-O2 -mcx16`` and checked with four threads. To run them, use:
+The models are run with rumur 2025.02.02 (Debian package ``rumur``). The generated C is compiled with ``-O2 -mcx16`` and checked with four threads. To run them, use:
 
 .. code-block:: sh
 
@@ -317,6 +317,146 @@ Results
      - queues not drained
 
 The first version of the model let a slot of the index queue take a new entry only in the cycle after its write. With two slots it overflowed when an allocation met one slot being written and the other slot holding another bucket (counterexample P1). The queue now reuses a slot at the edge at which its write happens.
+
+Fetch model
+-----------
+
+Contents
+~~~~~~~~
+
+``model/murphi/fetch.m`` follows the replay fetch of two engines cycle by cycle, as the plan specifies it in Replay fetch (Throughput and latency). One rule fires per clock cycle and takes, for each engine, the core's ready and a version that the walk stages or none. A second rule is a core reset, which can fire in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - State and work
+   * - Walk stage
+     - The head of the stage, in token order. The walk can refill it in the cycle in which it is loaded, so the second staged version adds no behaviour and is not kept.
+   * - Fetch ports
+     - Lane 0 and lane 1, each with a version and a valid bit. The staged version is loaded into the port of the reserve pointer's lane when a slot is free after this cycle's free, the lane's port is empty or granted in this cycle, and the other port is empty, granted in this cycle or waiting on another bank.
+   * - Bank arbiters
+     - One round robin per bank over the engines, with one grant per cycle. The grant serves every port of either engine that waits on the granted version. The pointer moves past the winner.
+   * - Return
+     - Per lane, ``RETURN_EDGES`` return registers with the bank select. The bank's macro output and bank register carry the granted version, and two edges after the grant the lane's select picks the bank register and writes the block into the lane's next slot.
+   * - Prefetch buffer
+     - ``PREFETCH_DEPTH`` slots with a filled bit and the block, the reserve pointer, the count of reserved slots and one fill pointer per lane. Slot i belongs to lane i mod 2. The output sends the head slot when it is filled and the core is ready.
+
+A block's content is its version number. The model also keeps the versions of the reserved tokens in token order and the slot that each fetch reserved, which the checks compare against. The reset clears the walk stage, the ports, the return registers, every pointer and every filled bit, but not the bank data registers, which have no reset.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule in the model
+   * - Order
+     - Every block that an engine sends is the one of its oldest token, and every return is written into the slot that its fetch reserved.
+   * - Data
+     - The bank register that a lane selects holds a read, and the block written equals the version that the slot's token asked for.
+   * - Grants
+     - No lane takes two grants in one cycle, and no engine has two fetches waiting on one bank.
+   * - Slots
+     - A slot is never reserved or written while it holds a block.
+   * - Progress
+     - A fetch waits at most ``PORT_WAIT`` cycles (1) for its grant, and a staged version is loaded at once into an empty buffer. The head block of an engine is therefore filled at most 1 + 1 + 3 = 5 cycles after it is staged. No state is stuck.
+
+Because the clock rule is always enabled, the stuck check alone cannot find a fetch that waits forever. The wait bound is the check that does, and the run with a fixed arbiter pointer shows it.
+
+Size and what it leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Engines, banks
+     - 2, 2
+     - 6, 4
+   * - Versions
+     - 3 (versions 1 and 2 share bank 1)
+     - 1,024
+   * - Prefetch depth
+     - 2 (3 in a run by hand)
+     - 6
+   * - Lanes per engine, return latency
+     - 2, two edges
+     - 2, two edges
+
+Three versions are the fewest at which two engines can contend for one bank with different versions, and at which one engine's two fetches can fall in one bank with different versions.
+
+The model leaves out these parts:
+
+- The dictionary's reads, which never overlap replay.
+- The walk itself, the tokens' words and the core-link register. The walk can stage any version in any cycle.
+- The bank priority of the ECO revision and depth 3 in ``make model``. Both were run by hand with two versions (``URGENT_PRIORITY`` set, and ``PREFETCH_DEPTH`` 3) and failed no invariant, but the run at depth 3 took 416 s with two threads, past the five minutes that ``make model`` allows, and with three versions neither finished in 15 minutes. With two versions the cover of both lanes of an engine returning in one cycle cannot be reached, so rumur counts one error in each of these runs, which is that cover alone.
+- The lane-port condition of the load in ``make model``. At depth 2 a lane's port is always free when a slot is, because the lane's only slot is the one being reserved, so only the run at depth 3 needs the condition.
+- Returns out of order between the lanes. With two engines a fetch waits at most one cycle, which is never longer than the fetch loaded one cycle after it, so the lanes always return in slot order. Three engines are needed to reach it.
+- A liveness property. The wait bound already covers progress, and a first version of the model with a liveness property and a counter of the head block's wait ran for more than 27 minutes without finishing.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Full model, depth 2
+     - 742,254
+     - 160 s
+     - no error
+   * - Load without a free slot
+     - 657
+     - 0 s
+     - slot reserved while it holds a block
+   * - Load beside a port waiting on the same bank
+     - 10,362
+     - 1 s
+     - two fetches of one engine wait on one bank
+   * - Arbiter pointer fixed
+     - 13,650
+     - 1 s
+     - fetch waits longer than ``PORT_WAIT`` cycles
+   * - Reset keeping the filled bits
+     - 216,197
+     - 10 s
+     - slot reserved while it holds a block
+   * - Return after one edge
+     - 897
+     - 0 s
+     - lane selects a bank register that holds no read
+   * - Wait bound of zero cycles
+     - 1,977
+     - 0 s
+     - fetch waits longer than ``PORT_WAIT`` cycles
+   * - Depth 3, two versions, by hand
+     - 1,605,297
+     - 416 s
+     - no invariant failed; the two-lane return cover not reached
+   * - Bank priority, two versions, by hand
+     - 509,007
+     - 136 s
+     - no invariant failed; the two-lane return cover not reached
+
+The model found no error against the plan.
+
+Decisions
+~~~~~~~~~
+
+Writing the model forced these decisions.
+
+- The plan's core reset clears the buffer's pointers. The model also clears every slot's filled bit. The run without it shows that a filled bit left from before the reset is reserved again, so the RTL clears the filled bits at a core reset, and the plan now says so.
+- An engine's request at a bank comes from at most one of its ports, and the arbiter rotates over engines, not ports.
+- A port whose fetch shares its version with the other engine's granted fetch is served by that grant, and the pointer moves past the winner alone.
 
 Bench cases
 -----------

@@ -1,15 +1,15 @@
 #!/bin/bash
-# Protocol models: check both, then check that each rule is needed
+# Protocol models: check each, then check that each rule is needed
 #
 # Usage: model/murphi/run.sh [output folder] [model ...]
-# Models: messages, pipeline (both by default). Exits non-zero on any error.
+# Models: messages, pipeline, fetch (all by default). Exits non-zero on any error.
 
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-$here/../../build/murphi}
 shift || true
-models=${*:-messages pipeline}
+models=${*:-messages pipeline fetch}
 threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -46,6 +46,8 @@ variants[messages]="MARK_DIRTY_AT_HEADER EXCHANGE_CLEAN_SLOTS LIMIT_ALLOCATION C
 variants[pipeline]="FORWARD_INDEX_QUEUE FORWARD_STORE_QUEUE FORWARD_RECENT_BUCKET
   FORWARD_RECENT_VERSION READ_WINS_WRITE_BANK WRITE_OTHER_BANK OFFER_ALLOCATION STORE_QUEUE=1
   DRAIN_CYCLES=2"
+variants[fetch]="LOAD_NEEDS_FREE_SLOT LOAD_NEEDS_OTHER_BANK ROTATE_POINTER RESET_CLEARS_SLOTS
+  RETURN_EDGES=1 PORT_WAIT=0"
 
 for model in $models; do
   echo "== $model: full model"
