@@ -406,6 +406,7 @@ def case_engines(seed):
     expect(not any(active.chains[bin_number] for bin_number in range(48, 256)), "engines: rows 3 to 14 must stay empty")
 
     segments = []
+    fetched = [0] * ENGINES
 
     def segment(label, requests, notes=()):
         segments.append(label)
@@ -415,6 +416,8 @@ def case_engines(seed):
         replies = case.tiles(requests)
         expect(min(changed_counts(replies)) >= 3, f"engines: {label}: token with fewer than three blocks")
         expect(all(replies[engine] for engine in range(ENGINES)), f"engines: {label}: an engine without tiles")
+        for engine in range(ENGINES):
+            fetched[engine] += sum(bin(mask).count("1") for _, mask in parse_tokens(replies[engine])[0])
         case.wait()
         return replies
 
@@ -505,6 +508,61 @@ def case_engines(seed):
                    f"engines: {label}: core{engine} misses a bank")
             drawn.update(active.references[draw])
         expect(len(drawn) == BLOCKS * ENGINES, f"engines: {label}: first tokens share versions")
+
+    # Engines 3 and 4 later replay one token together, and every other version of it must then be
+    # matched across lanes, lane 0 of engine 3 with lane 1 of engine 4. Slot i of a prefetch buffer
+    # fills from lane i mod 2 and the depth is even, so a block's lane follows the parity of the
+    # blocks that the engine has fetched since the reset. Give engine 4 a token of 3 blocks more
+    # when the two parities agree.
+    case.comment("pass 3: rows 0 and 1, which differ in 3 blocks")
+    builder = case.new_pass(0)
+    for block in range(BLOCKS):
+        builder.write(block, case.fresh())
+    builder.draw((0, 0, 15, 0))
+    for block in (3, 9, 27):
+        builder.write(block, case.fresh())
+    builder.draw((0, 1, 15, 1))
+    case.run(builder)
+    requests = [(4, 0x04)] if fetched[3] % 2 == fetched[4] % 2 else []
+    requests += [(engine, 0x10 + engine) for engine in range(ENGINES)]
+    segment("engines 3 and 4 on opposite lane parities", requests)
+    expect(fetched[3] % 2 != fetched[4] % 2, "engines: engines 3 and 4 on one lane parity")
+
+    # Two passes whose first tokens hold blocks 3 to 28 in chosen banks. Each such block gets its
+    # version in a draw that covers no bin and also rewrites blocks 0 to 2 and 29 to 31, whose
+    # number below it sets its place among the draw's four versions. Every pass restarts the
+    # versions at 0, so each draw's four versions are one aligned group, one in each bank.
+    case.config(1, 16, 15, 0, restart=True)
+    for bank in (0, 3):
+        others = [number for number in range(4) if number != bank]
+        streams = [[bank] * 26, [bank] * 26] + [[others[(block + row) % 3] for block in range(26)] for row in range(3)]
+        case.comment(f"pass of rows 0 to 4 whose blocks 3 to 28 lie in bank {bank} for rows 0 and 1 and in the other banks for rows 2 to 4")
+
+        # Reuse buckets, which the restart has cleared from the index
+        case.buckets = {0}
+        builder = case.new_pass(1)
+        for block in range(BLOCKS):
+            builder.write(block, case.fresh())
+        builder.draw(EMPTY)
+        version = BLOCKS
+        for row, banks in enumerate(streams):
+            for block, wanted in zip(range(3, 29), banks):
+                below = next(place for place in range(4) if bank_of(version + place) == wanted)
+                for written in [0, 1, 2][:below] + [block] + [29, 30, 31][:3 - below]:
+                    builder.write(written, case.fresh())
+                builder.draw(EMPTY)
+                version += 4
+            builder.draw((0, row, 15, row))
+        active, _ = case.run(builder)
+        for row, banks in enumerate(streams):
+            draw = active.chains[16 * row][0]
+            expect([bank_of(version) for version in active.references[draw][3:29]] == banks,
+                   f"engines: row {row} of the bank {bank} pass in the wrong banks")
+
+        # Rows 0 and 1 ask the bank for one read a cycle, two engines' worth, only while engines 3
+        # and 4 share every read of row 0. The other three engines keep off the bank.
+        segment(f"engines 3 and 4 on one token and engine 0 on another, both with blocks 3 to 28 in bank {bank}",
+                [(3, 0x00), (4, 0x01), (0, 0x12), (1, 0x23), (2, 0x34), (5, 0x45)])
     return case
 
 

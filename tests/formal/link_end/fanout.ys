@@ -22,5 +22,8 @@ select -assert-count 6 srr/w:link_read_link %ci1 srr/t:replay_walk* %i
 select -assert-count 1 srr/w:link_read_link %co1 srr/w:* %d
 select -assert-count 1 srr/w:link_read_link %co1 srr/t:bin_writer* %i
 
-# Check that every output of the walks is a register, so that no link passes back in the cycle of its word
-select -assert-none replay_walk*/o:* %ci*:-$dff,$dffe,$sdff,$sdffe,$adff,$ff replay_walk*/i:* %i
+# Check that no output of a walk follows its inputs in the same cycle, so that no link passes back
+# in the cycle of its word. The slot reservation is the one exception: it follows the fetch
+# grants and the output unit's slot_free and next_lane, which no link word reaches in a cycle.
+select -assert-none replay_walk*/i:link_read_data %co*:-$dff,$dffe,$sdff,$sdffe,$adff,$ff replay_walk*/o:* %i
+select -assert-none replay_walk*/o:* %ci*:-$dff,$dffe,$sdff,$sdffe,$adff,$ff replay_walk*/i:* %i replay_walk*/i:fetch_grant replay_walk*/i:slot_free replay_walk*/i:next_lane %u %u %d

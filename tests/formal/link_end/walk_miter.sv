@@ -25,8 +25,9 @@ module walk_miter
   input logic                    ref_read_grant,
   input logic [REFVEC_BITS-1:0]  ref_read_data,
   input logic [REFVEC_BITS-1:0]  mutant_ref_data,
-  input logic                    fetch_grant,
-  input logic                    fetch_space,
+  input logic [FETCH_LANES-1:0]  fetch_grant,
+  input logic                    slot_free,
+  input logic                    next_lane,
   input logic                    token_ready
 );
 
@@ -67,7 +68,9 @@ module walk_miter
     .fetch_valid      (),
     .fetch_version    (),
     .fetch_grant      (fetch_grant),
-    .fetch_space      (fetch_space),
+    .slot_free        (slot_free),
+    .next_lane        (next_lane),
+    .slot_reserve     (),
     .token_valid      (),
     .token_ready      (token_ready),
     .token_end        (),
@@ -105,7 +108,9 @@ module walk_miter
     .fetch_valid      (),
     .fetch_version    (),
     .fetch_grant      (fetch_grant),
-    .fetch_space      (fetch_space),
+    .slot_free        (slot_free),
+    .next_lane        (next_lane),
+    .slot_reserve     (),
     .token_valid      (),
     .token_ready      (token_ready),
     .token_end        (),
@@ -174,6 +179,7 @@ module walk_miter
       assert (`SAME(ref_read_draw));
       assert (`SAME(fetch_valid));
       assert (`SAME(fetch_version));
+      assert (`SAME(slot_reserve));
       assert (`SAME(token_valid));
       assert (`SAME(token_end));
       assert (`SAME(token_draw));
@@ -219,11 +225,11 @@ module walk_miter
   `REGISTER(remaining_empty)
   `REGISTER(g_stage[0].version)
   `REGISTER(g_stage[1].version)
-  `REGISTER(fetch_version)
+  `REGISTER(g_lane[0].version)
+  `REGISTER(g_lane[1].version)
   `REGISTER(stage_full)
   `REGISTER(stage_write)
   `REGISTER(stage_read)
-  `REGISTER(fetch_loaded)
   `REGISTER(fetch_valid)
   `REGISTER(control_empty)
   `REGISTER(token_empty)
