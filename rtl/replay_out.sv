@@ -156,6 +156,14 @@ module replay_out
     assign prefetch[i] = block;
   end
 
+  // Count the reserved slots. The reservation comes late in the cycle, from the bank grants
+  // through the walk, so it only picks between two counts formed from registers.
+  logic [USED_BITS-1:0] held_kept;
+  logic [USED_BITS-1:0] held_taken;
+
+  assign held_kept = held - USED_BITS'(free);
+  assign held_taken = held_kept + USED_BITS'(1);
+
   // Each lane's fill pointer starts at its first slot
   localparam logic [PREFETCH_DEPTH-1:0] FIRST_FILLS = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH'(3) : PREFETCH_DEPTH'(1);
 
@@ -175,7 +183,7 @@ module replay_out
       end
       fill_slot <= fill_slot_next;
       filled <= (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
-      held <= held + USED_BITS'(slot_reserve) - USED_BITS'(free);
+      held <= slot_reserve ? held_taken : held_kept;
     end
   end
 
