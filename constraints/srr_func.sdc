@@ -90,11 +90,13 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[16] scan_out[17]}]
 
 # ECO sites
 # Report the hit decision and the bank grants as path groups of their own, because the two ECOs add
-# logic to these paths and the base revision keeps 60 ps of setup slack on each
+# logic to these paths. The base revision keeps 60 ps of setup slack on the hit decision, and the
+# flow's repairs hold 120 ps on the bank grants (ECO_GRANT_MARGIN).
 group_path -name hit_decision \
   -from [get_cells {u_dictionary.s5_* u_dictionary.recent_* u_dictionary.next_*}] \
   -to [get_cells {u_dictionary.s6_* u_dictionary.next_* u_dictionary.recent_allocated_q* u_dictionary.index_push_*}]
 group_path -name bank_grant \
-  -from [get_cells {g_engine*.u_walk.fetch_*}] \
-  -to [concat [get_cells {u_block_store.granted* g_engine*.u_out.reserve*}] \
-    [get_pins {u_block_store.g_bank*.u_macro/addr_in* u_block_store.g_bank*.u_macro/ce_in}]]
+  -from [get_cells {g_engine*.u_walk.fetch_valid* g_engine*.u_walk.g_lane*.version*}] \
+  -to [concat \
+    [get_cells {u_block_store.granted* g_engine*.u_out.reserve_slot* g_engine*.u_out.held* g_engine*.u_walk.fetch_valid* g_engine*.u_walk.stage_*}] \
+    [get_pins {u_block_store.g_bank*.u_*.u_macro/addr_in* u_block_store.g_bank*.u_*.u_macro/ce_in}]]

@@ -91,6 +91,9 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 15
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
+# Setup margin of the bank-grant paths in every repair, for the second ECO's urgent arbiter
+export ECO_GRANT_MARGIN = 120
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -20,7 +20,10 @@ puts "place repair: pass-through held, [llength $pass_cells] cells and [llength 
 set_dont_touch $pass_cells
 set_dont_touch $pass_nets
 
+source [file join [file dirname [info script]] eco_margin.tcl]
+eco_grant_tighten
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+eco_grant_release
 
 unset_dont_touch $pass_nets
 unset_dont_touch $pass_cells

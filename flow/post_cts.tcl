@@ -52,8 +52,11 @@ foreach port [$block getBTerms] {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, with the margin of the bank-grant paths
+source [file join [file dirname [info script]] eco_margin.tcl]
+eco_grant_tighten
 repair_timing_helper
+eco_grant_release
 
 # Legalize the new buffers
 detailed_placement
