@@ -77,7 +77,7 @@ $(ECO_BANK_PRIORITY)/layout/nets.tcl: $(ECO_CROSS_PASS)/layout/eco.v eco/match_n
 
 $(ECO_BANK_PRIORITY)/layout/patch.tcl: $(ECO_BANK_PRIORITY)/patch/urgent_arbiter.v eco/cones.py eco/gates.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/cones.py --reference $< --libs $(call corner_libs,SLOW) --ends 'first[*]:D' 'grant[*]' any --out $@
+	$(PYTHON) eco/cones.py --reference $< --libs $(call corner_libs,SLOW) --ends 'first[*]:D' 'grant[*]' --out $@
 
 $(ECO_BANK_PRIORITY)/layout/eco.odb $(ECO_BANK_PRIORITY)/layout/eco.def $(ECO_BANK_PRIORITY)/layout/scan_chains.txt &: \
     $(ECO_CROSS_PASS)/layout/eco.odb $(ECO_CROSS_PASS)/layout/scan_chains.txt $(ECO_BANK_PRIORITY)/layout/nets.tcl \
@@ -94,8 +94,9 @@ ECO_PATHS = \
   candidate_live {u_dictionary.s4_* u_dictionary.live_span_q* u_capture.pass_base_version* u_dictionary.recent_*} \
     u_dictionary.s5_candidate_valid_q* \
   span {u_dictionary.next_q* u_capture.pass_base_version*} u_dictionary.live_span_q* \
-  empty_to_grant {g_engine*.u_out.used* g_engine*.u_out.reserve*} \
-    {u_block_store.granted* g_engine*.u_out.reserve* u_block_store.g_bank*.u_urgent.first* u_block_store.g_bank*.u_arbiter.first*}
+  empty_to_grant u_block_store.prefetch_busy* \
+    {u_block_store.granted* g_engine*.u_out.reserve_slot* g_engine*.u_out.held* u_block_store.g_bank*.u_urgent.first* u_block_store.g_bank*.u_arbiter.first*} \
+  busy {g_engine*.u_out.filled* g_engine*.u_out.read_slot* g_engine*.u_out.step* u_block_store.granted*} u_block_store.prefetch_busy*
 
 $(BUILD_DIR)/base_report.log: $(ECO_BASE_RESULTS)/6_final.odb eco/report.tcl flow/eco_groups.tcl
 	mkdir -p $(@D)
