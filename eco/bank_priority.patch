@@ -6,11 +6,41 @@
    output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
 -  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
 +  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data,
-+  input  logic [ENGINES-1:0]                                    prefetch_empty
++  input  logic [ENGINES-1:0]                                    prefetch_held_next
  );
  
    localparam int BANKS = 4;
-@@ -77,6 +78,9 @@
+@@ -66,6 +67,29 @@
+     end
+   end
+ 
++  logic [PORTS-1:0] granted;
++  logic [PORTS-1:0] port_fill_valid;
++
++  // An engine's prefetch buffer is empty when it holds no block and none is on its way in either
++  // lane. The blocks held at the next edge and the lanes' second return registers are registered
++  // into a busy flag, so that the flag and the first return registers meet at the arbiters.
++  logic [ENGINES-1:0] prefetch_busy;
++  logic [ENGINES-1:0] prefetch_empty;
++
++  always_ff @(posedge clk) begin
++    if (!core_rst_n) begin
++      prefetch_busy <= '0;
++    end else begin
++      for (int e = 0; e < ENGINES; e++) begin
++        prefetch_busy[e] <= prefetch_held_next[e] | (|granted[e * FETCH_LANES +: FETCH_LANES]);
++      end
++    end
++  end
++
++  for (genvar e = 0; e < ENGINES; e++) begin : g_empty
++    assign prefetch_empty[e] = ~prefetch_busy[e] & ~|granted[e * FETCH_LANES +: FETCH_LANES];
++  end
++
+   // Banks
+   logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
+   logic [BANKS-1:0][PORTS-1:0]      bank_port;
+@@ -77,6 +101,9 @@
      logic                  dict_read_here;
      logic                  dict_write_here;
      logic [ENGINES-1:0]    request;
@@ -20,7 +50,7 @@
      logic                  engine_read;
      logic [7:0]            engine_address;
      logic                  enable;
-@@ -97,16 +101,29 @@
+@@ -97,16 +124,29 @@
        assign request[e] = |bank_port[b][e * FETCH_LANES +: FETCH_LANES];
      end
  
@@ -53,33 +83,51 @@
      assign engine_read = |request;
      assign bank_write[b] = dict_write_here & ~dict_read_here & ~engine_read;
      assign enable = dict_read_here | engine_read | dict_write_here;
+@@ -185,8 +225,6 @@
+ 
+   // Return crossbar of one path for each lane, two cycles after the grant, with the bank selects
+   // held one-hot
+-  logic [PORTS-1:0]            granted;
+-  logic [PORTS-1:0]            port_fill_valid;
+   logic [PORTS-1:0][BANKS-1:0] read_bank;
+   logic [PORTS-1:0][BANKS-1:0] fill_bank;
+   logic [PORTS-1:0][BLOCK_BITS-1:0] port_fill_data;
 --- a/rtl/replay_out.sv
 +++ b/rtl/replay_out.sv
-@@ -17,6 +17,8 @@
+@@ -17,6 +17,7 @@
    input  logic                                   slot_reserve,
    output logic                                   slot_free,
    output logic                                   next_lane,
-+  input  logic [FETCH_LANES-1:0]                 fetch_grant,
-+  output logic                                   prefetch_empty,
++  output logic                                   prefetch_held_next,
    input  logic [FETCH_LANES-1:0]                 fill_valid,
    input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
    output logic [WORD_BITS-1:0]                   core_tdata,
-@@ -191,6 +193,19 @@
+@@ -164,6 +165,12 @@
+   assign held_kept = held - USED_BITS'(free);
+   assign held_taken = held_kept + USED_BITS'(1);
+ 
++  // A block held in the buffer at the next edge
++  logic [PREFETCH_DEPTH-1:0] filled_next;
++
++  assign filled_next = (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
++  assign prefetch_held_next = |filled_next;
++
+   // Each lane's fill pointer starts at its first slot
+   localparam logic [PREFETCH_DEPTH-1:0] FIRST_FILLS = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH'(3) : PREFETCH_DEPTH'(1);
+ 
+@@ -182,7 +189,7 @@
+         read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
+       end
+       fill_slot <= fill_slot_next;
+-      filled <= (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
++      filled <= filled_next;
+       held <= slot_reserve ? held_taken : held_kept;
+     end
+   end
+@@ -199,6 +206,7 @@
  
    assign block_ready = |(filled & read_slot);
  
-+  // No block held or on its way, from registers alone
-+  logic [FETCH_LANES-1:0] granted;
-+
-+  always_ff @(posedge clk) begin
-+    if (!core_rst_n) begin
-+      granted <= '0;
-+    end else begin
-+      granted <= fetch_grant;
-+    end
-+  end
-+
-+  assign prefetch_empty = ~|filled & ~|granted & ~|fill_valid;
 +
    always_comb begin
      block_data = '0;
@@ -90,7 +138,7 @@
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
    logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
-+  logic [ENGINES-1:0]                                    prefetch_empty;
++  logic [ENGINES-1:0]                                    prefetch_held_next;
  
    // Engine ports of the bin writer's tables
    logic [ENGINES-1:0]                   head_read_valid;
@@ -100,16 +148,15 @@
      .fill_valid         (fill_valid),
 -    .fill_data          (fill_data)
 +    .fill_data          (fill_data),
-+    .prefetch_empty     (prefetch_empty)
++    .prefetch_held_next (prefetch_held_next)
    );
  
    bin_writer u_bin_writer (
-@@ -383,6 +385,8 @@
+@@ -383,6 +385,7 @@
        .slot_reserve (slot_reserve),
        .slot_free    (slot_free),
        .next_lane    (next_lane),
-+      .fetch_grant  (fetch_grant[engine]),
-+      .prefetch_empty (prefetch_empty[engine]),
++      .prefetch_held_next (prefetch_held_next[engine]),
        .fill_valid   (fill_valid[engine]),
        .fill_data    (fill_data[engine]),
        .core_tdata   (core_tdata[engine]),

@@ -82,19 +82,49 @@ proc root_above {net root_nets} {
   return {}
 }
 
-# Give each engine's prefetch buffer an empty flag, (used == 0) & ~reserve, beside its output unit
+# Give each engine a busy flag in a register of its own: a block held at the next edge, from the
+# D pins of the buffer's filled bits, or a block in the lanes' second return registers at the
+# next edge, from their D pins. With the lanes' first return registers it gives the empty flag
+# beside the arbiters, from registers alone.
+set depth 6
+set lanes 2
 set empty {}
+set busy_registers {}
 for {set engine 0} {$engine < $engines} {incr engine} {
   set out "g_engine\[$engine\].u_out"
+  set held {}
+  for {set slot 0} {$slot < $depth} {incr slot} {
+    lappend held [eco_pin_net [eco_register $out.filled\[$slot\]] D]
+  }
+  set returning {}
+  set granted {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set port [expr {$engine * $lanes + $lane}]
+    lappend returning [eco_pin_net [eco_register u_block_store.port_fill_valid\[$port\]] D]
+    lappend granted [eco_pin_net [eco_register u_block_store.granted\[$port\]] QN]
+  }
+  set prefix bank_priority_busy_${engine}
+  set low [eco_net ${prefix}_low_net]
+  set high [eco_net ${prefix}_high_net]
+  set idle [eco_net ${prefix}_idle_net]
+  set busy [eco_net ${prefix}_net]
+  eco_add ${prefix}_low NOR3x1_ASAP7_75t_R [list A [lindex $held 0] B [lindex $held 1] C [lindex $held 2] Y $low]
+  eco_add ${prefix}_high NOR3x1_ASAP7_75t_R [list A [lindex $held 3] B [lindex $held 4] C [lindex $held 5] Y $high]
+  eco_add ${prefix}_idle NOR2x1_ASAP7_75t_R [list A [lindex $returning 0] B [lindex $returning 1] Y $idle]
+  eco_add $prefix NAND3x1_ASAP7_75t_R [list A $low B $high C $idle Y $busy]
+  set added [eco_add_registers [list [list "prefetch_busy\[$engine\]" DFFHQNx1_ASAP7_75t_L clk]] u_block_store.]
+  set flop [lindex [lindex $added 0] 0]
+  eco_connect $flop D $busy
+  lappend busy_registers {*}$added
+
+  # Empty: not busy, and neither lane's first return register holding a grant
   lappend empty [eco_net bank_priority_empty_${engine}_net]
-  eco_add bank_priority_empty_$engine AND4x1_ASAP7_75t_R [list \
-    A [eco_pin_net [eco_register $out.used\[0\]] QN] B [eco_pin_net [eco_register $out.used\[1\]] QN] \
-    C [eco_pin_net [eco_register $out.used\[2\]] QN] D [eco_pin_net [eco_register $out.reserve] QN] \
-    Y [lindex $empty end]]
+  eco_add bank_priority_empty_$engine AND3x2_ASAP7_75t_R [list \
+    A [eco_pin_net $flop QN] B [lindex $granted 0] C [lindex $granted 1] Y [lindex $empty end]]
 }
 
 source $::env(ECO_PATCH)
-set registers {}
+set registers $busy_registers
 for {set bank 0} {$bank < $banks} {incr bank} {
   set prefix bank_priority_b${bank}_
   set point [eco_centre [eco_inst "u_block_store.g_bank\[$bank\].u_arbiter.u_pointer_gate.u_icg"]]
@@ -108,9 +138,21 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   }
   lassign [eco_add_cones $prefix "u_block_store.g_bank\[$bank\].u_urgent." $ports] bank_registers outputs
   lappend registers {*}$bank_registers
-  set any [dict get $outputs any]
+
+  # Form the bank's any-urgent flag in two levels beside the arbiter, and its complement too. The
+  # requests come late in the cycle, and the patch module's own form of it took five.
+  set pairs {}
+  for {set engine 0} {$engine < $engines} {incr engine 2} {
+    set next [expr {$engine + 1}]
+    lappend pairs [eco_net ${prefix}urgent_pair_${engine}_n]
+    eco_add ${prefix}urgent_pair_$engine AOI22x1_ASAP7_75t_R [list \
+      A1 [dict get $ports request\[$engine\]] A2 [dict get $ports empty\[$engine\]] \
+      B1 [dict get $ports request\[$next\]] B2 [dict get $ports empty\[$next\]] Y [lindex $pairs end]]
+  }
+  set any [eco_net ${prefix}any]
   set any_n [eco_net ${prefix}any_n]
-  eco_add ${prefix}any_inverter INVx1_ASAP7_75t_R [list A $any Y $any_n]
+  eco_add ${prefix}any_nand NAND3x1_ASAP7_75t_R [list A [lindex $pairs 0] B [lindex $pairs 1] C [lindex $pairs 2] Y $any]
+  eco_add ${prefix}any_and AND3x2_ASAP7_75t_R [list A [lindex $pairs 0] B [lindex $pairs 1] C [lindex $pairs 2] Y $any_n]
 
   # Grant the urgent engine, or the base round robin's choice when no engine is urgent. The base
   # pointer must see only its own grants, so its loads take the masked grant.

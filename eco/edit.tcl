@@ -189,28 +189,50 @@ proc eco_clock_root {net} {
   return ""
 }
 
-# Leaf net of the nearest register that the clock port reaches through buffers alone
+# Clock leaf for a new register: of the leaves of the clock within LEAF_REACH of the nearest one,
+# the one with the fewest sinks. A leaf that takes many new flops slows its edge and its clock
+# arrives later, which cost the hold margin of its old flops, so the new flops are spread by load.
+set eco_leaf_reach 20.0
+
 proc eco_clock_leaf {clock point} {
-  set best ""
-  set best_distance ""
+  global eco_leaf_reach
   set roots [dict create]
+  set distances [dict create]
+  set nets [dict create]
   foreach inst [[eco_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set distance [eco_distance [eco_centre $inst] $point]
-    if {$best ne "" && $distance >= $best_distance} continue
     set net [$iterm getNet]
-    if {![dict exists $roots [$net getName]]} {
-      dict set roots [$net getName] [eco_clock_root $net]
+    set name [$net getName]
+    if {![dict exists $roots $name]} {
+      dict set roots $name [eco_clock_root $net]
     }
-    if {[dict get $roots [$net getName]] ne $clock} continue
-    set best $net
-    set best_distance $distance
+    if {[dict get $roots $name] ne $clock} continue
+    set distance [eco_distance [eco_centre $inst] $point]
+    if {![dict exists $distances $name] || $distance < [dict get $distances $name]} {
+      dict set distances $name $distance
+      dict set nets $name $net
+    }
   }
-  if {$best eq ""} {
+  if {[dict size $distances] == 0} {
     error "eco: no register on $clock"
+  }
+
+  # Nearest leaf, then the least loaded one within reach of it
+  set nearest [lindex [lsort -real [dict values $distances]] 0]
+  set reach [expr {$nearest + $eco_leaf_reach * [[eco_block] getDbUnitsPerMicron]}]
+  set best ""
+  foreach name [dict keys $distances] {
+    set distance [dict get $distances $name]
+    if {$distance > $reach} continue
+    set sinks [expr {[llength [[dict get $nets $name] getITerms]] - 1}]
+    if {$best eq "" || $sinks < $best_sinks || ($sinks == $best_sinks && $distance < $best_distance)} {
+      set best [dict get $nets $name]
+      set best_sinks $sinks
+      set best_distance $distance
+    }
   }
   return $best
 }
@@ -389,7 +411,9 @@ proc eco_add_cones {prefix register_prefix {ports {}}} {
 proc eco_hook_registers {new_registers} {
   foreach item $new_registers {
     lassign $item inst clock
-    eco_connect $inst CLK [eco_clock_leaf $clock [eco_centre $inst]]
+    set leaf [eco_clock_leaf $clock [eco_centre $inst]]
+    eco_connect $inst CLK $leaf
+    puts [format "eco: %s on clock leaf %s, %d sinks" [$inst getName] [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]]
     eco_scan_insert $inst $clock
   }
 }

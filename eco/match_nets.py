@@ -12,6 +12,7 @@ from gates import Library, Netlist, Simulator
 
 ENGINES = 6
 BANKS = 4
+LANES = 2
 
 
 def main():
@@ -45,8 +46,10 @@ def main():
         return values[connections["QN"]] ^ mask
 
     # Base arbitration from the register values
-    fetch_valid = [stored(f"g_engine[{e}].u_walk.fetch_valid") for e in range(ENGINES)]
-    bank_bits = [[stored(f"g_engine[{e}].u_walk.fetch_version[{bit}]") for bit in range(2)] for e in range(ENGINES)]
+    fetch_valid = [[stored(f"g_engine[{e}].u_walk.fetch_valid[{lane}]") for lane in range(LANES)]
+                   for e in range(ENGINES)]
+    bank_bits = [[[stored(f"g_engine[{e}].u_walk.g_lane[{lane}].version[{bit}]") for bit in range(2)]
+                  for lane in range(LANES)] for e in range(ENGINES)]
     read_valid = stored("u_dictionary.s3_valid_q") & stored("u_dictionary.s3_candidate_valid_q")
     candidate = [stored(f"u_dictionary.s3_candidate_q[{bit}]") for bit in range(10)]
     dictionary_bank = [candidate[0] ^ candidate[2] ^ candidate[4] ^ candidate[6] ^ candidate[8],
@@ -60,7 +63,12 @@ def main():
     targets = {}
     for bank in range(BANKS):
         first = [stored(f"u_block_store.g_bank[{bank}].u_arbiter.first[{p}]") for p in range(ENGINES)]
-        request = [fetch_valid[e] & equals_bank(bank_bits[e], bank) for e in range(ENGINES)]
+        request = []
+        for e in range(ENGINES):
+            lane_requests = 0
+            for lane in range(LANES):
+                lane_requests |= fetch_valid[e][lane] & equals_bank(bank_bits[e][lane], bank)
+            request.append(lane_requests)
         hold = read_valid & equals_bank(dictionary_bank, bank)
         targets[("hold", bank)] = hold
         for engine in range(ENGINES):
