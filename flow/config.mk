@@ -68,13 +68,14 @@ export SCAN_WEST_DEPTH = 30
 
 # Clock trees in LVT BUFx12. One call builds both trees, each from its own port, so that the gated
 # branches and the SRAM clock pins are balanced against the registers. The skew limit keeps the
-# tree from spending skew on data paths.
+# tree from spending skew on data paths. Leaf clusters stay within 25 um, because a leaf of 18 gated
+# prefetch flops spread over 37 x 33 um reached a clock slew of 63.9 ps at TT, over the 60 ps limit.
 #
 # The SRAM clock pins stay on the tree. Hung after it on the nearest leaf without a clock gate, the
 # block-store and state-store SRAMs, whose registers are all gated, were clocked up to 270 ps late.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew 30 -no_inverters
+  -max_skew 30 -no_inverters -sink_clustering_enable -sink_clustering_max_diameter 25
 
 # Repair after the trees, in the hook, against the SDC read again. The flow unsets SDC_FILE after
 # the floorplan, so the hook takes the path under a name of its own.
