@@ -1,20 +1,20 @@
 name,figure,value
 srr-base,bench_capture_blocks_per_cycle,1
 srr-base,bench_replay_beats_per_cycle,1
-srr-base,bench_samebank_beats_per_cycle,0.923
+srr-base,bench_samebank_beats_per_cycle,0.798
 srr-base,bench_tile_first_beat_cycles,9
-srr-base,cell_area_um2,21512
-srr-base,core_area_um2,64927
-srr-base,die_area_um2,67161.1
+srr-base,cell_area_um2,21988.1
+srr-base,core_area_um2,69449
+srr-base,die_area_um2,71758.9
 srr-base,excepted_endpoints,0
 srr-base,exceptions,2
-srr-base,hold_slack_ns,0.008655
+srr-base,hold_slack_ns,0.010559
 srr-base,period_ns,0.851
-srr-base,power_mw,154.619
-srr-base,setup_slack_ns,0.042142
-srr-base,synth_cells,79911
-srr-base,timed_endpoints,140646
-srr-base,wire_length_um,1.43485e+06
+srr-base,power_mw,155.327
+srr-base,setup_slack_ns,0.040318
+srr-base,synth_cells,83906
+srr-base,timed_endpoints,135054
+srr-base,wire_length_um,1.52778e+06
 srr-eco,bench_capture_blocks_per_cycle,1
 srr-eco,bench_replay_beats_per_cycle,1
 srr-eco,bench_samebank_beats_per_cycle,0.94
