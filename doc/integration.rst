@@ -82,7 +82,7 @@ Each core link sends a draw token for every draw in the requested bin, then a ti
 Physical
 --------
 
-The die is 232.038 x 289.440 um and is fixed from RTL freeze on. Pins sit on the four edges as below.
+The die is 239.868 x 299.160 um (71,759 um2) and is fixed from the RTL freeze of release 1.1 on. Release 1.0 had a die of 232.038 x 289.440 um. Pins sit on the four edges as below.
 
 .. list-table::
    :header-rows: 1
@@ -98,42 +98,14 @@ The die is 232.038 x 289.440 um and is fixed from RTL freeze on. Pins sit on the
    * - North
      - ``l2_out_*``, with bit n at the same x as ``l2_in`` bit n
 
-The scan pins sit on the west edge beside the ends of their chains, and the layout flow places them after placement. Chains 0 to 15 lie in order from about 90 um to 230 um above the die's south edge, chain 16 at the south-west corner and chain 17 at the north-west corner. Take their exact positions from the block's LEF.
+The scan pins sit on the west edge beside the ends of their chains, and the layout flow places them after placement. Chains 0 to 15 lie from about 26 um to 241 um above the die's south edge, chain 16 at the south-west corner and chain 17 at the north-west corner. Take their exact positions from the block's LEF.
 
 Signals route on M1 to M7 inside the block. M8 and M9 carry the power mesh, and you feed VDD and VSS from the top-level grid on M9. Static drop inside the block is held to 3% of the supply. In a hierarchy the drops of the levels add, so the top must keep its own share within what remains of its budget.
 
 Scan chains
 -----------
 
-The block has 18 chains of SDFH flops, whose ``QN`` drives the next scan input, so every stage inverts. Chains 0 to 15 shift on ``clk`` and chains 16 and 17, the pass-through flops, on ``fabric_clk``. Hold ``scan_en`` high and shift at 100 MHz or slower. The ECO revision's 34 new flops join chains 4 to 7 next to flops on their own clock leaves.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Base revision
-     - ECO revision
-   * - 0 to 3, 8 to 14
-     - 2,000 flops each
-     - 2,000 flops each
-   * - 4
-     - 2,000
-     - 2,017
-   * - 5
-     - 2,000
-     - 2,007
-   * - 6
-     - 2,000
-     - 2,009
-   * - 7
-     - 2,000
-     - 2,001
-   * - 15
-     - 2,001
-     - 2,001
-   * - 16, 17
-     - 577 each
-     - 577 each
+The block has 18 chains of SDFH flops, whose ``QN`` drives the next scan input, so every stage inverts. Chains 0 to 15 shift on ``clk`` and chains 16 and 17, the pass-through flops, on ``fabric_clk``. Hold ``scan_en`` high and shift at 100 MHz or slower. In the base revision of release 1.1, chains 0 to 15 hold 1,912 or 1,913 flops each and chains 16 and 17 hold 577 each. The ECO revision's new flops join the chains next to flops on their own clock leaves. The ECO revision of release 1.1 has not yet been built clean in the new outline (see the README), so its chain lengths are not given here.
 
 Revisions
 ---------

@@ -3,7 +3,7 @@ Malaga-SRR plan
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's stream, stores one copy of every distinct version of the 32 state blocks, and records for each bin the chain of draws that touch it. During replay six engines walk those chains for the tiles that their shader cores request, and send each core only the state blocks that changed since the last draw that it saw. The block also carries the L2 read-return bus across itself in two register stages.
 
-It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 79,936 cells after synthesis (first estimated at about 85,000) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
+It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 83,979 cells after synthesis (first estimated at about 85,000) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
 
 Units
 -----
@@ -229,7 +229,7 @@ Floorplan
 
 The die is a rectangle 1.25 times as tall (south to north) as wide. The core is sized at the floorplan from the synthesized area with scan flops and the macros at 56% utilization, and is fixed at RTL freeze.
 
-At RTL freeze the netlist holds 14,726 um2 of standard cells, counted with every flop at the size of its scan twin, and the 25 macros take 21,570 um2 (run r04). At 56% that asks for 64,550 um2 of core. Rounded up to whole sites of 0.054 um and to pairs of 0.270 um rows at an aspect of 1.25, the core is 4,217 sites by 1,056 rows.
+At RTL freeze the netlist holds 17,263 um2 of standard cells, counted with every flop at the size of its scan twin, and the 25 macros take 21,570 um2 (RTL of 132b481, run r15). At 56% that asks for 69,345 um2 of core. Rounded up to whole sites of 0.054 um and to pairs of 0.270 um rows at an aspect of 1.25, the core is 4,362 sites by 1,092 rows.
 
 .. list-table::
    :header-rows: 1
@@ -239,15 +239,15 @@ At RTL freeze the netlist holds 14,726 um2 of standard cells, counted with every
      - Area (um2)
      - Note
    * - Core
-     - 227.718 x 285.120
-     - 64,927
+     - 235.548 x 294.840
+     - 69,449
      - aspect 1.252, 55.9% at the floorplan
    * - Die
-     - 232.038 x 289.440
-     - 67,161
+     - 239.868 x 299.160
+     - 71,759
      - core margin 2.16 um on every side
 
-The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a later netlist keeps it. The netlist of 21ec641, with the bin writer's 5,120 tail flops, starts at 60% in this outline at the floorplan (38,779 um2 with the macros, scan flops swapped in), 61.1% placed and 67% routed (run r07). The bins of the bank arbiters stay at most 44% dense, under the 70% that the second ECO needs.
+The flow settings hold the outline as ``CORE_SITES`` and ``CORE_ROWS``, so a later netlist keeps it, and the floorplan check holds the netlist's starting utilization to 56% within 0.5 points. Release 1.0 kept the outline of the first RTL freeze (801f8e2, 4,217 sites by 1,056 rows, die 67,161 um2), in which the two-lane netlist starts at 59.8%. In the new outline the netlist starts at 55.9%, is 57.4% placed, and the bins of the bank arbiters stay at most 54% dense, under the 70% that the second ECO needs (run r15).
 
 .. code-block:: text
 
@@ -278,12 +278,12 @@ Two functional changes will come after netlist freeze as ECOs on the routed base
 - Cross-pass references: a dictionary hit is refused when its candidate version is no longer live, so that the driver can reclaim versions by moving ``base_version``. A compare of the candidate with ``base_version`` alone cannot decide this, because up to 1,023 versions are live around a ring of 1,024. The rule is therefore to refuse a hit when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``. It adds two 10-bit subtractions, a compare and a 10-bit register into the hit decision.
 - Bank arbitration: each bank arbiter grants first to an engine whose prefetch buffer is empty, which adds a priority level and six long nets in front of the grant.
 
-The hit decision and the bank-grant paths therefore keep at least 60 ps of setup slack at the slow corner, each in its own path group, and the arbiters in the crossbar's middle keep local placement density below 70% so that about 100 new gates fit there.
+The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 99.5 ps on them (run r16). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. The second ECO now adds about 400 cells, and room for them beside the arbiters in the routed base is still open (see ECO revision).
 
 ECO revision
 ------------
 
-The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout.
+The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout. In release 1.1 the second ECO has been rebased onto the two-lane fetch and passes its bench on the RTL, but its layout stage on the new base is still open: on the final base its 403 cells found too little room near their targets, 381 of them were moved more than 12 rows, and setup failed by 529 ps (run r17).
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1
@@ -300,6 +300,10 @@ The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/ba
      - 6 in each bank
      - engine 0 first
      - one past the urgent grant, held without one
+   * - ``u_block_store.prefetch_busy``
+     - 1 for each engine
+     - 0
+     - a block held at the next edge, or a grant in either lane's first return register
 
 Cross-pass references
 ~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +313,7 @@ A candidate is live when it lies on the ring from ``pass_base_version`` up to, b
 Bank priority
 ~~~~~~~~~~~~~
 
-An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is on its way (no slot filled, and no grant of either lane in the two cycles before its block returns). Both fetches of an urgent engine are urgent. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent at a bank, that bank's base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
+An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is on its way (no slot filled, and no grant of either lane in the two cycles before its block returns). Both fetches of an urgent engine are urgent. The flag is formed beside the arbiters from a busy register per engine, loaded with the blocks held at the next edge and the lanes' second return registers, and from the lanes' first return registers, so that it comes from registers alone. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent at a bank, that bank's base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
 
 The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
 
@@ -328,7 +332,7 @@ Building the ECOs
 1. The patches are applied to copies of the RTL, one stage's RTL for each ECO, and each stage's RTL is synthesized as the reference of its equivalence check.
 2. The patch module of each ECO is synthesized alone against its own constraints in ``eco/``.
 3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names. Where repair has left a grant with a second root built from the first (a NAND of the grant with another net, at bank 2 of the r07 base), only the first is masked, the second follows it, and the pointer's pins below the second take a copy of its gate on the pointer's own grant. Loads that serve only the scan chain, through hold buffers too, never move.
-4. The new cells are placed near their fan-in and fan-out in the room of fill and decap cells that they replace, with every other cell locked around the detailed placement. New flops join the nearest clock leaf of their clock and the scan chain in front of a flop on that leaf.
+4. The new cells are placed near their fan-in and fan-out in the room of fill and decap cells that they replace, with every other cell locked around the detailed placement. New flops join the least loaded clock leaf within 20 um of the nearest leaf of their clock, and the scan chain in front of a flop on that leaf. In release 1.0 the nearest leaf alone took 17 new flops and went from 10 to 27 sinks, which cost its old flops 6.7 ps of hold margin (run r13).
 5. The touched nets lose their wires and are routed again from an incremental global route. A repair on extracted wires then sizes and buffers the new logic and the base nets that it loads, with everything else held, and the gaps are filled again.
 6. The last stage takes the flow's final report and GDS merge.
 
@@ -337,7 +341,7 @@ Macros, pins, the clock tree and the outline stay as in the base, and ``eco/coun
 Size estimate
 -------------
 
-The first estimate of about 85,000 cells was a plan figure. The block synthesizes to 79,936 cells with 33,155 registers at ``PREFETCH_DEPTH`` 7 (RTL of 21ec641, run r07), and that is its planned size from here on. ``make unit-cells`` repeats the synthesis of ``make synth`` with each unit kept as a module and writes the cells of each unit to ``build/base/synth/units.rpt``. Each macro counts as one cell, and the registers are the flops alone, without the 543 clock gates.
+The first estimate of about 85,000 cells was a plan figure. With two fetch lanes the block synthesizes to 83,979 cells with 31,757 registers at ``PREFETCH_DEPTH`` 6 and to 86,589 cells at depth 7 (RTL of 132b481, run r14), so the depth is 6, the nearer to the estimate, and that is its planned size from here on. ``make unit-cells`` repeats the synthesis of ``make synth`` with each unit kept as a module and writes the cells of each unit to ``build/base/synth/units.rpt``. Each macro counts as one cell, and the registers are the flops alone, without the 543 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -346,29 +350,29 @@ The first estimate of about 85,000 cells was a plan figure. The block synthesize
      - First estimate
      - Cells
      - Registers
-   * - ``replay_out`` x6 (prefetch buffer, read select, skid stage)
+   * - ``replay_out`` x6 (prefetch buffer, read select, start hold, skid stage)
      - 26,000 at depth 6
-     - 24,436
-     - 13,188
-   * - ``replay_walk`` x6 (sent and reference vectors, compares, queues)
+     - 22,796
+     - 11,670
+   * - ``replay_walk`` x6 (sent and reference vectors, compares, queues, two fetch ports)
      - 20,000
-     - 13,867
-     - 5,274
-   * - ``block_store`` (bank and crossbar registers, 256-bit 4:1 muxes, arbiters)
+     - 14,109
+     - 5,334
+   * - ``block_store`` (bank and crossbar registers, twelve 256-bit 4:1 selects, arbiters)
      - 9,000
-     - 7,058
-     - 1,116
+     - 12,661
+     - 1,176
    * - ``dictionary`` (hash, compare, pipeline, forwarding, write queue)
      - 8,000
-     - 17,761
+     - 18,169
      - 5,893
    * - ``capture`` (with the configuration table)
      - 5,000
-     - 3,109
+     - 3,118
      - 871
    * - ``bin_writer`` (with the 256 tail entries)
      - 4,000
-     - 10,790
+     - 10,803
      - 5,518
    * - ``passthrough`` (1,154 flops and buffers)
      - 2,500
@@ -376,24 +380,24 @@ The first estimate of about 85,000 cells was a plan figure. The block synthesize
      - 1,154
    * - ``status``, reset and the top level
      - 2,500
-     - 412
+     - 416
      - 141
    * - Total
      - 77,000
-     - 79,745 (flat synthesis 79,936)
-     - 33,155
+     - 84,384 (flat synthesis 83,979)
+     - 31,757
 
-The units add up to 0.2% fewer cells than the flat synthesis, with the same registers, because the flat run builds some compares and selects from more and smaller gates. A unit's count also moves by 1 to 2% between runs on RTL that differs elsewhere.
+The units add up to 0.5% more cells than the flat synthesis, with the same registers, because the flat run shares some logic across the units' boundaries. A unit's count also moves by 1 to 2% between runs on RTL that differs elsewhere.
 
 The three largest differences from the first estimate have these causes:
 
-- ``dictionary`` (9,761 over). The write queue holds ten 256-bit blocks and two 256-bit write registers (3,072 flops), and every slot feeds three 256-bit selects (the forwarding path and both write registers), which makes about 8,600 cells in the queue alone. The pipeline also carries the block through five 256-bit stages (1,280 flops) and compares it in full width with the three lookups ahead and with the stored or forwarded block.
-- ``bin_writer`` (6,790 over). The estimate assumed the tails in the heads-and-tails macro. The bin writer of one bin per cycle keeps them in 256 register entries of 20 bits (5,120 flops), with a 20-bit read multiplexer of 256 inputs and a clock gate for each entry.
-- ``replay_walk`` (6,133 under). An engine holds 879 flops, 640 of them in the sent and reference vectors (32 x 10 bits each), and its queues are one request and two staged versions. The compare is one 10-bit compare per block as the reference vector arrives (320 XNOR2 cells per engine), so an engine comes to about 2,300 cells where the estimate allowed 3,300.
+- ``dictionary`` (10,169 over). The write queue holds ten 256-bit blocks and two 256-bit write registers (3,072 flops), and every slot feeds three 256-bit selects (the forwarding path and both write registers), which makes about 8,600 cells in the queue alone. The pipeline also carries the block through five 256-bit stages (1,280 flops) and compares it in full width with the three lookups ahead and with the stored or forwarded block.
+- ``bin_writer`` (6,803 over). The estimate assumed the tails in the heads-and-tails macro. The bin writer of one bin per cycle keeps them in 256 register entries of 20 bits (5,120 flops), with a 20-bit read multiplexer of 256 inputs and a clock gate for each entry.
+- ``replay_walk`` (5,891 under). An engine holds 889 flops, 640 of them in the sent and reference vectors (32 x 10 bits each), and its queues are one request, two staged versions and two fetch ports. The compare is one 10-bit compare per block as the reference vector arrives (320 XNOR2 cells per engine), so an engine comes to about 2,350 cells where the estimate allowed 3,300.
 
-``replay_out`` is 1,564 under at depth 7 and about 4,300 under at the estimate's depth of 6, because an entry adds 259 flops and about 100 gates in each engine, about 2,150 cells over the six, where the estimate allowed 3,500. ``PREFETCH_DEPTH`` stays at 7, the top of its range and the nearest to the first estimate, and no logic is added to make up the difference.
+``block_store`` is 3,661 over because each engine has two return paths, twelve 256-bit 4:1 selects in all, and the 66 version compares that let one read serve every port on its version. ``replay_out`` is 3,204 under at depth 6, because an entry adds 259 flops and few gates in each engine. No logic is added to make up the difference from the estimate.
 
 RTL freeze
 ----------
 
-The RTL was first frozen at 801f8e2, with the outline above. The bin writer of one bin per cycle and the walk's earlier reads then changed it, for the capture goal that the whole sign-off of run r05 left open and for the lone-tile-end miss of the bench, and the RTL is frozen again from 21ec641. The outline stays as the first freeze fixed it. A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their own patches and scripts.
+The RTL was first frozen at 801f8e2, and again at 21ec641 after the bin writer of one bin per cycle and the walk's earlier reads, for release 1.0. Release 1.1 changes the replay fetch to two lanes with the start hold, because both revisions' known-miss lists held six-engine words a cycle late, and the RTL was frozen again at 132b481, whose netlist sized the outline of `Floorplan`_. The second ECO's stage timing report then failed every engine's count of reserved slots behind the bank grants, so the count now picks between two values formed from registers, and the RTL is frozen from 223e930, whose netlist starts at 55.9% in the same outline. A later RTL change needs a reason from a report, a review or a failing test, and the ECOs change the frozen design only through their own patches and scripts.

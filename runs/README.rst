@@ -133,3 +133,39 @@ Runs
      - +5.7 (sign-off +5.3)
      - n/a / 0
      - the layout of r11, unchanged
+   * - :doc:`r14_fetch_lanes`
+     - 132b481 RTL (bench only)
+     - bench of the two fetch lanes and the start hold, base and ECO RTL, depths 1 to 7; synthesis at depths 6 and 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 83,979 cells at depth 6, 86,589 at depth 7
+   * - :doc:`r15_outline_56`
+     - 132b481 RTL, 36867d9 flow
+     - GDS in the outline sized at 56% (floorplan check failed on the old outline at 59.81%)
+     - +19.2
+     - n/a
+     - 0
+     - +10.4
+     - 257 over adjusted capacity, none over the tracks / 0
+     - die 71,759 um2, 55.92% starting, 57.4% placed
+   * - :doc:`r16_base_signoff_56`
+     - 132b481, then 0508934
+     - GDS and the whole sign-off (SIGNOFF PASS, 28 checks) and the project checks; runs/signoff.csv rewritten
+     - +38.1 (sign-off +40.3)
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +11.1 (sign-off +10.6)
+     - none over the tracks / 0
+     - 83,906 cells (sign-off's synthesis), die 71,759 um2
+   * - :doc:`r17_eco_rebase`
+     - b4bdd18 ECO on the bases of r15 and r16
+     - second ECO stage: setup failed (best -37.8 ps), or router violations, on five bases
+     - -37.8 at best
+     - n/a
+     - n/a
+     - n/a
+     - up to 1,827 router violations
+     - 403 cells added by the second ECO
