@@ -476,8 +476,11 @@ proc eco_spacer_bins {} {
 }
 
 # Place the new cells legally near their targets. Fill and decap cells in a window round each
-# target make room, every other cell is locked, and detailed placement moves only the new cells.
-# The window grows where the room does not suffice.
+# target make room, every other cell is held, and detailed placement moves only the new cells.
+# The placer does not fail where a window holds too little room: it takes the nearest free sites,
+# which may lie far off (381 of 403 cells of one stage went more than 12 rows). So each cell that
+# lands outside its window is placed again with a window twice as wide, while the cells that
+# found their room are held.
 proc eco_place {insts} {
   global eco_spacers_removed
   set block [eco_block]
@@ -485,14 +488,17 @@ proc eco_place {insts} {
   set step [expr {10 * $dbu}]
   set targets [eco_targets $insts]
   set new [dict create]
+  set window [dict create]
   foreach inst $insts {
     dict set new $inst 1
+    dict set window $inst 2
   }
-
-  foreach window {2 4 8 16} {
-    set half [expr {$window * $dbu}]
+  set windows {2 4 8 16 32}
+  set pending $insts
+  while {[llength $pending]} {
     set bins [eco_spacer_bins]
-    foreach inst $insts {
+    foreach inst $pending {
+      set half [expr {[dict get $window $inst] * $dbu}]
       lassign [dict get $targets $inst] x y
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
       $inst setPlacementStatus PLACED
@@ -514,9 +520,14 @@ proc eco_place {insts} {
       }
     }
 
+    # Hold every cell but the ones placed in this round
+    set moving [dict create]
+    foreach inst $pending {
+      dict set moving $inst 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
-      if {[dict exists $new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[dict exists $moving $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
       $inst setPlacementStatus FIRM
       lappend locked $inst
     }
@@ -524,14 +535,47 @@ proc eco_place {insts} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    if {!$failed} {
-      global_connect
-      puts "eco: placed [llength $insts] cells within $window um of their targets, $eco_spacers_removed fill and decap cells removed"
-      return
+
+    # A cell is placed once it lies within its window; the others get a wider one
+    set widest [lindex $windows end]
+    set again {}
+    set outside 0
+    set far 0.0
+    foreach inst $pending {
+      set half [expr {[dict get $window $inst] * $dbu}]
+      lassign [dict get $targets $inst] x y
+      lassign [eco_centre $inst] cx cy
+      set master [$inst getMaster]
+      set dx [expr {abs($cx - $x)}]
+      set dy [expr {abs($cy - $y)}]
+      if {!$failed && $dx <= $half + [$master getWidth] / 2 && $dy <= $half / 2 + [$master getHeight] / 2} continue
+      incr outside
+      set far [expr {max($far, double($dx + $dy) / $dbu)}]
+      if {[dict get $window $inst] < $widest} {
+        dict set window $inst [expr {2 * [dict get $window $inst]}]
+        lappend again $inst
+      }
     }
-    puts "eco: detailed placement found no room within $window um: $message"
+    set sizes [lsort -integer -unique [lmap inst $pending {dict get $window $inst}]]
+    if {$failed} {
+      puts "eco: detailed placement found no room: $message"
+    }
+    puts [format "eco: %d of %d cells placed outside their windows (farthest %.1f um from its target), %d placed again with windows of %s um" \
+      $outside [llength $pending] $far [llength $again] [join [lsort -integer -unique [lmap inst $again {dict get $window $inst}]] ", "]]
+    if {![llength $again] && $outside} {
+      if {$failed} {
+        error "eco: no room for the new cells"
+      }
+      puts "eco: $outside cells found no room within $widest um of their targets and stay where the placer put them"
+    }
+    set pending $again
   }
-  error "eco: no room for the new cells"
+  global_connect
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [dict get $window $inst]
+  }
+  puts "eco: placed [llength $insts] cells, windows (um: cells) [join [lmap {w n} [lsort -stride 2 -integer -index 0 $counts] {list $w: $n}] {, }], $eco_spacers_removed fill and decap cells removed"
 }
 
 # Route the changed nets: their wires go, and the router rebuilds them from the guides of the
