@@ -34,6 +34,45 @@ foreach name [dict keys $::eco_touched] {
     dict set free_cells $driver 1
   }
 }
+# Free the logic on the new cells' paths too, up to the registers on either side: the second
+# ECO's failing paths spend about 150 ps in the base's bank decode ahead of its cells and 400 ps
+# in the base's read sharing behind them, which the repair could otherwise not size
+proc eco_repair_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$master isSequential] && ![regexp {^ICG} [$master getName]]}]
+}
+set cone 0
+set start [dict keys $free_cells]
+foreach forward {1 0} {
+  set front $start
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        # Forward through the loads of outputs, backward through the drivers of inputs
+        if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+          set neighbour [$other getInst]
+          if {[dict exists $free_cells $neighbour] || ![eco_repair_logic $neighbour]} continue
+          dict set free_cells $neighbour 1
+          incr cone
+          lappend next $neighbour
+          foreach pin [$neighbour getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+              dict set free_nets [$pin getNet] 1
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+puts "eco repair: $cone cells of the base's logic between registers on the new cells' paths freed"
+
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $free_cells $inst] || [$inst isDoNotTouch] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
