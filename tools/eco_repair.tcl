@@ -42,6 +42,7 @@ proc eco_repair_logic {inst} {
   return [expr {[$master getType] eq "CORE" && ![$master isSequential] && ![regexp {^ICG} [$master getName]]}]
 }
 set cone 0
+set launch 0
 set start [dict keys $free_cells]
 foreach forward {1 0} {
   set front $start
@@ -56,7 +57,18 @@ foreach forward {1 0} {
         foreach other [$net getITerms] {
           if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
           set neighbour [$other getInst]
-          if {[dict exists $free_cells $neighbour] || ![eco_repair_logic $neighbour]} continue
+          if {[dict exists $free_cells $neighbour]} continue
+          # A register that launches into the paths may take a stronger size: the second ECO's
+          # requests and empty flags leave the walks' and the return path's registers at 110 to
+          # 135 ps from clock to output under the new loads. It stays in place, and the search
+          # stops there.
+          if {!$forward && [[$neighbour getMaster] isSequential] && [[$neighbour getMaster] getType] eq "CORE"
+              && ![regexp {^ICG} [[$neighbour getMaster] getName]]} {
+            dict set free_cells $neighbour 1
+            incr launch
+            continue
+          }
+          if {![eco_repair_logic $neighbour]} continue
           dict set free_cells $neighbour 1
           incr cone
           lappend next $neighbour
@@ -71,7 +83,7 @@ foreach forward {1 0} {
     set front $next
   }
 }
-puts "eco repair: $cone cells of the base's logic between registers on the new cells' paths freed"
+puts "eco repair: $cone cells of the base's logic between registers on the new cells' paths freed, and $launch registers that launch into them"
 
 set held_cells {}
 foreach inst [$block getInsts] {
@@ -111,7 +123,9 @@ foreach inst [$block getInsts] {
 puts "eco repair: [llength $locked] clock tree cells and registers locked in place"
 
 # Repair setup, hold and the limits with the margins of the base flow
-set_dont_use $::env(DONT_USE_CELLS)
+# The flow bars the scan flops so that no repair makes one. Here the free registers, scan flops
+# all, may take another size of their own kind.
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
