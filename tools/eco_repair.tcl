@@ -124,8 +124,9 @@ puts "eco repair: [llength $locked] clock tree cells and registers locked in pla
 
 # Repair setup, hold and the limits with the margins of the base flow
 # The flow bars the scan flops so that no repair makes one. Here the free registers, scan flops
-# all, may take another size of their own kind.
-set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
+# all, may take another size of their own kind, in the low threshold voltage that the flow keeps
+# for registers.
+set_dont_use [list {*}[lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
