@@ -191,17 +191,29 @@ def compile_function(text):
 
 class Simulator:
     """Evaluates the combinational logic of a netlist on random words, so that nets can be
-    compared by function. Register outputs, macro outputs, clock gates and input ports are free."""
+    compared by function. Register outputs, macro outputs, clock gates and input ports are free.
+    With a bias above 1, each free net is the AND or the OR of that many uniform words, chosen at
+    random for each net, so that its bits are mostly 0 or mostly 1."""
 
-    def __init__(self, netlist, library, width=256, seed=1):
+    def __init__(self, netlist, library, width=256, seed=1, bias=1):
         self.netlist = netlist
         self.library = library
         self.mask = (1 << width) - 1
         self.random = random.Random(seed)
+        self.bias = bias
         self.values = {}
 
     def free(self, net, value=None):
-        self.values[net] = self.random.getrandbits(self.mask.bit_length()) if value is None else value & self.mask
+        if value is not None:
+            self.values[net] = value & self.mask
+            return
+        word = self.random.getrandbits(self.mask.bit_length())
+        if self.bias > 1:
+            both = self.random.random() < 0.5
+            for _ in range(self.bias - 1):
+                other = self.random.getrandbits(self.mask.bit_length())
+                word = word & other if both else word | other
+        self.values[net] = word
 
     def run(self):
         netlist = self.netlist

@@ -15,22 +15,21 @@ BANKS = 4
 LANES = 2
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="netlist written from the layout")
-    parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of one corner")
-    parser.add_argument("--out", required=True, help="Tcl file to write")
-    arguments = parser.parse_args()
+# Rounds of simulation: the first on uniform words finds the candidates, and the others, on words
+# whose bits are mostly 0 or mostly 1, drop candidates that only look alike. A net that equals a
+# grant or a request on uniform words alone can be a neighbouring term of the arbiter: on the layout
+# of r16, five such nets passed 256 uniform words, and the ECO stage built on one of them was not
+# equivalent to its RTL.
+ROUNDS = [(1, 1, 256), (2, 2, 1024), (3, 3, 1024), (4, 4, 1024), (5, 2, 1024), (6, 3, 1024)]
 
-    print("match_nets: reading the libraries and the netlist")
-    library = Library(arguments.libs)
-    netlist = Netlist(arguments.netlist)
-    netlist.index(library)
-    simulator = Simulator(netlist, library)
+
+def simulate(netlist, library, seed, bias, width):
+    """Simulate the netlist once and work out the base arbitration from the same register values."""
+    simulator = Simulator(netlist, library, width=width, seed=seed, bias=bias)
     order, missing = simulator.run()
     if missing:
         sys.exit(f"match_nets: {len(missing)} cells were not evaluated, first {missing[0]}")
-    print(f"match_nets: {len(order)} cells evaluated on {simulator.mask.bit_length()} random words")
+    print(f"match_nets: {len(order)} cells evaluated on {simulator.mask.bit_length()} random words of bias {bias}")
     mask = simulator.mask
     values = simulator.values
 
@@ -83,6 +82,22 @@ def main():
                         ahead |= first[p]
                 blocked |= request[other] & ahead
             targets[("grant", bank, engine)] = (hold ^ mask) & request[engine] & (blocked ^ mask)
+    return mask, values, targets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="netlist written from the layout")
+    parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of one corner")
+    parser.add_argument("--out", required=True, help="Tcl file to write")
+    arguments = parser.parse_args()
+
+    print("match_nets: reading the libraries and the netlist")
+    library = Library(arguments.libs)
+    netlist = Netlist(arguments.netlist)
+    netlist.index(library)
+    rounds = [simulate(netlist, library, seed, bias, width) for seed, bias, width in ROUNDS]
+    mask, values, targets = rounds[0]
 
     # Nets by value
     by_value = {}
@@ -98,6 +113,13 @@ def main():
     for key, value in targets.items():
         found = [(net, 1) for net in by_value.get(value, [])] + [(net, 0) for net in by_value.get(value ^ mask, [])]
         found = [(net, polarity) for net, polarity in found if net in netlist.driver]
+        kept = [(net, polarity) for net, polarity in found
+                if all((other_values[net] ^ (0 if polarity else other_mask)) == other_targets[key]
+                       for other_mask, other_values, other_targets in rounds[1:])]
+        if len(kept) < len(found):
+            print(f"match_nets: {','.join(map(str, key))}: {len(found) - len(kept)} of {len(found)} nets "
+                  f"equal it on uniform words only, dropped: {' '.join(net for net, _ in found if (net, _) not in kept)}")
+        found = kept
         if not found:
             failed.append(key)
             continue
