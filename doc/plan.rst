@@ -278,12 +278,26 @@ Two functional changes will come after netlist freeze as ECOs on the routed base
 - Cross-pass references: a dictionary hit is refused when its candidate version is no longer live, so that the driver can reclaim versions by moving ``base_version``. A compare of the candidate with ``base_version`` alone cannot decide this, because up to 1,023 versions are live around a ring of 1,024. The rule is therefore to refuse a hit when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``. It adds two 10-bit subtractions, a compare and a 10-bit register into the hit decision.
 - Bank arbitration: each bank arbiter grants first to an engine whose prefetch buffer is empty, which adds a priority level and six long nets in front of the grant.
 
-The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 99.5 ps on them (run r16). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. The second ECO now adds about 400 cells, and room for them beside the arbiters in the routed base is still open (see ECO revision).
+The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 99.5 ps on them (run r16). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. They stand in the 12 um channel between link macros 4 and 5. The fill cells there would hold the second ECO's roughly 400 cells several times over, but the channel spreads the cells along it, and with them their wires (run r19, see ECO revision).
 
 ECO revision
 ------------
 
-The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout. In release 1.1 the second ECO has been rebased onto the two-lane fetch and passes its bench on the RTL, but its layout stage on the new base is still open: on the final base its 403 cells found too little room near their targets, 381 of them were moved more than 12 rows, and setup failed by 529 ps (run r17).
+The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout. In release 1.1 the second ECO has been rebased onto the two-lane fetch and passes its bench on the RTL, but its layout stage on the new base is still open. The stage's script first let the placer take the nearest free sites however far they were: 381 of the 403 new cells went more than 12 rows, and setup failed by 529 ps (run r17). Now each cell that lands outside its window is placed again in a wider window. The timing repair may also size the base's logic on the new paths and the registers that launch into them. With these the stage fails by 52.4 ps in the flow (run r19).
+
+Sign-off then found that layout unequal to its RTL. The stage had masked five nets that equal a base grant or request only on uniform random words. With biased words as well, the net matching shows that the grants of engine 5 at bank 2 and engine 1 at bank 3 have no net of their own in the released base, and the stage stops there. The base must keep the arbiters' grant nets through synthesis and repair before the stage can be built equal to its RTL.
+
+What limits it is the cost of the urgent round robin, about 150 ps on paths where the base keeps 99.5 ps. Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was:
+
+- another form of the patch logic;
+- another placement order;
+- a wider bank-grant margin in the base.
+
+Closing it needs one of these:
+
+- a floorplan with more room at the arbiters;
+- a registered urgent decision, which changes the ECO's RTL and its wait bounds;
+- shorter logic behind the grants in the base.
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1

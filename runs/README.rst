@@ -169,3 +169,21 @@ Runs
      - n/a
      - up to 1,827 router violations
      - 403 cells added by the second ECO
+   * - :doc:`r18_base_release`
+     - clean clone of 3d6ee2c (layout as 0508934)
+     - ``make signoff`` with ``--release`` from an empty ``build/``: SIGNOFF PASS with 29 checks, ``record`` included, and every project check
+     - +38.1 (sign-off +40.3)
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +11.1 (sign-off +10.6)
+     - none over the tracks / 0
+     - 83,906 cells (sign-off's synthesis), die 71,759 um2
+   * - :doc:`r19_eco_stage_closure`
+     - 748acbd to cee94ed, ECOs on the base of r16
+     - second ECO stage, then GDS and sign-off of the best layout: setup, equivalence and the frozen tree failed; the stage's base nets were found wrong, and two grants have no net in the base
+     - -52.4 (sign-off -35.7)
+     - n/a
+     - -1,110 (sign-off, 81 ends)
+     - +11.1
+     - 0 router violations
+     - 1,093 instances added or moved (0.358%)

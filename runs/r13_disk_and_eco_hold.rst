@@ -19,7 +19,7 @@ The design and its scripts were not at fault. Old build folders of earlier runs 
    ci: 94 GB free for build/, 100000 GB needed
    ci: not enough disk for the build
 
-A clean clone of 6cbcaa1 then passed ``.ci/run`` in 29 minutes at ``THREADS=8`` (eqcheck exit 0 at the end). Sampled every 30 seconds, its ``build/`` grew to 4.2 GB at most, so the bar leaves about three times the need.
+A clean clone of 6cbcaa1 then passed ``.ci/run`` in 29 minutes at ``THREADS=8`` (the equivalence check exited 0 at the end). Sampled every 30 seconds, its ``build/`` grew to 4.2 GB at most, so the bar leaves about three times the need.
 
 CI with a bare environment
 --------------------------

@@ -10,17 +10,21 @@ The picture comes from `make picture` on the finished base layout of run r16 (ma
 
 ## Status
 
-**Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle, and the known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15). The **base revision of 1.1 is signed off**: `make signoff SIGNOFF_FLAGS=--record` on 0508934 ended in SIGNOFF PASS with 28 checks and every goal, the die area included, and every project check passed (r16). Its `--release` run and its rebuild from a clean checkout have not been run yet. The **ECO revision of 1.1 is not built**: both ECOs are rebased and pass their bench on the RTL, and the first ECO's layout stage closes, but the second ECO's stage does not find room for its 403 cells beside the bank arbiters of the routed base (r17, listed in `signoff/pending`).
+**Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle. The known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15).
+
+The **base revision of 1.1 passes the release bars.** `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 3d6ee2c ended in SIGNOFF PASS with 29 checks and every goal, the die area included, and every project check passed (r18). Its figures are those that r16 recorded on the layout of 0508934.
+
+The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL, and the first ECO's layout stage closes. The second ECO's stage cannot be built equal to its RTL on the released base, because two of the 24 bank grants that it must mask have no net of their own there. On the nets it used before, which sign-off found wrong, setup failed by 35.7 ps (r19, listed in `signoff/pending`).
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
-| Target | Limit | Base revision, 1.1 (r16, 0508934) | ECO revision |
+| Target | Limit | Base revision, 1.1 (r16 and r18, layout of 0508934) | ECO revision |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +40.3 ps worst (sign-off), `u_capture.dirty[1]` to the state store's address | 1.1: second ECO stage fails, best -37.8 ps (r17); 1.0: +28.3 ps |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +40.3 ps worst (sign-off), `u_capture.dirty[1]` to the state store's address | 1.1: not built equal to its RTL; on the stage's earlier nets -52.4 ps (flow) and -35.7 ps (sign-off, r19); 1.0: +28.3 ps |
 | Hold at FF and SS | 8 ps uncertainty | +10.6 ps worst at FF (sign-off) | 1.0: +5.3 ps |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +89.3 ps, `bank_grant` +99.5 ps | 1.0: +134.7 ps and +16.2 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 1.1: first ECO 162 (0.053%); 1.0: 726 (0.257%) |
-| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | 1.0: each stage and the final netlist proven |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +89.3 ps, `bank_grant` +99.5 ps | 1.1: +89.4 ps and -51.2 ps on the earlier nets (r19); 1.0: +134.7 ps and +16.2 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 1.1: first ECO 179 (0.059%), both 1,093 (0.358%) on the earlier nets (r19); 1.0: 726 (0.257%) |
+| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0), r16 and r18 | 1.1: the second stage on the earlier nets fails sign-off's equiv and rtl checks (r19); 1.0: each stage and the final netlist proven |
 | Cells after synthesis | about 85,000 | 83,931 at `PREFETCH_DEPTH` 6 (223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 1.0: 80,369 |
 | SRAM macros | 25 | 25 | 25 |
 | Starting utilization | 56%, outline fixed at RTL freeze | 55.92% (floorplan check, within 0.5 points), 57.4% placed | the base's outline |
@@ -37,8 +41,13 @@ The picture comes from `make picture` on the finished base layout of run r16 (ma
 
 ## Open items
 
-- **ECO revision of release 1.1.** The second ECO's layout stage fails on the new base: on the signed-off base its cells were moved more than 12 rows for lack of room and setup failed by 528.8 ps, and on other bases it either missed setup by up to 37.8 ps or left router violations (r17). The next attempt is to keep room for about 400 cells beside the arbiters in the base. Until then the ECO revision is not signed off in the new outline, and `signoff/pending` lists it.
-- **Release sign-offs.** `signoff run --release` and `make signoff` from a clean checkout have not been run for release 1.1, for either revision.
+- **ECO revision of release 1.1.** The second ECO's layout stage is open (r19, `signoff/pending`).
+  - The stage masks each of the base's 24 bank grants where the base forms it. In the released base, the grants of engine 5 at bank 2 and engine 1 at bank 3 have no net of their own. The net matching now sees that and stops the stage.
+  - Before, it had taken five nets that equal their targets only on uniform random words, and sign-off found that layout unequal to its RTL.
+  - On those nets the stage missed setup by 52.4 ps in the flow and 35.7 ps at sign-off. Three kinds of attempt each missed: room and placement, the form of the patch logic, and the repair's reach, with a wider bank-grant margin in the base besides.
+  - The urgent round robin costs about 150 ps on paths where the base keeps 99.5 ps. The arbiters stand in a 12 um channel between two link macros.
+  - Next: a base that keeps the arbiters' grant nets through synthesis and repair. Then one of three: more room at the arbiters in the floorplan, a registered urgent decision (a change of the ECO's RTL and wait bounds), or shorter logic behind the grants.
+- **Release sign-offs of the ECO revision.** `--record`, `--release` and `make signoff VARIANT=eco` from a clean checkout wait for the stage. The base revision's `--release` run from a clean checkout passed (r18).
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
 - **Protocol model.** The fetch model is run in `make model` at depth 2 only. Depth 3 and the bank priority were run by hand with two versions, past five minutes for depth 3 (doc/protocol_model.rst).
