@@ -91,7 +91,7 @@ else
 
 # The netlist is taken into the flow by date, and the floorplan and placement are redone from it
 $(STAMP_DIR)/place: $(SYNTH_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-    flow/pdn.tcl flow/scan.tcl flow/fences.tcl flow/place_repair.tcl FORCE
+    flow/pdn.tcl flow/scan.tcl flow/fences.tcl flow/place_repair.tcl flow/eco_margin.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc &: $(STAMP_DIR)/place
@@ -109,7 +109,7 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb
 placed_def: $(PLACED_DEF)
 
 $(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) \
-    flow/clock_tree.tcl flow/post_cts.tcl flow/flavours.tcl FORCE
+    flow/clock_tree.tcl flow/post_cts.tcl flow/eco_margin.tcl flow/eco_groups.tcl flow/flavours.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc &: $(STAMP_DIR)/cts
@@ -121,7 +121,7 @@ $(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYO
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
 	$(call run_stage,grt,do-5_1_grt)
 
-$(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(TOOLS_DIR)/post_route.tcl FORCE
+$(STAMP_DIR)/route: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(TOOLS_DIR)/post_route.tcl flow/eco_margin.tcl flow/eco_groups.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMP_DIR)/route
