@@ -47,6 +47,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# Keep the bank arbiters' grant nets, which the second ECO masks in the routed layout. Without
+# this, two of the 24 grants were folded into the logic that reads them, and the ECO could not be
+# built equal to its RTL.
+set grant_nets [get_nets -hierarchical {u_block_store.bank_grant*}]
+puts "synth: [llength $grant_nets] bank grant nets kept"
+set_dont_touch $grant_nets
+
 # Constrain
 read_sdc -read_dir /opt/signoff $sdc_file
 
