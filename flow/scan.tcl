@@ -564,6 +564,16 @@ foreach inst [[scan_block] getInsts] {
 }
 if {$plain} {
   scan_swap_flops
+  # Keep the bank arbiters' grant nets, which synthesis keeps, through every later repair: the
+  # second ECO masks each of them in the routed layout
+  set kept 0
+  foreach net [[scan_block] getNets] {
+    if {[string match {u_block_store.bank_grant*} [scan_plain_name [$net getName]]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "scan: $kept bank grant nets kept"
 } elseif {$placed} {
   scan_stitch_chains
 } else {
