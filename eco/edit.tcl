@@ -63,6 +63,12 @@ proc eco_connect {inst pin net} {
     error "eco: [$inst getName] has no pin $pin"
   }
   eco_touch [$iterm getNet]
+  # The base keeps the nets that an ECO edits, such as the bank grants, from its repairs
+  foreach kept [list [$iterm getNet] $net] {
+    if {$kept ne "NULL" && [$kept isDoNotTouch]} {
+      $kept setDoNotTouch 0
+    }
+  }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
