@@ -217,18 +217,6 @@ for {set bank 0} {$bank < $banks} {incr bank} {
       foreach iterm $loads {
         eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $granted
       }
-      # The base keeps its grant nets by the RTL's name. That name now belongs to the masked
-      # grant, which is the ECO revision's grant, so that the two netlists mean the same by it.
-      set name [$base getName]
-      if {[string match {u_block_store.bank_grant*} [eco_plain_name $name]]} {
-        if {!$polarity} {
-          error "eco: the grant net $name carries the complement of the grant"
-        }
-        $base rename ${prefix}base_grant_${engine}${suffix}_net
-        $granted rename $name
-        eco_touch $base
-        eco_touch $granted
-      }
       incr index
     }
 
