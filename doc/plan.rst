@@ -287,6 +287,8 @@ The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/ba
 
 Sign-off then found that layout unequal to its RTL. The stage had masked five nets that equal a base grant or request only on uniform random words. With biased words as well, the net matching shows that the grants of engine 5 at bank 2 and engine 1 at bank 3 have no net of their own in the released base, and the stage stops there. The base must keep the arbiters' grant nets through synthesis and repair before the stage can be built equal to its RTL.
 
+From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passes. Its comparison with the synthesized netlist fails in banks 0 and 2, where the floorplan's own repair drops three of the names before the mark is set.
+
 What limits it is the cost of the urgent round robin, about 150 ps on paths where the base keeps 99.5 ps. Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was:
 
 - another form of the patch logic;

@@ -2,7 +2,7 @@
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's AXI4-Stream, merges state writes into 32 state blocks of 256 bits, stores one copy of every distinct block version, and records for each of 256 bins the chain of draws that cover it. During replay six engines walk those chains for the tiles that the shader cores request, and send each core only the blocks that changed since the last draw it saw. The L2 read-return bus crosses the block from south to north in two register stages on the fabric clock.
 
-It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 83,931 cells after synthesis of the RTL of 223e930 (first estimated at about 85,000) and 25 SRAM macros.
+It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 83,961 cells after synthesis of the RTL of 223e930 with the bank grant nets kept (first estimated at about 85,000) and 25 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
@@ -12,25 +12,25 @@ The picture comes from `make picture` on the finished base layout of run r16 (ma
 
 **Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle. The known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15).
 
-The **base revision of 1.1 passes the release bars.** `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 3d6ee2c ended in SIGNOFF PASS with 29 checks and every goal, the die area included, and every project check passed (r18). Its figures are those that r16 recorded on the layout of 0508934.
+The **base revision of 1.1 is signed off.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout; every project check passed (r20). The layout before that change, 0508934, passed the release bars from a clean checkout of 3d6ee2c (r18, figures of r16). The `--release` run of the present base has not been made.
 
-The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL, and the first ECO's layout stage closes. The second ECO's stage cannot be built equal to its RTL on the released base, because two of the 24 bank grants that it must mask have no net of their own there. On the nets it used before, which sign-off found wrong, setup failed by 35.7 ps (r19, listed in `signoff/pending`).
+The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL. On the present base both layout stages close in the flow: the second at +18.9 ps setup with 1,428 instances added or moved (0.468%, r20). Sign-off's comparison of that layout with the RTL passes. Its comparison with the ECO revision's synthesized netlist fails in registers and macro inputs of banks 0 and 2, where the base drops three of the grant nets' names in the floorplan's repair (r20, listed in `signoff/pending`). On the earlier base the stage could not be built equal to its RTL at all (r19).
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
-| Target | Limit | Base revision, 1.1 (r16 and r18, layout of 0508934) | ECO revision |
+| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a) | ECO revision, 1.1 (r20, flow only) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +40.3 ps worst (sign-off), `u_capture.dirty[1]` to the state store's address | 1.1: not built equal to its RTL; on the stage's earlier nets -52.4 ps (flow) and -35.7 ps (sign-off, r19); 1.0: +28.3 ps |
-| Hold at FF and SS | 8 ps uncertainty | +10.6 ps worst at FF (sign-off) | 1.0: +5.3 ps |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +89.3 ps, `bank_grant` +99.5 ps | 1.1: +89.4 ps and -51.2 ps on the earlier nets (r19); 1.0: +134.7 ps and +16.2 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 1.1: first ECO 179 (0.059%), both 1,093 (0.358%) on the earlier nets (r19); 1.0: 726 (0.257%) |
-| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0), r16 and r18 | 1.1: the second stage on the earlier nets fails sign-off's equiv and rtl checks (r19); 1.0: each stage and the final netlist proven |
-| Cells after synthesis | about 85,000 | 83,931 at `PREFETCH_DEPTH` 6 (223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 1.0: 80,369 |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +18.9 ps in the flow; sign-off not passed (equivalence); 1.0: +28.3 ps |
+| Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +10.2 ps in the flow; 1.0: +5.3 ps |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +109.6 ps, `bank_grant` +137.7 ps | +107.9 ps and +18.9 ps; 1.0: +134.7 ps and +16.2 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 1,428 (0.468%); 1.0: 726 (0.257%) |
+| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's rtl check passes and its equiv check fails (r20); first stage proven by the project's check (r19); 1.0: each stage and the final netlist proven |
+| Cells after synthesis | about 85,000 | 83,961 at `PREFETCH_DEPTH` 6 with the grant nets kept (83,931 without, 223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 1.0: 80,369 |
 | SRAM macros | 25 | 25 | 25 |
-| Starting utilization | 56%, outline fixed at RTL freeze | 55.92% (floorplan check, within 0.5 points), 57.4% placed | the base's outline |
+| Starting utilization | 56%, outline fixed at RTL freeze | 55.92% (floorplan check, within 0.5 points) | the base's outline |
 | Outline | 1.25 times as tall as wide; die 71,500 to 73,500 um2 | 1.252; 71,759 um2 | the base's outline |
-| SLVT share | at most 28% | 3.6% in the flow's final report | |
-| Static IR drop | at most 3% per rail | 2.00% on VDD, 2.02% on VSS (estimate: SRAM power as the limits give it) | |
+| SLVT share | at most 28% | 4.3% in the flow's final report | |
+| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.94% on VSS (estimate: SRAM power as the limits give it) | |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 (metal traced to the pins of cells and SRAMs) | |
 | Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; no word late in the 36 segments of the six-engine case, known-miss list empty | 1.000 on the workload and no word late on the ECO RTL (bench), known-miss list empty |
 | Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 (bench) |
@@ -41,13 +41,13 @@ The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass th
 
 ## Open items
 
-- **ECO revision of release 1.1.** The second ECO's layout stage is open (r19, `signoff/pending`).
-  - The stage masks each of the base's 24 bank grants where the base forms it. In the released base, the grants of engine 5 at bank 2 and engine 1 at bank 3 have no net of their own. The net matching now sees that and stops the stage.
-  - Before, it had taken five nets that equal their targets only on uniform random words, and sign-off found that layout unequal to its RTL.
-  - On those nets the stage missed setup by 52.4 ps in the flow and 35.7 ps at sign-off. Three kinds of attempt each missed: room and placement, the form of the patch logic, and the repair's reach, with a wider bank-grant margin in the base besides.
-  - The urgent round robin costs about 150 ps on paths where the base keeps 99.5 ps. The arbiters stand in a 12 um channel between two link macros.
-  - Next: a base that keeps the arbiters' grant nets through synthesis and repair. Then one of three: more room at the arbiters in the floorplan, a registered urgent decision (a change of the ECO's RTL and wait bounds), or shorter logic behind the grants.
-- **Release sign-offs of the ECO revision.** `--record`, `--release` and `make signoff VARIANT=eco` from a clean checkout wait for the stage. The base revision's `--release` run from a clean checkout passed (r18).
+- **ECO revision of release 1.1.** The second ECO's layout stage closes in the flow on the present base (r20), but the revision is not signed off (`signoff/pending`).
+  - Sign-off's equiv check finds its layout different from the synthesized netlist in 216 registers and 32 macro inputs of banks 0 and 2. Its rtl check finds the layout equal to the RTL.
+  - The base drops the names of three grant nets in banks 0 and 2 during the floorplan's repair, before the mark that keeps them. The reading is that the missing names cause the difference; it is not proven.
+  - Next: set the mark before that repair, compare again, then run `--record` and `--release` for both revisions.
+  - On the earlier base, two grants had no net at all. The stage had masked nets that equal the grants only on uniform random words, and missed setup by 35.7 ps at sign-off (r19).
+- **Release sign-offs.** The present base (2d1df0a) has its `--record` run (r20) but not its `--release` run. The base released in r18 is the earlier layout. The ECO revision has neither run, nor `make signoff VARIANT=eco` from a clean checkout.
+- **Three grant nets unmarked.** See the ECO item: they kept a net of their own in this layout, but a later change of the floorplan's repair could fold them.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
 - **Protocol model.** The fetch model is run in `make model` at depth 2 only. Depth 3 and the bank priority were run by hand with two versions, past five minutes for depth 3 (doc/protocol_model.rst).
