@@ -127,4 +127,35 @@ The layout is equal to the RTL, but it is not equal to the ECO revision's synthe
 
 A run that gave the masked grants the RTL's names and the base's grants names of their own (81a6a33) made the comparison with the RTL fail as well, in 206 registers and the same 32 macro inputs, so it was taken back (d7b7869). That the dropped names cause the difference is a reading of these two runs, not a proof.
 
-The next step is to mark the grant nets before the floorplan's repair, so that all 24 keep their names, and to compare again. Until both checks pass, the ECO revision is not signed off, and ``signoff/pending`` lists it.
+Marked before the floorplan's repair (branch ``grant-names``, ff99dd2)
+---------------------------------------------------------------------
+
+The mark was then moved to the end of the floorplan script, ahead of the floorplan's own repair. All 24 grant nets kept their names there. The base and both ECO stages were built at eight threads, and sign-off's two equivalence checks were run on the ECO layout:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  rtl          6 of 6 items passed, 121 s
+
+That supports the reading above: with every name kept, the ECO layout is equal to both the RTL and the synthesized netlist. The timing of that build did not hold, though.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Mark after the floorplan's repair (2d1df0a)
+     - Mark before it (ff99dd2)
+   * - Base setup and hold
+     - +35.6 ps, +10.2 ps
+     - +16.6 ps, +10.3 ps
+   * - Base ``bank_grant``
+     - +137.7 ps
+     - +103.5 ps
+   * - Second ECO stage, setup
+     - +18.9 ps
+     - -254.0 ps (351 ends)
+   * - Instances added or moved
+     - 1,428 (0.468%)
+     - 840 (0.273%)
+
+Why the second stage fell that far on that base was not traced. The change stays on its branch, and main keeps the base of 2d1df0a that r20 signed off. Until one base gives both a closing stage and both equivalence checks, the ECO revision is not signed off, and ``signoff/pending`` lists it.

@@ -14,7 +14,7 @@ The picture comes from `make picture` on the finished base layout of run r16 (ma
 
 The **base revision of 1.1 is signed off.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout; every project check passed (r20). The layout before that change, 0508934, passed the release bars from a clean checkout of 3d6ee2c (r18, figures of r16). The `--release` run of the present base has not been made.
 
-The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL. On the present base both layout stages close in the flow: the second at +18.9 ps setup with 1,428 instances added or moved (0.468%, r20). Sign-off's comparison of that layout with the RTL passes. Its comparison with the ECO revision's synthesized netlist fails in registers and macro inputs of banks 0 and 2, where the base drops three of the grant nets' names in the floorplan's repair (r20, listed in `signoff/pending`). On the earlier base the stage could not be built equal to its RTL at all (r19).
+The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL. On the present base both layout stages close in the flow: the second at +18.9 ps setup with 1,428 instances added or moved (0.468%, r20). Sign-off's comparison of that layout with the RTL passes. Its comparison with the ECO revision's synthesized netlist fails in registers and macro inputs of banks 0 and 2, where the base drops three of the grant nets' names in the floorplan's repair. A base that keeps all 24 names passes both comparisons, but its second stage missed setup by 254 ps (r20, listed in `signoff/pending`). On the earlier base the stage could not be built equal to its RTL at all (r19).
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
@@ -43,8 +43,9 @@ The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass th
 
 - **ECO revision of release 1.1.** The second ECO's layout stage closes in the flow on the present base (r20), but the revision is not signed off (`signoff/pending`).
   - Sign-off's equiv check finds its layout different from the synthesized netlist in 216 registers and 32 macro inputs of banks 0 and 2. Its rtl check finds the layout equal to the RTL.
-  - The base drops the names of three grant nets in banks 0 and 2 during the floorplan's repair, before the mark that keeps them. The reading is that the missing names cause the difference; it is not proven.
-  - Next: set the mark before that repair, compare again, then run `--record` and `--release` for both revisions.
+  - The base drops the names of three grant nets in banks 0 and 2 during the floorplan's repair, before the mark that keeps them.
+  - With the mark set before that repair (branch `grant-names`, ff99dd2), all 24 names stay, and both equivalence checks pass on the ECO layout. On that base, however, the second stage missed setup by 254.0 ps, for reasons not yet traced (r20).
+  - Next: one base that gives both a closing stage and both checks, then `--record` and `--release` for both revisions.
   - On the earlier base, two grants had no net at all. The stage had masked nets that equal the grants only on uniform random words, and missed setup by 35.7 ps at sign-off (r19).
 - **Release sign-offs.** The present base (2d1df0a) has its `--record` run (r20) but not its `--release` run. The base released in r18 is the earlier layout. The ECO revision has neither run, nor `make signoff VARIANT=eco` from a clean checkout.
 - **Three grant nets unmarked.** See the ECO item: they kept a net of their own in this layout, but a later change of the floorplan's repair could fold them.
