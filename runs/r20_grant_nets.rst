@@ -158,4 +158,4 @@ That supports the reading above: with every name kept, the ECO layout is equal t
      - 1,428 (0.468%)
      - 840 (0.273%)
 
-Why the second stage fell that far on that base was not traced. The change stays on its branch, and main keeps the base of 2d1df0a that r20 signed off. Until one base gives both a closing stage and both equivalence checks, the ECO revision is not signed off, and ``signoff/pending`` lists it.
+Why the second stage fell that far on that base was not traced in full. Its routed stage started at -285.3 ps. The repair's rounds reached -140.5 ps on their estimates, but the stage ended at -254.0 ps. The worst path still runs through the patch module's cells at their synthesized sizes: NAND2x2, AOI21x1, AO21x1, OR5x1, then INVx1 at 106 ps of slew. The launch clock arrives 76 ps after the capture clock. The change stays on its branch, and main keeps the base of 2d1df0a that r20 signed off. Until one base gives both a closing stage and both equivalence checks, the ECO revision is not signed off, and ``signoff/pending`` lists it.
