@@ -189,7 +189,7 @@ Runs
      - 1,093 instances added or moved (0.358%)
    * - :doc:`r20_grant_nets`
      - 1869ee7 to d7b7869, clean clone of 2d1df0a
-     - base with the grant nets kept: GDS, project checks and sign-off with ``--record`` (SIGNOFF PASS, 28 checks); both ECO stages in the flow; sign-off's equivalence checks of the ECO layout
+     - base with the grant nets kept: GDS, project checks, sign-off with ``--record`` (SIGNOFF PASS, 28 checks) and with ``--release`` (SIGNOFF PASS, 29 checks); both ECO stages in the flow; sign-off's equivalence checks of the ECO layout
      - +35.5 (sign-off +28.7); second ECO stage +18.9
      - n/a (sign-off setup worst over both clocks)
      - 0

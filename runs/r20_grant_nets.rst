@@ -84,7 +84,20 @@ In the same clone, ``signoff run signoff/srr.toml -D variant=base -j 8 --record`
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS srr-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds its base rows. The ``--release`` run on this base has not been made.
+``runs/signoff.csv`` holds its base rows.
+
+That clone was then moved to 83e0386, which commits those rows and changes only documents and the pending row against 2d1df0a. There ``signoff run signoff/srr.toml -D variant=base -j 8 --release`` on the same build ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 463 s
+   PASS  drc          3 of 3 items passed, 1714 s
+   PASS  clocks       16 of 16 items passed, 1912 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srr-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 32 minutes, with the same figures as the record run.
 
 .. list-table::
    :header-rows: 1

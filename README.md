@@ -12,13 +12,13 @@ The picture comes from `make picture` on the finished base layout of run r16 (ma
 
 **Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle. The known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15).
 
-The **base revision of 1.1 is signed off.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout; every project check passed (r20). The layout before that change, 0508934, passed the release bars from a clean checkout of 3d6ee2c (r18, figures of r16). The `--release` run of the present base has not been made.
+The **base revision of 1.1 is signed off.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout, and every project check passed. It then passed the release bars with `--release` on 83e0386: SIGNOFF PASS, 29 checks (r20). The layout before that change, 0508934, passed the release bars from a clean checkout of 3d6ee2c (r18).
 
 The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL. On the present base both layout stages close in the flow: the second at +18.9 ps setup with 1,428 instances added or moved (0.468%, r20). Sign-off's comparison of that layout with the RTL passes. Its comparison with the ECO revision's synthesized netlist fails in registers and macro inputs of banks 0 and 2, where the base drops three of the grant nets' names in the floorplan's repair. A base that keeps all 24 names passes both comparisons, but its second stage missed setup by 254 ps (r20, listed in `signoff/pending`). On the earlier base the stage could not be built equal to its RTL at all (r19).
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
-| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a) | ECO revision, 1.1 (r20, flow only) |
+| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a, released) | ECO revision, 1.1 (r20, flow only) |
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +18.9 ps in the flow; sign-off not passed (equivalence); 1.0: +28.3 ps |
 | Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +10.2 ps in the flow; 1.0: +5.3 ps |
@@ -47,7 +47,7 @@ The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass th
   - With the mark set before that repair (branch `grant-names`, ff99dd2), all 24 names stay, and both equivalence checks pass on the ECO layout. On that base, however, the second stage missed setup by 254.0 ps, for reasons not yet traced (r20).
   - Next: one base that gives both a closing stage and both checks, then `--record` and `--release` for both revisions.
   - On the earlier base, two grants had no net at all. The stage had masked nets that equal the grants only on uniform random words, and missed setup by 35.7 ps at sign-off (r19).
-- **Release sign-offs.** The present base (2d1df0a) has its `--record` run (r20) but not its `--release` run. The base released in r18 is the earlier layout. The ECO revision has neither run, nor `make signoff VARIANT=eco` from a clean checkout.
+- **Release sign-offs of the ECO revision.** The present base has both its `--record` and `--release` runs (r20). The ECO revision has neither, nor `make signoff VARIANT=eco` from a clean checkout.
 - **Three grant nets unmarked.** See the ECO item: they kept a net of their own in this layout, but a later change of the floorplan's repair could fold them.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
