@@ -65,7 +65,7 @@ BENCH_INPUTS = $(BUILD_DIR)/design.json $(BUILD_DIR)/tb/srr_tb.sv
 
 # Lay out the base first when the ECO revision starts from a build without it
 ifeq ($(ECO_BASE),build/base)
-$(addprefix build/base/layout/results/asap7/srr/base/,6_final.odb 6_final.def 6_final.sdc 5_route.sdc scan_chains.txt) &:
+$(addprefix build/base/layout/results/asap7/srr/base/,1_2_yosys.v 6_final.odb 6_final.def 6_final.sdc 5_route.sdc scan_chains.txt) &:
 	$(MAKE) --no-print-directory VARIANT=base THREADS=$(THREADS) build/base/layout/results/asap7/srr/base/6_final.gds
 endif
 

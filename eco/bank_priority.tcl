@@ -6,6 +6,60 @@ source $::env(ECO_NETS)
 set engines 6
 set banks 4
 
+# Names of the base's bank grants. Synthesis keeps each grant net under the RTL's name, and the
+# ECO revision's synthesized netlist has those names too. The floorplan's repair of the base can
+# still take a grant's net away with its name: it merged one of two equal inverters into the
+# other (engine 2 at bank 0) and removed inverter pairs (engines 2 and 5 at bank 2). The net that
+# carries the grant in its true polarity then goes by another name. It takes the grant's name back
+# here, before any edit, so that the layout names the same nets as for the other grants: the grant
+# root when its polarity is true, or else the single inverter below the root.
+proc grant_net_below {root} {
+  set found {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^INV} [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend found [$pin getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [$root getName] has [llength $found] inverters below it, not one"
+  }
+  return [lindex $found 0]
+}
+
+for {set bank 0} {$bank < $banks} {incr bank} {
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set name [eco_db_name "u_block_store.bank_grant\[[expr {$bank * $engines + $engine}]\]"]
+    if {[[eco_block] findNet $name] ne "NULL"} continue
+    if {[[eco_block] findInst $name] ne "NULL"} {
+      error "eco: a cell is named $name"
+    }
+    set roots $eco_match(grant,$bank,$engine)
+    set true_roots [lsearch -all -inline -index 1 $roots 1]
+    if {[llength $true_roots] > 1} {
+      error "eco: the grant of engine $engine at bank $bank has [llength $true_roots] roots of true polarity"
+    } elseif {[llength $true_roots] == 1} {
+      set net [[eco_block] findNet [eco_db_name [lindex $true_roots 0 0]]]
+    } elseif {[llength $roots] == 1} {
+      set net [grant_net_below [[eco_block] findNet [eco_db_name [lindex $roots 0 0]]]]
+    } else {
+      error "eco: the grant of engine $engine at bank $bank has [llength $roots] roots, none of true polarity"
+    }
+    set old [eco_plain_name [$net getName]]
+    $net rename $name
+    foreach key [array names eco_match] {
+      set eco_match($key) [lmap item $eco_match($key) {
+        expr {[lindex $item 0] eq $old ? [list [eco_plain_name $name] [lindex $item 1]] : $item}
+      }]
+    }
+    puts "eco: the net $old carries the grant of engine $engine at bank $bank and takes its name [eco_plain_name $name]"
+  }
+}
+
 # Nearest of the matched nets of a function with the polarity asked for, or an inverter of the
 # nearest one with the other polarity
 proc matched_net {key polarity point} {
@@ -121,6 +175,111 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   lappend empty [eco_net bank_priority_empty_${engine}_net]
   eco_add bank_priority_empty_$engine AND3x2_ASAP7_75t_R [list \
     A [eco_pin_net $flop QN] B [lindex $granted 0] C [lindex $granted 1] Y [lindex $empty end]]
+}
+
+# Gates below a grant that the floorplan's repair of the base formed from the grant's own terms
+# (match_nets.py lists them). The mask below moves the loads of the grant's net, which such a gate
+# does not read, so it would go on granting from the base round robin alone. Each is built again
+# as the synthesized netlist has it, on the grant's net, and the remapped gates that then drive
+# nothing are removed.
+proc grant_net {bank engine polarity} {
+  global eco_match
+  set roots $eco_match(grant,$bank,$engine)
+  foreach item $roots {
+    lassign $item name net_polarity
+    if {$net_polarity == $polarity} {
+      return [[eco_block] findNet [eco_db_name $name]]
+    }
+  }
+  set root [[eco_block] findNet [eco_db_name [lindex $roots 0 0]]]
+  return [flipped $root bank_priority_b${bank}_grant_${engine}_flip]
+}
+
+proc remove_dead {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  set removed 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    eco_touch $net
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net [lsort -unique $inputs] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getType] eq "CORE" && ![[$driver getMaster] isSequential] && ![$driver isDoNotTouch]} {
+          incr removed [remove_dead $driver]
+        }
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+for {set bank 0} {$bank < $banks} {incr bank} {
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set index 0
+    foreach item $eco_restore(grant,$bank,$engine) {
+      lassign $item output master pins
+      set net [[eco_block] findNet [eco_db_name $output]]
+      set old ""
+      if {$net eq "NULL"} {
+        # A gate that the remapped ones had absorbed
+        set net [eco_net [eco_db_name $output]]
+      } else {
+        set old [net_driver $net]
+      }
+      set connections {}
+      set output_pin ""
+      foreach {pin value} $pins {
+        if {$value eq $output} {
+          set output_pin $pin
+        } elseif {[regexp {^grant:([01])$} $value -> polarity]} {
+          lappend connections $pin [grant_net $bank $engine $polarity]
+        } else {
+          set input [[eco_block] findNet [eco_db_name $value]]
+          if {$input eq "NULL"} {
+            error "eco: no net $value for the rebuilt $output"
+          }
+          lappend connections $pin $input
+        }
+      }
+      set name bank_priority_b${bank}_restore_${engine}_$index
+      if {$old eq ""} {
+        eco_add $name $master [concat $connections [list $output_pin $net]]
+        puts "eco: bank $bank engine $engine: $output added as $master"
+      } else {
+        set old_master [[$old getMaster] getName]
+        foreach iterm [$old getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+            eco_touch $net
+            $iterm disconnect
+          }
+        }
+        eco_add $name $master [concat $connections [list $output_pin $net]]
+        set removed [remove_dead $old]
+        puts "eco: bank $bank engine $engine: $output rebuilt as $master on the grant; $old_master and [expr {$removed - 1}] more remapped gates removed"
+      }
+      incr index
+    }
+  }
 }
 
 source $::env(ECO_PATCH)

@@ -3,7 +3,9 @@
 
 """Find the nets of a routed netlist that carry the base revision's bank arbitration, by
 simulating the netlist on random register values and comparing each net with the arbitration
-worked out from the same values. Writes a Tcl file for the bank priority ECO."""
+worked out from the same values. Also lists the gates that the synthesized netlist drives from a
+grant but that the layout forms from the grant's own terms, so that the ECO can build them on the
+grant again. Writes a Tcl file for the bank priority ECO."""
 
 import argparse
 import sys
@@ -89,6 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist written from the layout")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of one corner")
+    parser.add_argument("--synth", required=True, help="the base's synthesized netlist, which names the grant nets")
     parser.add_argument("--out", required=True, help="Tcl file to write")
     arguments = parser.parse_args()
 
@@ -96,6 +99,8 @@ def main():
     library = Library(arguments.libs)
     netlist = Netlist(arguments.netlist)
     netlist.index(library)
+    synth = Netlist(arguments.synth)
+    synth.index(library)
     rounds = [simulate(netlist, library, seed, bias, width) for seed, bias, width in ROUNDS]
     mask, values, targets = rounds[0]
 
@@ -134,6 +139,8 @@ def main():
         lines.append(f"set eco_match({label}) {{{' '.join('{' + net + ' ' + str(polarity) + '}' for net, polarity in roots)}}}")
         pointer_pins = classify(netlist, library, found, key[1])
         lines.append(f"set eco_pointer_pins({label}) {{{' '.join('{' + ' '.join(pin) + '}' for pin in pointer_pins)}}}")
+        restores = bypasses(netlist, synth, library, found, key, mask, values)
+        lines.append(f"set eco_restore({label}) {{{' '.join('{' + ' '.join(item) + '}' for item in restores)}}}")
         print(f"match_nets: grant of engine {key[2]} at bank {key[1]}: {len(roots)} roots, "
               f"{len(found)} nets, {len(pointer_pins)} pointer loads")
 
@@ -142,6 +149,118 @@ def main():
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"match_nets: {len(targets)} functions found, written to {arguments.out}")
+
+
+def passes_through_master(master):
+    return master.startswith(("BUF", "INV", "HB"))
+
+
+def bypasses(netlist, synth, library, found, key, mask, values):
+    """Return the gates that the synthesized netlist drives from a grant and that the layout
+    forms from the grant's own terms instead, as (net, master, pins) with the grant's pins written
+    grant:POLARITY. The floorplan's repair can remap such a gate together with the gate that forms
+    the grant, and a mask on the grant's net then misses it. Each gate is checked against the
+    layout's value of its net before it is written."""
+    _, bank, engine = key
+    grant = f"u_block_store.bank_grant[{bank * ENGINES + engine}]"
+    if grant not in synth.driver:
+        sys.exit(f"match_nets: the synthesized netlist has no net {grant}")
+
+    # The grant's nets in the synthesized netlist, through buffers and inverters both ways, with
+    # their polarity
+    chain = {grant: 1}
+    driver = synth.driver[grant][0]
+    net = grant
+    while driver is not None and passes_through_master(synth.cells[driver][0]):
+        master, connections = synth.cells[driver]
+        above = connections["A"]
+        chain[above] = chain[net] ^ (1 if master.startswith("INV") else 0)
+        net = above
+        driver = synth.driver[above][0]
+    stack = list(chain)
+    while stack:
+        net = stack.pop()
+        for name, pin in synth.loads.get(net, []):
+            master, connections = synth.cells[name]
+            if passes_through_master(master) and connections["Y"] not in chain:
+                chain[connections["Y"]] = chain[net] ^ (1 if master.startswith("INV") else 0)
+                stack.append(connections["Y"])
+
+    found_nets = {net for net, _ in found}
+    grant_value = values[found[0][0]] ^ (0 if found[0][1] else mask)
+    restores = []
+    built = {}
+
+    def rebuild(name, depth):
+        """Add the synthesized gate of that name, and those of its inputs that the layout no
+        longer has, and return the value of its output."""
+        master, connections = synth.cells[name]
+        if not library.is_combinational(master) or depth > 3:
+            sys.exit(f"match_nets: {name} of the synthesized netlist cannot be built again below {grant}")
+        pins = []
+        inputs = {}
+        output_pin = None
+        for pin_name, pin_net in connections.items():
+            if pin_name.split("[")[0] in library.outputs(master):
+                output_pin = pin_name
+                pins += [pin_name, pin_net]
+            elif pin_net in chain:
+                pins += [pin_name, f"grant:{chain[pin_net]}"]
+                inputs[pin_name] = grant_value ^ (0 if chain[pin_net] else mask)
+            elif pin_net in netlist.driver:
+                pins += [pin_name, pin_net]
+                inputs[pin_name] = values[pin_net]
+            elif pin_net in built:
+                pins += [pin_name, pin_net]
+                inputs[pin_name] = built[pin_net]
+            elif synth.driver.get(pin_net, (None, None))[0] is not None:
+                pins += [pin_name, pin_net]
+                inputs[pin_name] = rebuild(synth.driver[pin_net][0], depth + 1)
+            else:
+                sys.exit(f"match_nets: {name} drives from {pin_net}, which the layout no longer has")
+        output = connections[output_pin]
+        value = eval(library.functions[master][output_pin][1], {"M": mask}, {"v": inputs}) & mask
+        built[output] = value
+        restores.append((output, master, " ".join(pins)))
+        print(f"match_nets: grant of engine {engine} at bank {bank}: {output} rebuilt as {master} from {name}")
+        return value
+
+    for net in chain:
+        for name, pin in synth.loads.get(net, []):
+            master, connections = synth.cells[name]
+            if passes_through_master(master) or not library.is_combinational(master):
+                continue
+            outputs = [value for key_, value in connections.items() if key_.split("[")[0] in library.outputs(master)]
+            if len(outputs) != 1 or outputs[0] not in netlist.driver or netlist.driver[outputs[0]][0] is None:
+                continue
+            if reads_any(netlist, library, outputs[0], found_nets):
+                continue
+            # The layout forms this net from the grant's terms: build the synthesized gate again
+            # and check that it gives the layout's value
+            if rebuild(name, 0) != values[outputs[0]]:
+                sys.exit(f"match_nets: {name} of the synthesized netlist does not give the layout's {outputs[0]}")
+    return [(output, master, "{" + pins + "}") for output, master, pins in restores]
+
+
+def reads_any(netlist, library, net, targets):
+    """Tell whether a net's combinational fan-in holds one of the target nets."""
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in targets:
+            return True
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net, (None, None))[0]
+        if driver is None:
+            continue
+        master, connections = netlist.cells[driver]
+        if not library.is_combinational(master):
+            continue
+        stack.extend(value for key, value in connections.items() if key.split("[")[0] not in library.outputs(master))
+    return False
 
 
 def classify(netlist, library, found, bank):

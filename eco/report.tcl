@@ -71,3 +71,34 @@ foreach {label from to} $::env(ECO_PATHS) {
 
 # Count the pins over their slew and load limits
 report_check_types -max_slew -max_capacitance -violators
+
+# Clock leaves: the register and clock-gate clock pins on each net. New flops hang on existing
+# leaves, so the largest leaf and the leaves of the ECOs' registers show what they added there.
+set leaf_sinks [dict create]
+set leaf_of [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set leaf [[$iterm getNet] getName]
+  dict incr leaf_sinks $leaf
+  dict set leaf_of [$inst getName] $leaf
+}
+if {[dict size $leaf_sinks] == 0} {
+  error "eco report: no register clock pin found"
+}
+set leaves [lsort -stride 2 -index 1 -integer -decreasing $leaf_sinks]
+puts [format "eco report: %d clock leaves, largest %s with %d sinks" [dict size $leaf_sinks] \
+  [lindex $leaves 0] [lindex $leaves 1]]
+set new_leaves [dict create]
+foreach pattern $::env(ECO_NEW_REGISTERS) {
+  dict for {name leaf} $leaf_of {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      dict lappend new_leaves $leaf $name
+    }
+  }
+}
+dict for {leaf names} $new_leaves {
+  puts [format "eco report: leaf %s has %d sinks, %d of them new registers" $leaf \
+    [dict get $leaf_sinks $leaf] [llength $names]]
+}
