@@ -69,9 +69,9 @@ $(ECO_CROSS_PASS)/layout/eco.odb $(ECO_CROSS_PASS)/layout/eco.def $(ECO_CROSS_PA
 	grep -h -E "^eco: (placed|[0-9]+ (cells|nets))|^eco repair|RCX-0911|Number of violations =" $(ECO_CROSS_PASS)/layout/eco.log | tail -8
 
 # Second ECO: the base arbitration found by function in the first stage's netlist, and the patch
-$(ECO_BANK_PRIORITY)/layout/nets.tcl: $(ECO_CROSS_PASS)/layout/eco.v eco/match_nets.py eco/gates.py
+$(ECO_BANK_PRIORITY)/layout/nets.tcl: $(ECO_CROSS_PASS)/layout/eco.v $(ECO_BASE_RESULTS)/1_2_yosys.v eco/match_nets.py eco/gates.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/match_nets.py --netlist $< --libs $(call corner_libs,SLOW) --out $@ > $(@D)/match_nets.log 2>&1 \
+	$(PYTHON) eco/match_nets.py --netlist $< --synth $(ECO_BASE_RESULTS)/1_2_yosys.v --libs $(call corner_libs,SLOW) --out $@ > $(@D)/match_nets.log 2>&1 \
 	  || (tail -5 $(@D)/match_nets.log; exit 1)
 	tail -1 $(@D)/match_nets.log
 
@@ -98,6 +98,9 @@ ECO_PATHS = \
     {u_block_store.granted* g_engine*.u_out.reserve_slot* g_engine*.u_out.held* u_block_store.g_bank*.u_urgent.first* u_block_store.g_bank*.u_arbiter.first*} \
   busy {g_engine*.u_out.filled* g_engine*.u_out.read_slot* g_engine*.u_out.step* u_block_store.granted*} u_block_store.prefetch_busy*
 
+# Registers that the ECOs add, whose clock leaves the report names
+ECO_NEW_REGISTERS = u_dictionary.live_span_q* u_block_store.g_bank*.u_urgent.first* u_block_store.prefetch_busy*
+
 $(BUILD_DIR)/base_report.log: $(ECO_BASE_RESULTS)/6_final.odb eco/report.tcl flow/eco_groups.tcl
 	mkdir -p $(@D)
 	$(call eco_report,$<,$(BUILD_DIR)/base.spef,$@)
@@ -108,7 +111,7 @@ $(addsuffix /report.log,$(ECO_STAGE_DIRS)): %/report.log: %/eco.odb eco/report.t
 define eco_report
 	SLOW_LIB_FILES="$(call corner_libs,SLOW)" FAST_LIB_FILES="$(call corner_libs,FAST)" ECO_DB=$(1) \
 	  ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc ECO_SPEF=$(2) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  FUNC_SDC_FILE=$(SYNTH_SDC) ECO_PATHS='$(ECO_PATHS)' \
+	  FUNC_SDC_FILE=$(SYNTH_SDC) ECO_PATHS='$(ECO_PATHS)' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS)' \
 	  $(LAYPNR) -threads $(THREADS) -exit eco/report.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
 	grep -E "^eco (report|groups):" $(3)
 endef
