@@ -131,9 +131,18 @@ $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_fi
 .PHONY: final
 final: $(LAYOUT_RESULTS)/6_final.gds
 
-# Equivalence of the first stage with the RTL after the first ECO; the last stage is proved by
-# the equivalence target against the revision's RTL
+# Equivalence of the first stage with the RTL after the first ECO
 .PHONY: equivalence-cross-pass
 equivalence-cross-pass: $(ECO_CROSS_PASS)/layout/eco.odb $(ECO_CROSS_PASS)/synth/srr.v
 	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_CROSS_PASS) SYNTH_DIR=$(ECO_CROSS_PASS)/synth \
 	  EQUIV_STAGE=$(ECO_CROSS_PASS)/layout/eco.odb RTL_FILES="$(ECO_CROSS_PASS_RTL)"
+
+# Equivalence of the last stage with the revision's RTL, in two proofs: the revision's synthesized
+# netlist against its RTL, with the synthesis's hints, and the routed netlist against that
+# netlist. The routed netlist comes from the base's synthesis with both patches copied in, so its
+# net names are not those of the revision's synthesis, and eqcheck's direct search of it against
+# the RTL ended after 15 minutes with no answer (exit 2, run r21).
+.PHONY: equivalence-eco
+equivalence-eco: $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(SYNTH_NETLIST) EQUIV_DIR=$(BUILD_DIR)/equiv_synth
+	$(MAKE) --no-print-directory equivalence EQUIV_GOLDEN=$(SYNTH_NETLIST)

@@ -188,27 +188,34 @@ clock-report:
 
 # Equivalence of the last netlist of the flow with the RTL. eqcheck refuses paths through links
 # and inputs in its own folder, so it runs in the real build folder with the inputs one below.
+# EQUIV_NETLIST takes a netlist in place of the layout's, and EQUIV_GOLDEN a netlist in place of
+# the RTL, which is then compared without the synthesis's hints.
 EQCHECK ?= eqcheck
 LAST_STAGE ?= $(lastword $(wildcard $(addprefix $(LAYOUT_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 EQUIV_STAGE ?= $(LAST_STAGE)
+EQUIV_NETLIST ?=
+EQUIV_GOLDEN ?=
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_WALL_S ?= 3600
 
 .PHONY: equivalence
 equivalence:
-	test -n "$(EQUIV_STAGE)" || (echo "eqcheck: no layout stage yet"; exit 1)
+	test -n "$(EQUIV_NETLIST)$(EQUIV_STAGE)" || (echo "eqcheck: no layout stage yet"; exit 1)
 	test -f $(SYNTH_DIR)/stages/hints.lec || (echo "eqcheck: no synthesis stages in $(SYNTH_DIR)"; exit 1)
-	set -e; dir=$$(realpath -m $(BUILD_DIR)/equiv); rm -rf $$dir; mkdir -p $$dir/inputs; \
+	set -e; dir=$$(realpath -m $(EQUIV_DIR)); rm -rf $$dir; mkdir -p $$dir/inputs; \
 	libs="$(call corner_libs,SLOW)"; \
-	echo "eqcheck: $(notdir $(EQUIV_STAGE)) against the RTL in $$dir"; \
-	LAYOUT_DB=$(abspath $(EQUIV_STAGE)) LAYOUT_NETLIST=$$dir/inputs/stage.v \
-	  $(LAYPNR) -exit $(TOOLS_DIR)/write_netlist.tcl > $$dir/write_netlist.log 2>&1; \
+	echo "eqcheck: $(notdir $(or $(EQUIV_NETLIST),$(EQUIV_STAGE))) against $(if $(EQUIV_GOLDEN),$(EQUIV_GOLDEN),the RTL) in $$dir"; \
+	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $$dir/inputs/stage.v, \
+	  LAYOUT_DB=$(abspath $(EQUIV_STAGE)) LAYOUT_NETLIST=$$dir/inputs/stage.v \
+	  $(LAYPNR) -exit $(TOOLS_DIR)/write_netlist.tcl > $$dir/write_netlist.log 2>&1); \
 	$(PYTHON) flow/remove_ports.py $$dir/inputs/stage.v $$dir/inputs/net.v --port scan_out; \
 	$(GATESYN) ref --top srr $$(for lib in $$libs; do echo --lib $$lib; done) --remove-port scan_out \
 	  --findings $$dir/findings.txt -o $$dir/inputs/ref.v $(RTL_FILES) > $$dir/ref.log 2>&1 \
 	  || (tail -20 $$dir/ref.log; exit 1); \
-	cp -r $(SYNTH_DIR)/stages $$dir/inputs/stages; \
+	$(if $(EQUIV_GOLDEN),$(PYTHON) flow/remove_ports.py $(EQUIV_GOLDEN) $$dir/inputs/golden.v --port scan_out, \
+	  cp -r $(SYNTH_DIR)/stages $$dir/inputs/stages); \
 	{ echo "input_paths:"; \
-	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/$(if $(EQUIV_GOLDEN),golden.v,ref.v)', 'inputs/ref.v.boxes']"; \
 	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'srr'"; \
 	  echo "verilog_design2_top: 'srr'"; \
@@ -219,7 +226,7 @@ equivalence:
 	  echo "clock: ['clk', 'fabric_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['inputs/stages']"; \
+	  $(if $(EQUIV_GOLDEN),,echo "hints: ['inputs/stages']";) \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
