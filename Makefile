@@ -216,7 +216,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_INPUTS = $(LAYOUT_RESULTS)/6_final.gds $(if $(filter eco,$(VARIANT)),eco $(BENCH_INPUTS))
-SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence \
+SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence-eco \
   mutant-proof mutant-proof-link,\
   check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof mutant-proof-link)
 
