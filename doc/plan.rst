@@ -283,23 +283,13 @@ The hit decision therefore keeps at least 60 ps of setup slack at the slow corne
 ECO revision
 ------------
 
-The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout. In release 1.1 the second ECO has been rebased onto the two-lane fetch and passes its bench on the RTL, but its layout stage on the new base is still open. The stage's script first let the placer take the nearest free sites however far they were: 381 of the 403 new cells went more than 12 rows, and setup failed by 529 ps (run r17). Now each cell that lands outside its window is placed again in a wider window. The timing repair may also size the base's logic on the new paths and the registers that launch into them. With these the stage fails by 52.4 ps in the flow (run r19).
+The ECO revision is the base RTL with ``eco/cross_pass.patch`` and then ``eco/bank_priority.patch``, built on the routed base layout. Its behaviour at the ports is in :doc:`interface` (Versions, and Where requests meet). Each ECO brings its new logic as a module of its own, so that the logic can be synthesized alone against real timing and copied into the routed layout. In release 1.1 the second ECO has been rebased onto the two-lane fetch, passes its bench on the RTL, and its layout stage closes on the released base (run r21). The stage's script first let the placer take the nearest free sites however far they were: 381 of the 403 new cells went more than 12 rows, and setup failed by 529 ps (run r17). Now each cell that lands outside its window is placed again in a wider window. The timing repair may also size the base's logic on the new paths and the registers that launch into them. With these the stage fails by 52.4 ps in the flow (run r19).
 
 Sign-off then found that layout unequal to its RTL. The stage had masked five nets that equal a base grant or request only on uniform random words. With biased words as well, the net matching shows that the grants of engine 5 at bank 2 and engine 1 at bank 3 have no net of their own in the released base, and the stage stops there. The base must keep the arbiters' grant nets through synthesis and repair before the stage can be built equal to its RTL.
 
-From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passes. Its comparison with the synthesized netlist fails in banks 0 and 2, where the floorplan's own repair drops three of the names before the mark is set.
+From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passed, but its comparison with the synthesized netlist failed in banks 0 and 2 (run r20). The floorplan's own repair, before the mark, had remapped two of the gates below each of three grants so that they formed their outputs from the grant's terms and no longer read the grant's net, and the mask on that net missed them. The stage now builds each such gate again from the base's synthesized netlist on the grant's net, checked by simulation against the layout's value, and removes the remapped gates. With that the layout is equal to both, and the ECO revision is signed off: setup +26.8 ps at SS, hold +9.6 ps at FF, 1,423 instances added or moved, 0.466% (run r21).
 
-What limits it is the cost of the urgent round robin, about 150 ps on paths where the base keeps 99.5 ps. Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was:
-
-- another form of the patch logic;
-- another placement order;
-- a wider bank-grant margin in the base.
-
-Closing it needs one of these:
-
-- a floorplan with more room at the arbiters;
-- a registered urgent decision, which changes the ECO's RTL and its wait bounds;
-- shorter logic behind the grants in the base.
+The urgent round robin costs the bank-grant paths about 115 ps: they keep 137.7 ps in the base and 22.1 ps after the stage (flow, run r21). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1
@@ -347,7 +337,7 @@ Building the ECOs
 
 1. The patches are applied to copies of the RTL, one stage's RTL for each ECO, and each stage's RTL is synthesized as the reference of its equivalence check.
 2. The patch module of each ECO is synthesized alone against its own constraints in ``eco/``.
-3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names. Where repair has left a grant with a second root built from the first (a NAND of the grant with another net, at bank 2 of the r07 base), only the first is masked, the second follows it, and the pointer's pins below the second take a copy of its gate on the pointer's own grant. Loads that serve only the scan chain, through hold buffers too, never move.
+3. The stage's script copies the module's cells into the routed database. Its inputs connect to the layout's registers, or to buffers of them near the patch, by register name. The second ECO finds the base arbiter's grant, request and hold nets by simulating the first stage's netlist on random register values (``eco/match_nets.py``), because synthesis left them without names. Where repair has left a grant with a second root built from the first (a NAND of the grant with another net, at bank 2 of the r07 base), only the first is masked, the second follows it, and the pointer's pins below the second take a copy of its gate on the pointer's own grant. Where repair has formed a gate below a grant from the grant's own terms, the gate is built again from the base's synthesized netlist on the grant's net before any mask is set. Loads that serve only the scan chain, through hold buffers too, never move.
 4. The new cells are placed near their fan-in and fan-out in the room of fill and decap cells that they replace, with every other cell locked around the detailed placement. New flops join the least loaded clock leaf within 20 um of the nearest leaf of their clock, and the scan chain in front of a flop on that leaf. In release 1.0 the nearest leaf alone took 17 new flops and went from 10 to 27 sinks, which cost its old flops 6.7 ps of hold margin (run r13).
 5. The touched nets lose their wires and are routed again from an incremental global route. A repair on extracted wires then sizes and buffers the new logic and the base nets that it loads, with everything else held, and the gaps are filled again.
 6. The last stage takes the flow's final report and GDS merge.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (runs r07 and r09 for the base revision, r11 for the ECO revision); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r20 for the base revision, r21 for the ECO revision); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,12 @@ Runs
      - +10.2 (sign-off +9.6)
      - 0 router violations
      - 83,936 cells (sign-off's synthesis); ECOs 1,428 instances added or moved (0.468%)
+   * - :doc:`r21_eco_signoff`
+     - 2cb63e0 to f46fae4, on the base of 2d1df0a
+     - second ECO with the remapped grant gates built again: both ECO stages, sign-off's equiv and rtl checks, the project's equivalence in two proofs, ECO sign-off with ``--record`` (SIGNOFF PASS, 29 checks)
+     - +21.4 (sign-off +26.8); ``bank_grant`` +22.1
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +10.2 (sign-off +9.6)
+     - 0 router violations
+     - 84,368 cells (sign-off's synthesis); ECOs 1,423 instances added or moved (0.466%)

@@ -6,49 +6,44 @@ It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 83,961 c
 
 ![Routed layout](doc/layout.png)
 
-The picture comes from `make picture` on the finished base layout of run r16 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
+The picture comes from `make picture` on the finished base layout of run r20 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
 
 ## Status
 
 **Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle. The known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15).
 
-The **base revision of 1.1 is signed off.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout, and every project check passed. It then passed the release bars with `--release` on 83e0386: SIGNOFF PASS, 29 checks (r20). The layout before that change, 0508934, passed the release bars from a clean checkout of 3d6ee2c (r18).
+The **base revision of 1.1 is signed off and released.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout, and every project check passed. It then passed the release bars with `--release` on 83e0386: SIGNOFF PASS, 29 checks (r20).
 
-The **ECO revision of 1.1 is not signed off.** Both ECOs are rebased and pass their bench on the RTL. On the present base both layout stages close in the flow: the second at +18.9 ps setup with 1,428 instances added or moved (0.468%, r20). Sign-off's comparison of that layout with the RTL passes. Its comparison with the ECO revision's synthesized netlist fails in registers and macro inputs of banks 0 and 2, where the base drops three of the grant nets' names in the floorplan's repair. A base that keeps all 24 names passes both comparisons, but its second stage missed setup by 254 ps (r20, listed in `signoff/pending`). On the earlier base the stage could not be built equal to its RTL at all (r19).
+The **ECO revision of 1.1 is signed off with `--record`** on the layout of eb9dc75: SIGNOFF PASS with 29 checks and every goal (r21). The second ECO now builds again the gates below three grants that the base's floorplan repair had formed from the grant's own terms, which a mask on the grant's net had missed (the cause of r20's equivalence failure). Its `--release` run and `make signoff VARIANT=eco` from a clean checkout are still to run.
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
-| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a, released) | ECO revision, 1.1 (r20, flow only) |
+| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a, released) | ECO revision, 1.1 (r21, layout of eb9dc75) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +18.9 ps in the flow; sign-off not passed (equivalence); 1.0: +28.3 ps |
-| Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +10.2 ps in the flow; 1.0: +5.3 ps |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +109.6 ps, `bank_grant` +137.7 ps | +107.9 ps and +18.9 ps; 1.0: +134.7 ps and +16.2 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 1,428 (0.468%); 1.0: 726 (0.257%) |
-| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's rtl check passes and its equiv check fails (r20); first stage proven by the project's check (r19); 1.0: each stage and the final netlist proven |
-| Cells after synthesis | about 85,000 | 83,961 at `PREFETCH_DEPTH` 6 with the grant nets kept (83,931 without, 223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 1.0: 80,369 |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +26.8 ps worst (sign-off); +21.4 ps in the flow; 1.0: +28.3 ps |
+| Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +9.6 ps worst at FF (sign-off); 1.0: +5.3 ps |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +109.6 ps, `bank_grant` +137.7 ps | +107.9 ps and +22.1 ps; 1.0: +134.7 ps and +16.2 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 1,423 (0.466%), no macro, register or clock-tree cell moved; 1.0: 726 (0.257%) |
+| Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's equiv and rtl checks, 6 of 6 each; the project's check proves the first stage against its RTL and the last through the revision's synthesized netlist (exit 0 each) |
+| Cells after synthesis | about 85,000 | 83,961 at `PREFETCH_DEPTH` 6 with the grant nets kept (83,931 without, 223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 84,368 (sign-off's synthesis); 1.0: 80,369 |
 | SRAM macros | 25 | 25 | 25 |
 | Starting utilization | 56%, outline fixed at RTL freeze | 55.92% (floorplan check, within 0.5 points) | the base's outline |
 | Outline | 1.25 times as tall as wide; die 71,500 to 73,500 um2 | 1.252; 71,759 um2 | the base's outline |
-| SLVT share | at most 28% | 4.3% in the flow's final report | |
-| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.94% on VSS (estimate: SRAM power as the limits give it) | |
-| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 (metal traced to the pins of cells and SRAMs) | |
-| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; no word late in the 36 segments of the six-engine case, known-miss list empty | 1.000 on the workload and no word late on the ECO RTL (bench), known-miss list empty |
-| Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 (bench) |
-| Tile request to first word | at most 9 cycles | 9 | 9 (bench) |
-| Same-bank rate | reported, no goal | 0.798 | 0.945 (bench) |
-| Bench coverage | 90% of lines and branches | 99.43% of lines, 99.31% of branches | 99.43% and 99.31% (bench) |
-| Mutants | the limits' scores | 28 of 30 and 20 of 20; survivors 16 and 17 proven invisible at the ports | 28 of 30 and 20 of 20 on the ECO RTL, the same two proven survivors |
+| SLVT share | at most 28% | 4.3% in the flow's final report | 4.4% in the flow's final report |
+| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.94% on VSS (estimate: SRAM power as the limits give it) | 1.92% and 1.94% |
+| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 (metal traced to the pins of cells and SRAMs) | DRC 3 of 3, LVS 7 of 7 |
+| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; no word late in the 36 segments of the six-engine case, known-miss list empty | 1.000 on the workload and no word late, known-miss list empty |
+| Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 |
+| Tile request to first word | at most 9 cycles | 9 | 9 |
+| Same-bank rate | reported, no goal | 0.798 | 0.945 |
+| Bench coverage | 90% of lines and branches | 99.43% of lines, 99.31% of branches | 99.44% and 99.32% |
+| Mutants | the limits' scores | 28 of 30 and 20 of 20; survivors 16 and 17 proven invisible at the ports | 28 of 30 and 20 of 20, the same two proven survivors |
 
 ## Open items
 
-- **ECO revision of release 1.1.** The second ECO's layout stage closes in the flow on the present base (r20), but the revision is not signed off (`signoff/pending`).
-  - Sign-off's equiv check finds its layout different from the synthesized netlist in 216 registers and 32 macro inputs of banks 0 and 2. Its rtl check finds the layout equal to the RTL.
-  - The base drops the names of three grant nets in banks 0 and 2 during the floorplan's repair, before the mark that keeps them.
-  - With the mark set before that repair (branch `grant-names`, ff99dd2), all 24 names stay, and both equivalence checks pass on the ECO layout. On that base, however, the second stage missed setup by 254.0 ps, for reasons not yet traced (r20).
-  - Next: one base that gives both a closing stage and both checks, then `--record` and `--release` for both revisions.
-  - On the earlier base, two grants had no net at all. The stage had masked nets that equal the grants only on uniform random words, and missed setup by 35.7 ps at sign-off (r19).
-- **Release sign-offs of the ECO revision.** The present base has both its `--record` and `--release` runs (r20). The ECO revision has neither, nor `make signoff VARIANT=eco` from a clean checkout.
-- **Three grant nets unmarked.** See the ECO item: they kept a net of their own in this layout, but a later change of the floorplan's repair could fold them.
+- **Release runs of the ECO revision.** Its `--release` run and `make signoff VARIANT=eco` from a clean checkout are still to run (r21).
+- **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair, which remapped the gates below three grants in the released layout. The second ECO builds those gates again from the base's synthesized netlist and checks each by simulation (r21); a gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
+- **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`, r21). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
 - **Protocol model.** The fetch model is run in `make model` at depth 2 only. Depth 3 and the bank priority were run by hand with two versions, past five minutes for depth 3 (doc/protocol_model.rst).
@@ -71,7 +66,7 @@ Other targets:
 | `make cts grt route final` | the later stages, each redone only when the content of its inputs changes |
 | `make signoff` | builds to GDS, runs the whole sign-off (about 32 GB with eight jobs; run one at a time) and then the project's own checks |
 | `make eco` | the ECO revision on the routed base: both ECO stages with their change counts and timing reports, the final report and GDS in `build/eco` |
-| `make signoff VARIANT=eco` | builds the base and the ECO revision, runs the whole sign-off of the ECO revision (`signoff/srr-eco.toml`) and its project checks, the equivalence of each ECO stage among them |
+| `make signoff VARIANT=eco` | builds the base and the ECO revision, runs the whole sign-off of the ECO revision (`signoff/srr-eco.toml`) and its project checks, the equivalence of each ECO stage among them (the last through the revision's synthesized netlist) |
 | `make bench VARIANT=eco`, `make mutants VARIANT=eco` | the ECO revision's bench with its cases, and its mutants |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each mode, in `build/base/views` and `build/eco/views` |
 | `make clock-report` | insertion delay and skew at the port registers, for each corner |
