@@ -205,3 +205,12 @@ Runs
      - +10.2 (sign-off +9.6)
      - 0 router violations
      - 84,368 cells (sign-off's synthesis); ECOs 1,423 instances added or moved (0.466%)
+   * - :doc:`r22_release_1_1`
+     - clean clones of f46fae4 (ECO revision) and 09dce39 (base revision, CI)
+     - release 1.1: ``make signoff VARIANT=eco`` and ``make signoff`` with ``--release`` (SIGNOFF PASS, 30 and 29 checks), project checks, hand-off views, CI
+     - ECO +21.4 (sign-off +26.8); base +35.5 (sign-off +28.7)
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - ECO and base +10.2 (sign-off +9.6)
+     - 0 router violations
+     - 84,368 and 83,936 cells (sign-off's synthesis)

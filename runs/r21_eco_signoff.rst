@@ -1,7 +1,7 @@
 The second ECO built on every form of the grant, and the ECO revision signed off
 ===============================================================================
 
-Run r20 left the ECO revision with a closing second stage on the released base (2d1df0a), but sign-off's equiv check found that layout different from the ECO revision's synthesized netlist in 216 registers and 32 macro inputs of banks 0 and 2. Run r20 read this as a matter of the three grant nets whose names the floorplan's repair drops. This run traced it further: the names were not the cause. The layout really differed from the synthesized netlist, on register values that the bench does not reach.
+Run r20 left the ECO revision with a closing second stage on the released base (2d1df0a), but sign-off's equiv check found that layout different from the ECO revision's synthesized netlist in 216 registers and 32 macro inputs of banks 0 and 2. Run r20 read this as a matter of the three grant nets whose names the floorplan's repair drops. This run traced it further: the names were not the cause. The layout really differed from the synthesized netlist, on register values that the bench did not show.
 
 All builds here are at eight threads, on the base of 2d1df0a, rebuilt from an empty ``build/`` with the same figures as r20 (route +35.53 ps setup, +10.22 ps hold, ``bank_grant`` +137.70 ps).
 
@@ -19,7 +19,7 @@ So the difference lay below the grants, in logic that does not read the masked g
 - engine 2 at bank 2;
 - engine 5 at bank 2.
 
-After the remapping, the layout formed the AND3's output from the terms of the grant's own gate, such as a NOR2 of two of its four inputs, and no longer from the grant's net. The same repair merged or removed the grant's inverters, which is why these three nets lost their names. The stage masks the grant's net and moves that net's loads. The remapped gates were not among those loads, so they went on granting from the base round robin alone. Sign-off's rtl check had passed on that layout because its proof was incomplete there and its random runs did not show the difference.
+After the remapping, the layout formed the AND3's output from the terms of the grant's own gate, such as a NOR2 of two of its four inputs, and no longer from the grant's net. The same repair merged or removed the grant's inverters, which is why these three nets lost their names. The stage masks the grant's net and moves that net's loads. The remapped gates were not among those loads, so they went on granting from the base round robin alone. Why sign-off's rtl check had passed on that layout was not traced.
 
 The 21 other grants kept their gates below the net, and with them their names. The base of branch ``grant-names`` marked the nets before the floorplan's repair and so kept the repair away from all 24 grants, which is why sign-off's two checks passed there (r20).
 

@@ -10,15 +10,15 @@ The picture comes from `make picture` on the finished base layout of run r20 (ma
 
 ## Status
 
-**Release 1.1 is in progress and not released.** Its RTL gives each replay engine two fetch lanes and holds a stream's first mask word until four blocks are buffered, so that six engines that start tokens of many blocks together keep one word per cycle. The known-miss lists of both revisions are now empty (run r14). The RTL is frozen from 223e930, and the outline is sized at 56% for its netlist: die 239.868 x 299.160 um (71,759 um2), 55.9% starting utilization (r15).
+**Release 1.1 is commit f46fae4** (with documents up to the commit that records run r22). Both revisions pass `signoff run --release` in the new outline, each built from a clean checkout and signed off with one command, `make signoff` and `make signoff VARIANT=eco`, and every project check passed (r22). What changed since 1.0, and why:
 
-The **base revision of 1.1 is signed off and released.** Since 2d1df0a it keeps the bank arbiters' 24 grant nets through synthesis and layout, for the second ECO. Its layout ended in SIGNOFF PASS with 28 checks and every goal, the die area included, with `--record` from a clean checkout, and every project check passed. It then passed the release bars with `--release` on 83e0386: SIGNOFF PASS, 29 checks (r20).
-
-The **ECO revision of 1.1 is signed off with `--record`** on the layout of eb9dc75: SIGNOFF PASS with 29 checks and every goal (r21). The second ECO now builds again the gates below three grants that the base's floorplan repair had formed from the grant's own terms, which a mask on the grant's net had missed (the cause of r20's equivalence failure). Its `--release` run and `make signoff VARIANT=eco` from a clean checkout are still to run.
+- **Replay fetch.** Each engine now has two fetch lanes, and a stream's first mask word waits until four blocks are buffered. Release 1.0 sent five words late in the base and eleven in the ECO revision when six engines started tokens of many blocks together, because one fetch per engine held back its next fetch to a free bank. Both known-miss lists are now empty (r14). `PREFETCH_DEPTH` is 6, the depth nearest the size estimate. The RTL is frozen at 223e930.
+- **Outline.** The outline is sized at 56% for the frozen netlist: die 239.868 x 299.160 um (71,759 um2), 55.92% starting utilization (r15). Release 1.0's outline started at 60% for its later RTL.
+- **ECO readiness.** The base keeps the bank arbiters' 24 grant nets and a 120 ps margin on the bank-grant paths (r16, r20). The second ECO builds again the gates that the floorplan's repair had formed from three grants' own terms, which a mask on the grant's net would miss (r21). New flops spread over the nearby clock leaves by load: the ECO revision's hold at FF is +9.6 ps, against +5.3 ps in 1.0.
 
 **Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
 
-| Target | Limit | Base revision, 1.1 (r20, layout of 2d1df0a, released) | ECO revision, 1.1 (r21, layout of eb9dc75) |
+| Target | Limit | Base revision, 1.1 (layout of 2d1df0a; r20, r22) | ECO revision, 1.1 (layout of eb9dc75; r21, r22) |
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +26.8 ps worst (sign-off); +21.4 ps in the flow; 1.0: +28.3 ps |
 | Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +9.6 ps worst at FF (sign-off); 1.0: +5.3 ps |
@@ -41,7 +41,6 @@ The **ECO revision of 1.1 is signed off with `--record`** on the layout of eb9dc
 
 ## Open items
 
-- **Release runs of the ECO revision.** Its `--release` run and `make signoff VARIANT=eco` from a clean checkout are still to run (r21).
 - **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair, which remapped the gates below three grants in the released layout. The second ECO builds those gates again from the base's synthesized netlist and checks each by simulation (r21); a gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`, r21). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
@@ -55,7 +54,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of f9245dc, with the six-engine case of release 1.1, passed in 18 minutes, and one of 31d252a, with the base that keeps the bank grant nets, passed in 17 minutes (exit 0); the commits after it change documents and the pending row only. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
+It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of f9245dc, with the six-engine case of release 1.1, passed in 18 minutes, and one of 09dce39, release 1.1, passed in 21 minutes with nothing in its environment but `PATH` and `FLOW_HOME`, on an otherwise idle machine (exit 0, run r22); the commits after it change documents only. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
 
 Other targets:
 
