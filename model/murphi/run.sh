@@ -81,6 +81,36 @@ for model in $models; do
   done
 done
 
+# Runs of the fetch model beyond its default size: prefetch depth 3, and the ECO revision's bank
+# priority. They take two versions, so that each ends within minutes. With two versions both lanes
+# of an engine cannot return in one cycle, so rumur counts that cover as an error: it must be the
+# only error of the run, with no error trace.
+extra_runs=${MODEL_EXTRA_RUNS-"fetch_depth_3:VERSIONS=2,PREFETCH_DEPTH=3 fetch_urgent:VERSIONS=2,URGENT_PRIORITY=1"}
+unreachable='cover "both lanes of an engine return in one cycle" not hit'
+case " $models " in *" fetch "*) ;; *) extra_runs="" ;; esac
+for run in $extra_runs; do
+  name=${run%%:*}
+  echo "== $name: ${run#*:}"
+  cp "$here/fetch.m" "$out/$name.m"
+  for setting in $(echo "${run#*:}" | tr , ' '); do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    sed "s/^\(  $constant\): [0-9]*;/\1: $value;/" "$out/$name.m" > "$out/$name.m.new"
+    if cmp -s "$out/$name.m" "$out/$name.m.new" && ! grep -q "^  $constant: $value;" "$out/$name.m"; then
+      echo "FAIL: $constant is not a constant of fetch"
+      failures=$((failures + 1))
+    fi
+    mv "$out/$name.m.new" "$out/$name.m"
+  done
+  build "$out/$name.m" "$name" || { failures=$((failures + 1)); continue; }
+  check "$name"
+  if grep -q 'error trace' "$out/$name.log" || ! grep -q '1 error(s) found' "$out/$name.log" \
+      || ! grep -qF "$unreachable" "$out/$name.log" || [ "$(grep -c 'not hit' "$out/$name.log")" -ne 1 ]; then
+    echo "FAIL: $name has an error besides the unreachable cover"
+    failures=$((failures + 1))
+  fi
+done
+
 if [ "$failures" -ne 0 ]; then
   echo "model: $failures failure(s)"
   exit 1
