@@ -395,8 +395,8 @@ The model leaves out these parts:
 
 - The dictionary's reads, which never overlap replay.
 - The walk itself, the tokens' words and the core-link register. The walk can stage any version in any cycle.
-- The bank priority of the ECO revision and depth 3 in ``make model``. Both were run by hand with two versions (``URGENT_PRIORITY`` set, and ``PREFETCH_DEPTH`` 3) and failed no invariant, but the run at depth 3 took 416 s with two threads, past the five minutes that ``make model`` allows, and with three versions neither finished in 15 minutes. With two versions the cover of both lanes of an engine returning in one cycle cannot be reached, so rumur counts one error in each of these runs, which is that cover alone.
-- The lane-port condition of the load in ``make model``. At depth 2 a lane's port is always free when a slot is, because the lane's only slot is the one being reserved, so only the run at depth 3 needs the condition.
+- Depth 3 and the bank priority of the ECO revision with three versions. ``make model`` runs both with two versions only (``fetch_depth_3`` with ``PREFETCH_DEPTH`` 3, ``fetch_urgent`` with ``URGENT_PRIORITY`` set), since with three versions neither finished in 15 minutes. With two versions both lanes of an engine cannot return in one cycle, so rumur counts that cover as the one error of each run. ``model/murphi/run.sh`` fails either run on any other error, on an error trace or on another cover not hit. It was seen to fail with the reset's clearing of the filled bits taken out of the bank-priority run ("slot reserved while it holds a block").
+- Any run that shows the lane-port condition of the load needed. At depth 2 a lane's port is always free when a slot is, because the lane's only slot is the one being reserved. At depth 3 with two versions, the model without the condition also ran to its end with no error (1,605,297 states in 216 s, by hand), so no run of the model covers that condition, and it rests on the plan's reasoning and the bench.
 - Returns out of order between the lanes. With two engines a fetch waits at most one cycle, which is never longer than the fetch loaded one cycle after it, so the lanes always return in slot order. Three engines are needed to reach it.
 - A liveness property. The wait bound already covers progress, and a first version of the model with a liveness property and a counter of the head block's wait ran for more than 27 minutes without finishing.
 
@@ -412,40 +412,42 @@ Results
      - Result
    * - Full model, depth 2
      - 742,254
-     - 160 s
+     - 165 s
      - no error
    * - Load without a free slot
-     - 657
+     - 305
      - 0 s
      - slot reserved while it holds a block
    * - Load beside a port waiting on the same bank
-     - 10,362
+     - 10,374
      - 1 s
      - two fetches of one engine wait on one bank
    * - Arbiter pointer fixed
-     - 13,650
-     - 1 s
+     - 29,329
+     - 2 s
      - fetch waits longer than ``PORT_WAIT`` cycles
    * - Reset keeping the filled bits
-     - 216,197
-     - 10 s
+     - 331,446
+     - 24 s
      - slot reserved while it holds a block
    * - Return after one edge
-     - 897
+     - 913
      - 0 s
      - lane selects a bank register that holds no read
    * - Wait bound of zero cycles
-     - 1,977
+     - 2,204
      - 0 s
      - fetch waits longer than ``PORT_WAIT`` cycles
-   * - Depth 3, two versions, by hand
+   * - Depth 3, two versions (``fetch_depth_3``)
      - 1,605,297
-     - 416 s
+     - 196 s
      - no invariant failed; the two-lane return cover not reached
-   * - Bank priority, two versions, by hand
+   * - Bank priority, two versions (``fetch_urgent``)
      - 509,007
-     - 136 s
+     - 59 s
      - no invariant failed; the two-lane return cover not reached
+
+All rows come from one ``make model`` at four threads, on 0f3e92c with the two-version runs added to ``model/murphi/run.sh``, which took 15 minutes for the three models. The sizes of the counterexamples can change from run to run with the order of the threads.
 
 The model found no error against the plan.
 

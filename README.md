@@ -45,7 +45,7 @@ The picture comes from `make picture` on the finished base layout of run r20 (ma
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`, r21). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
-- **Protocol model.** The fetch model is run in `make model` at depth 2 only. Depth 3 and the bank priority were run by hand with two versions, past five minutes for depth 3 (doc/protocol_model.rst).
+- **Protocol model.** `make model` runs the fetch model at depth 2 with three versions, and at depth 3 and with the bank priority with two versions only; with three versions those two did not finish in 15 minutes. No run of the model shows the lane-port condition of the load needed (doc/protocol_model.rst).
 - **Mutants 16 and 17** survive in both revisions and are proven unable to reach the ports (`make mutant-proof`, `make mutant-proof-link`).
 
 ## Using the repository
@@ -72,7 +72,7 @@ Other targets:
 | `make function` | testbench, coverage and mutants |
 | `make mutant-proof` | the proof that mutant 16 is equivalent at the ports, with a visible mutant as a control (about a minute) |
 | `make mutant-proof-link` | the proof that mutant 17 cannot reach the ports, with visible changes as controls (about 6 minutes with four jobs) |
-| `make model` | the Murphi protocol models, outside CI (needs the `rumur` package) |
+| `make model` | the Murphi protocol models, outside CI (needs the `rumur` package; about 15 minutes at four threads) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make picture` | the layout picture (needs ImageMagick's `convert`) |
 
