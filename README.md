@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished base layout of run r20 (ma
 
 ## Status
 
-**Release 1.1 is commit f46fae4**; the commits after it up to 9e873c4 change documents and the runs of `make model` only. Both revisions pass `signoff run --release` in the new outline, each built from a clean checkout and signed off with one command, `make signoff` and `make signoff VARIANT=eco`, and every project check passed (r22). What changed since 1.0, and why:
+**Release 1.1 is commit f46fae4**; the commits after it change documents and the runs of `make model` only. Both revisions pass `signoff run --release` in the new outline, each built from a clean checkout and signed off with one command, `make signoff` and `make signoff VARIANT=eco`, and every project check passed (r22). What changed since 1.0, and why:
 
 - **Replay fetch.** Each engine now has two fetch lanes, and a stream's first mask word waits until four blocks are buffered. Release 1.0 sent five words late in the base and eleven in the ECO revision when six engines started tokens of many blocks together, because one fetch per engine held back its next fetch to a free bank. Both known-miss lists are now empty (r14). `PREFETCH_DEPTH` is 6, the depth nearest the size estimate. The RTL is frozen at 223e930.
 - **Outline.** The outline is sized at 56% for the frozen netlist: die 239.868 x 299.160 um (71,759 um2), 55.92% starting utilization (r15). Release 1.0's outline started at 60% for its later RTL.
