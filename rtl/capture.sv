@@ -232,9 +232,13 @@ module capture
     port_last <= s_axis_tlast;
   end
 
-  // A word left in the port register while ready is low stays there
+  // A word left in the port register while ready is low stays there until a core reset
   always_ff @(posedge clk) begin
-    port_valid <= ready_q ? s_axis_tvalid : (port_valid & skid_valid & !word_take);
+    if (!core_rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= ready_q ? s_axis_tvalid : (port_valid & skid_valid & !word_take);
+    end
   end
 
   // Move an untaken port word into the skid

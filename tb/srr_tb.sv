@@ -1322,7 +1322,7 @@ module srr_tb;
 
   // Play a case and reset the core in mid-traffic at a trigger; the
   // case's own play is abandoned with the reset.
-  task automatic reset_during(string path, int trigger, int length);
+  task automatic reset_during(string path, int trigger, int length, int delay = 0);
     bit done;
     bit reached;
 
@@ -1348,6 +1348,9 @@ module srr_tb;
       return;
     end
 
+    repeat (delay) begin
+      @(posedge clk);
+    end
     core_reset(length);
     while (!done && !failed) begin
       @(posedge clk);
@@ -1781,6 +1784,14 @@ module srr_tb;
     core_reset(8);
     reset_during(path, TRIGGER_STATUS, 1);
     play_case(path);
+
+    // Words held in the input port while compaction stalls the stream must not outlive a reset
+    for (int delay = 0; delay < 64; delay++) begin
+      $display("one-cycle core reset %0d edges after the first draw", delay);
+      core_reset(8);
+      reset_during(path, TRIGGER_BINNING, 1, delay);
+      play_case(path);
+    end
 
     $display("%0d pass-through beats passed during core resets", beats_in_core_reset);
     if (beats_in_core_reset == 0) begin
