@@ -265,15 +265,25 @@ scan-sim: $(SCAN_SIM_DIR)/cells.v
 	grep -E "scan:|SCAN|rror" $(SCAN_SIM_DIR)/sim.log | tail -40; exit $$status
 
 
-# Four-state simulation of the RTL, memories starting unknown, that fails on any unknown control
-# output after reset
+# Four-state simulation of the RTL, memories starting unknown, that plays a case with a core reset
+# in mid-binning and fails on any unknown control output after reset or on a run without traffic.
+# The kit's fakeram7_256x32.sv is an empty box and its .v models OR a write into the old word, which
+# keeps an unknown word unknown, so the run takes copies of the .v models that write the word.
 XCHECK_DIR = $(BUILD_DIR)/xcheck
 XCHECK_SEED ?= 1
+XCHECK_CASE ?= tests/cases/hand_basic.txt
+XCHECK_MACROS = $(addprefix $(XCHECK_DIR)/,fakeram7_256x32.v fakeram_256x128.v)
+
+$(XCHECK_MACROS): $(XCHECK_DIR)/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
+	mkdir -p $(XCHECK_DIR)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@.new
+	grep -q '<= wd_in;' $@.new
+	mv $@.new $@
 
 .PHONY: xcheck
-xcheck:
-	mkdir -p $(XCHECK_DIR)
-	status=0; $(POPPY) sim --timescale 1ns/1ps --seed $(XCHECK_SEED) --threads 2 $(RTL_FILES) $(SRAM_MODELS) \
-	  tests/models/asap7_clock_gates.sv tests/xcheck/xcheck_tb.sv --top xcheck_tb +seed=$(XCHECK_SEED) \
+xcheck: $(RTL_FILES) $(XCHECK_MACROS)
+	status=0; $(POPPY) sim --timescale 1ns/1ps --seed $(XCHECK_SEED) --threads 2 $(RTL_FILES) \
+	  rtl/models/fakeram7_64x256.sv $(XCHECK_MACROS) tests/models/asap7_clock_gates.sv \
+	  tb/srr_tb_pkg.sv tests/xcheck/xcheck_tb.sv --top xcheck_tb +seed=$(XCHECK_SEED) +case=$(XCHECK_CASE) \
 	  > $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E "xcheck:|XCHECK|rror" $(XCHECK_DIR)/sim.log | tail -40; exit $$status
