@@ -39,7 +39,7 @@ First review
      - A core reset in mid-binning leaves half-written chains, and a request after the index sweep walks stale links. From unknown memories the core-link ``tvalid`` can go unknown.
      - medium
      - Replay stays closed after a core reset until the next pass completes. A core reset abandons the pass, its replay and the configuration table, and the reset sweep clears the index and the state store.
-     - Bench ``reset_core`` (a tile request in the first cycle after the sweep is held); four-state simulation after reset.
+     - Bench ``reset_core`` (a tile request in the first cycle after the sweep is held); four-state run (Testbench, Four-state run): a core reset while the bin writer is busy, then a new configuration, pass and replay on all six core links, with no control output unknown.
    * - DR6
      - Ascending allocation with bank = v[1:0] puts draws that change blocks 4, 8 and 12 into one bank, so six engines get 0.39 words per cycle whatever the prefetch depth.
      - high
