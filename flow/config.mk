@@ -55,7 +55,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Report the ECO path groups after each stage that times the design
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/eco_groups.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/eco_groups.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/eco_groups.tcl
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl

@@ -8,3 +8,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Time the bank-grant paths with the second ECO's margin through the repair and the power recovery
+# at global route too, which the estimates of the global routes first make the longest. The stage's
+# last hook gives the full cycle back before the constraints are written.
+source [file join [file dirname [info script]] eco_margin.tcl]
+eco_grant_tighten
