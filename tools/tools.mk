@@ -115,7 +115,8 @@ $(STAMP_DIR)/cts: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(
 $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc &: $(STAMP_DIR)/cts
 	$(call run_stage,cts,do-cts)
 
-$(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYOUT_SETTINGS) flow/global_route.tcl FORCE
+$(STAMP_DIR)/grt: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYOUT_SETTINGS) flow/global_route.tcl \
+    flow/post_global_route.tcl flow/eco_margin.tcl flow/eco_groups.tcl FORCE
 	$(write_stamp)
 
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
