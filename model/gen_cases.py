@@ -382,7 +382,7 @@ def case_lone_ends(seed):
 
 def case_engines(seed):
     case = Case("engines", seed, "six engines at once on distinct bins, on one bin and on bins whose chains share link-pool macros, "
-                                 "then on 32-block tokens in all four banks")
+                                 "then on 32-block tokens in all four banks and on tiles of three small tokens")
     case.config(0, 16, 15, 0)
 
     # Draws over whole rows 0 to 2, so that every draw covers a multiple of 8 bins and bin b takes
@@ -563,6 +563,46 @@ def case_engines(seed):
         # and 4 share every read of row 0. The other three engines keep off the bank.
         segment(f"engines 3 and 4 on one token and engine 0 on another, both with blocks 3 to 28 in bank {bank}",
                 [(3, 0x00), (4, 0x01), (0, 0x12), (1, 0x23), (2, 0x34), (5, 0x45)])
+
+    # Three passes of small tokens. Engine e owns bin (2e, y). Its row 0 holds one draw of 32 fresh
+    # blocks, and rows 1 to 5 hold three draws each, of 3 to 8 random blocks, so that every tile
+    # after the first carries three short tokens in ascending versions. Keep the seed of the block
+    # picks, since its sets make both revisions send block words late (the known misses), which not
+    # every seed does.
+    case.config(2, 16, 16, 0, restart=True)
+    for number in range(3):
+        rng = random.Random(f"{seed}/engines/{len(segments) + 1}/blocks")
+        case.comment(f"pass of one bin per engine in rows 0 to 5, three draws of 3 to 8 random blocks a tile from row 1, set {number + 1}")
+        case.buckets = {0}
+        builder = case.new_pass(2)
+        for engine in range(ENGINES):
+            for block in range(BLOCKS):
+                builder.write(block, case.fresh())
+            builder.draw((2 * engine, 0, 2 * engine, 0))
+        for row in range(1, 6):
+            for engine in range(ENGINES):
+                for _ in range(3):
+                    for block in sorted(rng.sample(range(BLOCKS), rng.randint(3, 8))):
+                        builder.write(block, case.fresh())
+                    builder.draw((2 * engine, row, 2 * engine, row))
+        active, _ = case.run(builder)
+
+        # Check that every lookup allocates, in ascending order from 0
+        allocated = []
+        previous = (None,) * BLOCKS
+        for references in active.references:
+            allocated += [version for version, old in zip(references, previous) if version != old]
+            previous = references
+        expect(active.hits == 0 and allocated == list(range(active.versions)),
+               f"engines: small-token set {number + 1} versions not allocated in ascending order")
+
+        # Request rows 0 to 5 back to back, so that a request waits through the fifth tile
+        label = f"small tokens from all six engines, three draws of 3 to 8 random blocks a tile, set {number + 1}, 6 tiles each"
+        requests = [(engine, 16 * row + 2 * engine) for row in range(6) for engine in range(ENGINES)]
+        replies = segment(label, requests)
+        for engine in range(ENGINES):
+            tokens, tiles = parse_tokens(replies[engine])
+            expect(tiles == 6 and len(tokens) == 16, f"engines: {label}: core{engine} sends {tiles} tiles of {len(tokens)} tokens")
     return case
 
 
