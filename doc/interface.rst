@@ -12,7 +12,7 @@ Every stream carries 128-bit words. A transfer happens on a rising edge of the s
 
 Every record starts on a fresh word, and so does every field of a record. The record kind is the first field. A field occupies the low bits of its word, and the bits above it are reserved: the block ignores them on input and drives them to zero on output.
 
-All times are in cycles of ``clk`` unless a port belongs to the fabric clock. "Edge n" means the n-th rising edge of the clock after the reference edge.
+All times are in cycles of ``clk`` unless a port belongs to the fabric clock. "Edge n" means the n-th rising edge of the clock after the reference edge. A registered output that rises or falls at edge n, or is high or low from edge n, takes its new value just after edge n, so a transfer at edge n still sees the old value.
 
 Ports
 -----
@@ -153,7 +153,7 @@ Configuration packet
      - flags: bit 0 is ``restart_versions``
      - [0]
 
-The block holds four configurations, one for each id. A configuration packet writes the entry of its id and marks it valid. A grid width or height above 16 is taken as 16. A width or height of 0 gives an empty grid, in which every bin is out of the grid. ``tlast`` must be on word 4. A packet whose ``tlast`` comes earlier is dropped and leaves the table unchanged, and words after word 4 up to ``tlast`` are ignored.
+The block holds four configurations, one for each id. A configuration packet writes the entry of its id and marks it valid. A grid width or height above 16 is taken as 16. A width or height of 0 gives an empty grid, in which every bin is out of the grid. ``tlast`` must be on word 4. A packet whose ``tlast`` comes earlier is dropped and leaves the table unchanged. A packet whose ``tlast`` comes after word 4 writes the entry, and its words after word 4 are ignored.
 
 A configuration packet may arrive while tiles of the last pass are being replayed. It changes only the table, because each pass works on a copy of its grid taken when its header is taken (see `Pass header`_).
 
@@ -213,7 +213,7 @@ A pass is one packet. It starts with a pass header and continues with state writ
      - tile rectangle, inclusive: ``x_min``, ``y_min``, ``x_max``, ``y_max``
      - [3:0], [11:8], [19:16], [27:24]
 
-Bins are numbered ``bin = 16 y + x`` on a 16 x 16 grid. A draw covers every bin with ``x_min <= x <= x_max``, ``y_min <= y <= y_max``, ``x`` below the pass's grid width and ``y`` below its grid height. A rectangle with ``x_min > x_max`` or ``y_min > y_max``, or one that lies wholly outside the grid, covers no bin. Such a draw is still a draw: it is numbered and looked up, and it appears in no chain.
+Bins are numbered ``bin = 16 y + x`` on a 16 x 16 grid. A draw covers every bin with ``x_min <= x <= x_max``, ``y_min <= y <= y_max``, ``x`` below the pass's grid width and ``y`` below its grid height. A rectangle with ``x_min > x_max`` or ``y_min > y_max``, or one that lies wholly outside the grid, covers no bin. In a pass with a configuration, such a draw is still a draw: it is numbered and looked up, and it appears in no chain.
 
 A kind other than state write or draw inside a pass, or a ``tlast`` that ends a record early, is a bad record. The record and every word after it up to ``tlast`` are dropped, and the pass completes with the bad-record flag.
 
@@ -223,14 +223,14 @@ Pass header
 Taking a pass header starts a pass. The block accepts word 0 of a header at once and then holds ``s_axis_tready`` low until all of these hold:
 
 1. The previous pass's completion response has been transferred on the status stream.
-2. Replay is closed: accepting word 0 closes it, so every ``tile_req_ready`` is low from the second edge after word 0 is transferred, and has then been low for at least one cycle.
+2. Replay is closed: accepting word 0 closes it, so every ``tile_req_ready`` is low from the second edge after word 0 is transferred, and has then been low for at least one cycle. A request transferred at word 0's edge or at either of the two edges after it is served in full from the previous pass, like every request accepted before it.
 3. Every engine is idle: no tile is being walked or sent and no request is held in a port register.
 
-A tile request that was accepted before replay closed is served in full first. You must present the next pass header only after every core has received every tile it needs from the previous pass, because the block cannot tell which tiles are still wanted.
+You must present the next pass header only after every core has received every tile it needs from the previous pass, because the block cannot tell which tiles are still wanted.
 
 Words 1 and 2 are then accepted. A header whose ``tlast`` comes on word 0 or word 1 is taken as a pass without a configuration: it is taken when the conditions hold, runs the sweep, marks all blocks dirty and completes with the bad-record and no-configuration flags. Its pass id is word 1, or 0 when word 1 was not sent. When word 2 has been transferred the block:
 
-- copies the configuration named by word 2 (grid width, grid height, ``base_version``, ``restart_versions``) into pass registers used by this pass's binning and replay. If the entry is not valid, the pass has no configuration: its grid is 0 x 0, every draw of the pass is dropped before lookup, its state writes are still applied, and it completes with the no-configuration flag.
+- copies the configuration named by word 2 (grid width, grid height, ``base_version``, ``restart_versions``) into pass registers used by this pass's binning and replay. If the entry is not valid, the pass has no configuration. Its grid is 0 x 0, and every draw of the pass is dropped before lookup, is not numbered and meets no limit, so the pass never overflows. Its state writes are still applied, and it completes with the no-configuration flag.
 - clears the heads table in a sweep of 256 cycles. ``s_axis_tready`` stays low during the sweep.
 - invalidates every engine's sent vector.
 - marks all 32 state blocks dirty, so the first draw of the pass looks up every block. A block that was clean has its current and pending slots exchanged as it is marked, so that its pending slot holds its latest data.
@@ -249,7 +249,7 @@ A draw takes the current state. At a draw, every dirty block is compacted in asc
 
 The stream stalls during compaction, so a state write that follows a draw is applied after that draw's compaction and the draw uses the state from before the write. When the last lookup of the draw has resolved, the draw gets the next draw number of the pass (0 to 255), its reference vector is stored under that number, and one link is appended to the chain of every bin that it covers, in ascending bin order. The next draw's compaction starts only after the previous draw has been handed to binning, so binning of one draw overlaps the state writes and the compaction of the next.
 
-A draw is handed to binning when two things hold: its lookups have resolved, which is some cycles after its last dirty block is compacted because the dictionary's lookup pipeline and its queued writes must drain, and the bin writer has taken the last bin of the draw before it. The compaction of a draw starts only after the draw before it has been handed to binning. So the stream is held at a draw beyond its own dirty blocks only while the draw before it has not been handed over, either because its lookups are still in the dictionary or because the bin writer is still binning the draw before that one. When draws are far enough apart for their lookups to resolve (as in a stream whose draws are separated by a state write or more), only binning can hold the stream.
+A draw is handed to binning when two things hold: its lookups have resolved, which is some cycles after its last dirty block is compacted because the dictionary's lookup pipeline and its queued writes must drain, and the bin writer has taken the last bin of the draw before it. The compaction of a draw starts only after the draw before it has been handed to binning. So the stream is held at a draw beyond its own dirty blocks only while the draw before it has not been handed over, either because its lookups are still in the dictionary or because the bin writer is still binning the draw before that one. With the bin writer free, a draw is handed over at most 36 cycles after the cycle in which its last dirty block is compacted. The worst case is 32 misses in one index macro (buckets with equal bits [1:0]), because their index writes wait until the draw's lookups stop reading that macro. Two draws with seven state writes or more between them are therefore always far enough apart for the first draw's lookups to resolve, and only binning can hold the stream at the second.
 
 Binning takes one cycle per covered bin. The bin writer takes the next draw in the cycle in which it takes the last bin of the draw before it, or in the cycle after the hand-over when that draw covers no bin. One further cycle can be added in a rare pattern, at most once in eight bins, when the chains of nine or more consecutive bins of a draw end in links that lie in one link-pool macro (links k with equal k mod 8). Full-grid draws never add a cycle. For example, when a full-grid draw (256 bins) is handed to binning at cycle h and is followed by two short draws, the first of them is handed over at cycle h + 256 at the earliest, and the compaction of the second starts only after that.
 
@@ -280,7 +280,7 @@ The draw that overflows is not stored and is not binned, and neither is any late
 Completion
 ~~~~~~~~~~
 
-After the pass's ``tlast``, the last draw's binning and the drain of the dictionary's pending writes, the block sends the status record and then the completion response on the status stream. Replay of the pass opens in the cycle after the completion response's last word is transferred.
+After the pass's ``tlast``, the last draw's binning and the drain of the dictionary's pending writes, the block sends the status record and then the completion response on the status stream. Replay of the pass then opens (see `Tile requests`_).
 
 Status stream
 -------------
@@ -307,13 +307,13 @@ Status stream
      - versions allocated in the pass (0 to 1,023)
      - [10:0]
    * - 5
-     - lookups that hit in the pass (at most 8,224: 257 draws of 32 blocks)
+     - lookups that hit in the pass (the hits of a draw dropped for versions included), at most 8,224 (257 draws of 32 blocks)
      - [15:0]
    * - 6
      - versions free: ``(base_version - next - 1) mod 1024``
      - [9:0]
    * - 7
-     - overflow causes: bit 0 draws, bit 1 links, bit 2 versions
+     - overflow causes (bit 0 draws, bit 1 links, bit 2 versions), set for the limits that the first overflowing draw meets, both when it meets two. Later draws add none.
      - [2:0]
 
 .. list-table:: Completion response (``tlast`` on word 2)
@@ -340,7 +340,7 @@ Replay
 Tile requests
 ~~~~~~~~~~~~~
 
-Engine e accepts a request when ``tile_req_valid[e]`` and ``tile_req_ready[e]`` are both high. ``tile_req_ready[e]`` is high while replay is open and the engine's request register is free. Each engine holds one request in its port register behind the tile that it is walking, so a core can keep one request waiting. Replay opens in the cycle after a completion response's last word is transferred, and closes when the next pass header's word 0 is transferred or at a core reset. After a core reset replay stays closed until a pass completes.
+Engine e accepts a request when ``tile_req_valid[e]`` and ``tile_req_ready[e]`` are both high. ``tile_req_ready[e]`` is high while replay is open and the engine's request register is free. Each engine holds one request in its port register behind the tile that it is walking, so a core can keep one request waiting. When the completion response's last word is transferred at edge c, the ``tile_req_ready`` of every idle engine rises at edge c + 1, so the first request can be transferred at edge c + 2. Replay closes when the next pass header's word 0 is transferred or at a core reset. After a core reset replay stays closed until a pass completes.
 
 Any engine may request any bin, any number of times, and two engines may request the same bin at once. Each engine serves its requests in the order it accepted them.
 
@@ -395,9 +395,9 @@ Throughput and latency
 
 Without contention, the first word of a tile's response is transferred at most 9 cycles after the request: if the request is transferred at edge 0 and the core holds ``tready`` high, the first word is transferred at edge 9 or earlier.
 
-A draw token with c changed blocks is ``2c + 3`` words. When every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine sends one word in every cycle from its first block word to its last, across tile boundaries, provided that the versions its draws fetch spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. Versions allocated in ascending order, as one lookup per block gives them, satisfy this. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
+A draw token with c changed blocks is ``2c + 3`` words. At a ``PREFETCH_DEPTH`` of 6 or 7, when every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine sends one word in every cycle from its first block word to its last, across tile boundaries, provided that the changed blocks of each token were written by one draw, whose versions, allocated in ascending order as one lookup per block gives them, spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. A token that carries the changed blocks of several draws can hold consecutive blocks of one bank, which are read one at a time, and while six engines replay at once an engine can then send block words 1 to 3 cycles late. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
 
-Each engine can have two block fetches waiting at once, in two different banks, and each bank's round-robin arbiter grants one version per cycle. A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out: at a depth of 1 an engine has one fetch outstanding, and bank conflicts stall its words.
+Each engine can have two block fetches waiting at once, in two different banks, and each bank's round-robin arbiter grants one version per cycle. A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. In a stream that the core does not stall, the first block word follows the mask word at once. When the core holds ``tready`` low within the two words before a token's mask word, whether that mask word is held is free, and the first block word may follow it after idle cycles. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out. At a depth of 1 an engine fetches a block only once the one before it has left the buffer, so 3 idle cycles follow each block's two words even without contention, and bank conflicts add to them. Other depths are in the plan's table (Malaga-SRR plan, Replay fetch).
 
 The capture side compacts one dirty block per cycle.
 
@@ -426,8 +426,8 @@ Where requests meet
      - The stream stalls. The write applies after the draw's compaction.
    * - A pass header arrives while engines are busy
      - Word 0 is accepted and replay closes. The header is taken when every engine is idle (`Pass header`_).
-   * - A tile request arrives in the cycle that a pass header's word 0 is transferred
-     - If ``tile_req_ready`` was high in that cycle, the request is accepted and served in full from the previous pass before the header is taken.
+   * - A tile request is transferred at the edge of a pass header's word 0 or at one of the two edges after it
+     - The request is served in full from the previous pass before the header is taken (`Pass header`_, condition 2).
    * - A configuration packet arrives during replay
      - The table changes. The pass being replayed keeps its own grid.
    * - The status stream is back-pressured across a pass boundary

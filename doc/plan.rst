@@ -278,7 +278,7 @@ Two functional changes will come after netlist freeze as ECOs on the routed base
 - Cross-pass references: a dictionary hit is refused when its candidate version is no longer live, so that the driver can reclaim versions by moving ``base_version``. A compare of the candidate with ``base_version`` alone cannot decide this, because up to 1,023 versions are live around a ring of 1,024. The rule is therefore to refuse a hit when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``. It adds two 10-bit subtractions, a compare and a 10-bit register into the hit decision.
 - Bank arbitration: each bank arbiter grants first to an engine whose prefetch buffer is empty, which adds a priority level and six long nets in front of the grant.
 
-The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 99.5 ps on them (run r16). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. They stand in the 12 um channel between link macros 4 and 5. The fill cells there would hold the second ECO's roughly 400 cells several times over, but the channel spreads the cells along it, and with them their wires (run r19, see ECO revision).
+The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base, the one at global route included, therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 142.0 ps on them (run r24). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. They stand in the 12 um channel between link macros 4 and 5. The fill cells there would hold the second ECO's roughly 400 cells several times over, but the channel spreads the cells along it, and with them their wires (run r19, see ECO revision).
 
 ECO revision
 ------------
@@ -328,7 +328,7 @@ The longest wait of an engine for a block word, with its core ready, follows fro
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
 - A fetch granted in the cycle in which the buffer runs empty comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
-An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's other lane is granted first, its buffer is no longer empty, and the fetch it waits on goes on in the base round robin, which urgent engines hold. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 6 edges (run ``basic``). An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. A stream's first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's other lane is granted first, its buffer is no longer empty, and the fetch it waits on goes on in the base round robin, which urgent engines hold. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 6 edges (run ``basic``). An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
 Building the ECOs
 ~~~~~~~~~~~~~~~~~
