@@ -214,3 +214,12 @@ Runs
      - ECO and base +10.2 (sign-off +9.6)
      - 0 router violations
      - 84,368 and 83,936 cells (sign-off's synthesis)
+   * - :doc:`r23_core_reset_and_small_tokens`
+     - 6cee221 to 11765fa, and copies of the RTL
+     - RTL and bench: one-cycle core reset mended, six-engine segments of small tokens (4 and 7 words late, listed), three fetch changes tried, four-state run rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
