@@ -3,18 +3,18 @@ srr-base,bench_capture_blocks_per_cycle,1
 srr-base,bench_replay_beats_per_cycle,1
 srr-base,bench_samebank_beats_per_cycle,0.798
 srr-base,bench_tile_first_beat_cycles,9
-srr-base,cell_area_um2,22213.5
+srr-base,cell_area_um2,22306.8
 srr-base,core_area_um2,69449
 srr-base,die_area_um2,71758.9
 srr-base,excepted_endpoints,0
 srr-base,exceptions,2
-srr-base,hold_slack_ns,0.009568
+srr-base,hold_slack_ns,0.00949
 srr-base,period_ns,0.851
-srr-base,power_mw,156.989
-srr-base,setup_slack_ns,0.028701
-srr-base,synth_cells,83936
+srr-base,power_mw,156.992
+srr-base,setup_slack_ns,0.032558
+srr-base,synth_cells,84804
 srr-base,timed_endpoints,135054
-srr-base,wire_length_um,1.50278e+06
+srr-base,wire_length_um,1.51861e+06
 srr-eco,bench_capture_blocks_per_cycle,1
 srr-eco,bench_replay_beats_per_cycle,1
 srr-eco,bench_samebank_beats_per_cycle,0.945
