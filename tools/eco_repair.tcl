@@ -129,8 +129,34 @@ puts "eco repair: [llength $locked] clock tree cells and registers locked in pla
 set_dont_use [list {*}[lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
+set_max_transition -data_path 310 [all_clocks]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] {*}$extra
+
+# Free the drivers of the data pins left over the slew limit and repair again. The stage's moves
+# can lengthen base wires that the first repair holds, and sign-off read one such pin at 331.9 ps
+# against 320 ps, so data slews are held to 310 ps as in the base's routed repair.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_freed 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      incr slew_freed
+    }
+  }
+}
+puts "eco repair: $slew_freed drivers of pins over the slew limit freed"
+if {$slew_freed > 0} {
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $rules] {*}$extra
+}
 
 # Release the base again
 foreach inst $locked {
