@@ -3,7 +3,7 @@ Malaga-SRR plan
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's stream, stores one copy of every distinct version of the 32 state blocks, and records for each bin the chain of draws that touch it. During replay six engines walk those chains for the tiles that their shader cores request, and send each core only the state blocks that changed since the last draw that it saw. The block also carries the L2 read-return bus across itself in two register stages.
 
-It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 83,979 cells after synthesis (first estimated at about 85,000) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
+It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 84,829 cells after synthesis of the RTL of 6cee221 (first estimated at about 85,000, run r24) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
 
 Units
 -----
@@ -289,7 +289,7 @@ Sign-off then found that layout unequal to its RTL. The stage had masked five ne
 
 From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passed, but its comparison with the synthesized netlist failed in banks 0 and 2 (run r20). The floorplan's own repair, before the mark, had remapped two of the gates below each of three grants so that they formed their outputs from the grant's terms and no longer read the grant's net, and the mask on that net missed them. The stage now builds each such gate again from the base's synthesized netlist on the grant's net, checked by simulation against the layout's value, and removes the remapped gates. With that the layout is equal to both, and the ECO revision is signed off: setup +26.8 ps at SS, hold +9.6 ps at FF, 1,423 instances added or moved, 0.466% (run r21).
 
-The urgent round robin costs the bank-grant paths about 115 ps: they keep 137.7 ps in the base and 22.1 ps after the stage (flow, run r21). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
+The urgent round robin costs the bank-grant paths about 115 ps: they kept 137.7 ps in the base and 22.1 ps after the stage in release 1.1 (flow, run r21), and keep 142.0 ps in the base of d84fc02 and 27.1 ps after the stage of ddafcf2 (flow, runs r24 and r25). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r20 for the base revision, r21 for the ECO revision); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r25 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,21 @@ Runs
      - n/a
      - n/a
      - n/a
+   * - :doc:`r24_base_layout_1_2`
+     - 6cee221 RTL, a25754c and d84fc02 flow
+     - base laid out again with the bank-grant margin held at global route and the port references chosen again before the routed repair; both ECO stages in the flow; sign-off of the first base failed on hold (-0.2 ps) and one slew
+     - +24.5 (routed repair's view; final report +4.1 against the tree's references); second ECO stage +3.9 in the same view
+     - n/a
+     - 0
+     - +10.05
+     - 147 over adjusted capacity, none over the tracks / 0
+     - 84,829 cells; ECOs 1,031 instances added or moved (0.336%)
+   * - :doc:`r25_signoff_6cee221`
+     - clean clones of d84fc02 (base) and ddafcf2 (ECO revision), CI on 190cb26
+     - ``make signoff`` and ``make signoff VARIANT=eco`` with ``--record``: SIGNOFF PASS, 28 and 29 checks, every project check passed; CI passed
+     - base +32.6, ECO +32.1 (sign-off)
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +9.5 at FF for both (sign-off)
+     - 0 router violations
+     - 84,804 and 84,746 cells (sign-off's synthesis); ECOs 2,650 instances added or moved (0.864%)

@@ -19,15 +19,15 @@ srr-eco,bench_capture_blocks_per_cycle,1
 srr-eco,bench_replay_beats_per_cycle,1
 srr-eco,bench_samebank_beats_per_cycle,0.945
 srr-eco,bench_tile_first_beat_cycles,9
-srr-eco,cell_area_um2,22282.6
+srr-eco,cell_area_um2,22402.2
 srr-eco,core_area_um2,69449
 srr-eco,die_area_um2,71758.9
 srr-eco,excepted_endpoints,0
 srr-eco,exceptions,2
-srr-eco,hold_slack_ns,0.009568
+srr-eco,hold_slack_ns,0.00949
 srr-eco,period_ns,0.851
-srr-eco,power_mw,157.113
-srr-eco,setup_slack_ns,0.026829
-srr-eco,synth_cells,84368
+srr-eco,power_mw,157.158
+srr-eco,setup_slack_ns,0.032119
+srr-eco,synth_cells,84746
 srr-eco,timed_endpoints,135214
-srr-eco,wire_length_um,1.51106e+06
+srr-eco,wire_length_um,1.52943e+06

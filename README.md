@@ -2,49 +2,54 @@
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's AXI4-Stream, merges state writes into 32 state blocks of 256 bits, stores one copy of every distinct block version, and records for each of 256 bins the chain of draws that cover it. During replay six engines walk those chains for the tiles that the shader cores request, and send each core only the blocks that changed since the last draw it saw. The L2 read-return bus crosses the block from south to north in two register stages on the fabric clock.
 
-It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 83,961 cells after synthesis of the RTL of 223e930 with the bank grant nets kept (first estimated at about 85,000) and 25 SRAM macros.
+It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 84,829 cells after synthesis of the RTL of 6cee221 (first estimated at about 85,000) and 25 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture comes from `make picture` on the finished base layout of run r20 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
+The picture comes from `make picture` on the finished base layout of run r24 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
 
 ## Status
 
-**Release 1.1 is commit f46fae4**; the commits after it change documents and the runs of `make model` only. Both revisions pass `signoff run --release` in the new outline, each built from a clean checkout and signed off with one command, `make signoff` and `make signoff VARIANT=eco`, and every project check passed (r22). What changed since 1.0, and why:
+Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. What changed since release 1.1, and why:
 
-- **Replay fetch.** Each engine now has two fetch lanes, and a stream's first mask word waits until four blocks are buffered. Release 1.0 sent five words late in the base and eleven in the ECO revision when six engines started tokens of many blocks together, because one fetch per engine held back its next fetch to a free bank. Both known-miss lists are now empty (r14). `PREFETCH_DEPTH` is 6, the depth nearest the size estimate. The RTL is frozen at 223e930.
-- **Outline.** The outline is sized at 56% for the frozen netlist: die 239.868 x 299.160 um (71,759 um2), 55.92% starting utilization (r15). Release 1.0's outline started at 60% for its later RTL.
-- **ECO readiness.** The base keeps the bank arbiters' 24 grant nets and a 120 ps margin on the bank-grant paths (r16, r20). The second ECO builds again the gates that the floorplan's repair had formed from three grants' own terms, which a mask on the grant's net would miss (r21). New flops spread over the nearby clock leaves by load: the ECO revision's hold at FF is +9.6 ps, against +5.3 ps in 1.0.
+- **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
+- **Six engines on small tokens.** Three new segments of the six-engine case give each engine tokens that carry the changed blocks of three draws. Both revisions send block words late there (4 in the base, 7 in the ECO revision), which three changes of the fetch did not remove (r23). They are listed as known misses.
+- **Four-state run.** It now plays a real case with a core reset in mid-binning, on all six core links with back-pressure, and fails when it sees no traffic (r23).
+- **Layout.** The global-route repair keeps the second ECO's 120 ps margin on the bank-grant paths, and the routed repair refers the port budgets to the routed clock tree and holds data slews 10 ps under the limit (r24). The ECO repair does the same for slews.
+- **Specification.** The interface now states the capture hold's bound, the rate promise by depth and for tokens of one draw, and eight rules that it left open.
 
-**Release 1.0** is commit 6cbcaa1 (with documents and CI fixes up to 414323d), and what was signed off there still holds for that commit: both revisions passed `signoff run --release` in the outline of 67,161 um2 (runs r09 to r13), with five six-engine words a cycle late in the base and eleven in the ECO revision as listed misses, and a starting utilization of 60%.
+**Release 1.1** is commit f46fae4, and what was signed off there still holds for that commit (r20 to r22). **Release 1.0** is commit 6cbcaa1 (runs r09 to r13).
 
-| Target | Limit | Base revision, 1.1 (layout of 2d1df0a; r20, r22) | ECO revision, 1.1 (layout of eb9dc75; r21, r22) |
+| Target | Limit | Base revision (layout of d84fc02; r24, r25) | ECO revision (layout of ddafcf2 on that base; r25) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +28.7 ps worst (sign-off); +40.3 ps on the layout released in r18 | +26.8 ps worst (sign-off); +21.4 ps in the flow; 1.0: +28.3 ps |
-| Hold at FF and SS | 8 ps uncertainty | +9.6 ps worst at FF (sign-off) | +9.6 ps worst at FF (sign-off); 1.0: +5.3 ps |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +109.6 ps, `bank_grant` +137.7 ps | +107.9 ps and +22.1 ps; 1.0: +134.7 ps and +16.2 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 1,423 (0.466%), no macro, register or clock-tree cell moved; 1.0: 726 (0.257%) |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +32.6 ps worst (sign-off) | +32.1 ps worst (sign-off); +4.2 ps in the flow against the tree build's port references |
+| Hold at FF and SS | 8 ps uncertainty | +9.5 ps worst at FF (sign-off) | +9.5 ps worst at FF (sign-off) |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +112.1 ps, `bank_grant` +142.0 ps | +109.8 ps and +27.1 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 2,650 (0.864%), no register or clock-tree cell moved |
 | Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's equiv and rtl checks, 6 of 6 each; the project's check proves the first stage against its RTL and the last through the revision's synthesized netlist (exit 0 each) |
-| Cells after synthesis | about 85,000 | 83,961 at `PREFETCH_DEPTH` 6 with the grant nets kept (83,931 without, 223e930), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 84,368 (sign-off's synthesis); 1.0: 80,369 |
+| Cells after synthesis | about 85,000 | 84,829 at `PREFETCH_DEPTH` 6 (84,804 in sign-off's synthesis), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 84,746 (sign-off's synthesis) |
 | SRAM macros | 25 | 25 | 25 |
-| Starting utilization | 56%, outline fixed at RTL freeze | 55.92% (floorplan check, within 0.5 points) | the base's outline |
+| Starting utilization | 56%, outline fixed at RTL freeze | 55.99% (floorplan check, within 0.5 points) | the base's outline |
 | Outline | 1.25 times as tall as wide; die 71,500 to 73,500 um2 | 1.252; 71,759 um2 | the base's outline |
-| SLVT share | at most 28% | 4.3% in the flow's final report | 4.4% in the flow's final report |
+| SLVT share | at most 28% | 4.4% in the flow's final report | 4.8% in the flow's final report |
 | Static IR drop | at most 3% per rail | 1.92% on VDD, 1.94% on VSS (estimate: SRAM power as the limits give it) | 1.92% and 1.94% |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 (metal traced to the pins of cells and SRAMs) | DRC 3 of 3, LVS 7 of 7 |
-| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; no word late in the 36 segments of the six-engine case, known-miss list empty | 1.000 on the workload and no word late, known-miss list empty |
+| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; in the six-engine case 4 block words late in segment 38, listed (missed) | 1.000 on the workload; 7 block words late in segments 37 and 38, listed (missed) |
 | Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 |
 | Tile request to first word | at most 9 cycles | 9 | 9 |
 | Same-bank rate | reported, no goal | 0.798 | 0.945 |
 | Bench coverage | 90% of lines and branches | 99.43% of lines, 99.31% of branches | 99.44% and 99.32% |
-| Mutants | the limits' scores | 28 of 30 and 20 of 20; survivors 16 and 17 proven invisible at the ports | 28 of 30 and 20 of 20, the same two proven survivors |
+| Mutants | the limits' scores | 28 of 30 and 20 of 20; survivors 16 and 17 proven invisible at the ports | 28 of 30 and 20 of 20; the same two survivors (numbered 18 and 19 here), proven |
 
 ## Open items
 
-- **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair, which remapped the gates below three grants in the released layout. The second ECO builds those gates again from the base's synthesized netlist and checks each by simulation (r21); a gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
-- **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`, r21). Sign-off's own equiv and rtl checks compare the layout directly and pass.
+- **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. While six engines replay, the bank's round robin then serves such a run too slowly for a buffer of six blocks, and the base sends 4 block words 1 to 3 cycles late in segment 38 of the six-engine case and the ECO revision 7 in segments 37 and 38. Lanes chosen by bank, an early load of a bank's second block and a longer start hold did not remove them, and `PREFETCH_DEPTH` 7 halves them (r23). They stand in both known-miss lists and in `signoff/pending`.
+- **Port references in the flow's reports.** The constraints that the flow writes keep the port budgets' reference registers of the tree build, while the routed repair and sign-off choose them on the routed tree. The flow's final report and the ECO stages therefore read the ports against other references: setup +4.1 ps in the base's final report where sign-off reads +32.6 ps (r24).
+- **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair. The second ECO builds again any gate below a grant that the repair formed from the grant's own terms, and checks each by simulation (r21); this layout had none. A gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
+- **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes, r21), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
+- **Four-state run.** It plays one short case and compares no data, and engines 1 and 3 send only 2 to 4 words in it (r23).
 - **Protocol model.** `make model` runs the fetch model at depth 2 with three versions, and at depth 3 and with the bank priority with two versions only; with three versions those two did not finish in 15 minutes. No run of the model shows the lane-port condition of the load needed (doc/protocol_model.rst).
 - **Mutants 16 and 17** survive in both revisions and are proven unable to reach the ports (`make mutant-proof`, `make mutant-proof-link`).
 
@@ -54,7 +59,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of f9245dc, with the six-engine case of release 1.1, passed in 18 minutes, and one of 09dce39, release 1.1, passed in 21 minutes with nothing in its environment but `PATH` and `FLOW_HOME`, on an otherwise idle machine (exit 0, run r22); the commits after it change documents and the Murphi runs of `make model`, which CI does not run. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
+It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of 09dce39, release 1.1, passed in 21 minutes with nothing in its environment but `PATH` and `FLOW_HOME` (run r22), and one of 190cb26 in 21 minutes in the same way, while the ECO revision's sign-off shared the machine (exit 0, run r25). The commits after 190cb26 change the ECO stage's repair, which CI does not run, and documents. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
 
 Other targets:
 
