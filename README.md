@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished base layout of run r24 (ma
 
 ## Status
 
-Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. What changed since release 1.1, and why:
+Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after ddafcf2 change documents only. What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
 - **Six engines on small tokens.** Three new segments of the six-engine case give each engine tokens that carry the changed blocks of three draws. Both revisions send block words late there (4 in the base, 7 in the ECO revision), which three changes of the fetch did not remove (r23). They are listed as known misses.
