@@ -241,3 +241,12 @@ Runs
      - +9.5 at FF for both (sign-off)
      - 0 router violations
      - 84,804 and 84,746 cells (sign-off's synthesis); ECOs 2,650 instances added or moved (0.864%)
+   * - :doc:`r26_bank_arbitration`
+     - copies of the RTL of 6cee221
+     - simulation: six-engine late words over 68 block sets for four changes of the fetch and its arbitration, none kept; a trial layout of change A to GDS
+     - change A +27.7 (flow's final report)
+     - n/a
+     - 0
+     - +11.0 (flow)
+     - n/a / 0
+     - change A 84,570 cells
