@@ -250,3 +250,12 @@ Runs
      - +11.0 (flow)
      - n/a / 0
      - change A 84,570 cells
+   * - :doc:`r27_final_report_references`
+     - clone of 02c21bf with the final report's hook changed
+     - both revisions laid out again to GDS; final DEFs unchanged from r25's; the final report reads the ports against references chosen on the routed tree
+     - base +24.42, ECO +23.26 (flow's final report; +4.1 and +4.18 before)
+     - n/a
+     - 0
+     - +10.05
+     - n/a / 0
+     - unchanged

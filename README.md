@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished base layout of run r24 (ma
 
 ## Status
 
-Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after ddafcf2 change documents only. What changed since release 1.1, and why:
+Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after ddafcf2 change documents and the final report's hook, which leaves both layouts as they were (r27). What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
 - **Six engines on small tokens.** Three new segments of the six-engine case give each engine tokens that carry the changed blocks of three draws. Both revisions send block words late there (4 in the base, 7 in the ECO revision), because of the order of the bank grants that the requirements state (r23, r26). They are listed as known misses.
@@ -44,7 +44,7 @@ Both revisions are laid out again on the RTL of 6cee221 and signed off: `make si
 ## Open items
 
 - **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. While six engines replay, the base sends 4 block words 1 to 3 cycles late in segment 38 of the six-engine case and the ECO revision 7 in segments 37 and 38. The banks give reads enough, and the order of their grants is what limits the rate. The round robin that the requirements give the base serves an engine with a run of one bank once in each turn of the engines waiting there, and the second ECO's priority acts only once a buffer is empty. On copies of the RTL over 68 block sets, grants ordered by how soon each block is needed left 4 late words against 212, and a round robin over the twelve fetch ports, which lets both fetches of an engine wait on one bank, left 93 in the base and 84 in the ECO revision against 244 (r26). Neither was made. The first replaces the stated arbitration and needs the customer's decision, and the second changes the grant nets that the second ECO edits on the routed base. Five other changes of the fetch did not remove the misses, and `PREFETCH_DEPTH` 7 halves them (r23, r26). They stand in both known-miss lists and in `signoff/pending`.
-- **Port references in the flow's reports.** The constraints that the flow writes keep the port budgets' reference registers of the tree build, while the routed repair and sign-off choose them on the routed tree. The flow's final report and the ECO stages therefore read the ports against other references: setup +4.1 ps in the base's final report where sign-off reads +32.6 ps (r24).
+- **Port references in the ECO stages.** The ECO stages time the ports against the reference registers that the tree build chose, as the base's written constraints name them, while the routed repair, the flow's final report and sign-off choose them on the routed tree. The final report reads setup +24.42 ps in the base and +23.26 ps in the ECO revision, against +4.1 and +4.18 ps with the old references (r27), and sign-off +32.6 and +32.1 ps.
 - **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair. The second ECO builds again any gate below a grant that the repair formed from the grant's own terms, and checks each by simulation (r21); this layout had none. A gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes, r21), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
