@@ -1,7 +1,7 @@
 {
   "top": "srr",
   "files": ["rtl/srr_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/sram_256x32.sv", "rtl/sram_256x128.sv",
-            "rtl/table_arbiter.sv", "rtl/reset_ctrl.sv", "rtl/capture.sv",
+            "rtl/table_arbiter.sv", "rtl/bank_arbiter.sv", "rtl/reset_ctrl.sv", "rtl/capture.sv",
             "rtl/dictionary_index_queue.sv", "rtl/dictionary_store_queue.sv", "rtl/dictionary.sv",
             "rtl/block_store.sv", "rtl/bin_writer.sv", "rtl/replay_walk.sv", "rtl/replay_out.sv", "rtl/status.sv",
             "rtl/passthrough.sv", "rtl/srr.sv"],

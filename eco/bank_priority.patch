@@ -1,7 +1,7 @@
 --- a/rtl/block_store.sv
 +++ b/rtl/block_store.sv
-@@ -18,7 +18,8 @@
-   input  logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version,
+@@ -19,7 +19,8 @@ module block_store
+   input  logic [ENGINES-1:0]                                    fetch_older,
    output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant,
    output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
 -  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
@@ -10,7 +10,7 @@
  );
  
    localparam int BANKS = 4;
-@@ -66,6 +67,29 @@
+@@ -61,6 +62,29 @@ module block_store
      end
    end
  
@@ -40,7 +40,7 @@
    // Banks
    logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
    logic [BANKS-1:0][PORTS-1:0]      bank_port;
-@@ -77,6 +101,9 @@
+@@ -73,6 +97,9 @@ module block_store
      logic                  dict_read_here;
      logic                  dict_write_here;
      logic [ENGINES-1:0]    request;
@@ -50,8 +50,8 @@
      logic                  engine_read;
      logic [7:0]            engine_address;
      logic                  enable;
-@@ -97,16 +124,29 @@
-       assign request[e] = |bank_port[b][e * FETCH_LANES +: FETCH_LANES];
+@@ -104,17 +131,30 @@ module block_store
+       assign bank_pick[b][LOW + 1] = bank_port[b][LOW + 1] & ~bank_pick[b][LOW];
      end
  
 -    // Dictionary read, then engines, then dictionary write
@@ -67,12 +67,13 @@
 +      .grant      (urgent_grant)
 +    );
 +
-     table_arbiter u_arbiter (
+     bank_arbiter u_arbiter (
        .clk        (clk),
        .core_rst_n (core_rst_n),
        .scan_en    (scan_en),
 -      .hold       (dict_read_here),
 +      .hold       (dict_read_here | any_urgent),
+       .again      (again),
        .request    (request),
 -      .grant      (bank_grant[b])
 +      .grant      (rest_grant)
@@ -83,7 +84,7 @@
      assign engine_read = |request;
      assign bank_write[b] = dict_write_here & ~dict_read_here & ~engine_read;
      assign enable = dict_read_here | engine_read | dict_write_here;
-@@ -185,8 +225,6 @@
+@@ -193,8 +233,6 @@ module block_store
  
    // Return crossbar of one path for each lane, two cycles after the grant, with the bank selects
    // held one-hot
@@ -94,15 +95,15 @@
    logic [PORTS-1:0][BLOCK_BITS-1:0] port_fill_data;
 --- a/rtl/replay_out.sv
 +++ b/rtl/replay_out.sv
-@@ -17,6 +17,7 @@
-   input  logic                                   slot_reserve,
+@@ -18,6 +18,7 @@ module replay_out
    output logic                                   slot_free,
    output logic                                   next_lane,
+   output logic                                   older_lane,
 +  output logic                                   prefetch_held_next,
    input  logic [FETCH_LANES-1:0]                 fill_valid,
    input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
    output logic [WORD_BITS-1:0]                   core_tdata,
-@@ -164,6 +165,12 @@
+@@ -165,6 +166,12 @@ module replay_out
    assign held_kept = held - USED_BITS'(free);
    assign held_taken = held_kept + USED_BITS'(1);
  
@@ -115,7 +116,7 @@
    // Each lane's fill pointer starts at its first slot
    localparam logic [PREFETCH_DEPTH-1:0] FIRST_FILLS = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH'(3) : PREFETCH_DEPTH'(1);
  
-@@ -182,7 +189,7 @@
+@@ -183,7 +190,7 @@ module replay_out
          read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
        end
        fill_slot <= fill_slot_next;
@@ -124,7 +125,7 @@
        held <= slot_reserve ? held_taken : held_kept;
      end
    end
-@@ -199,6 +206,7 @@
+@@ -209,6 +216,7 @@ module replay_out
  
    assign block_ready = |(filled & read_slot);
  
@@ -134,7 +135,7 @@
      for (int i = 0; i < PREFETCH_DEPTH; i++) begin
 --- a/rtl/srr.sv
 +++ b/rtl/srr.sv
-@@ -141,6 +141,7 @@
+@@ -142,6 +142,7 @@ module srr
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
    logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
@@ -142,8 +143,8 @@
  
    // Engine ports of the bin writer's tables
    logic [ENGINES-1:0]                   head_read_valid;
-@@ -253,7 +254,8 @@
-     .fetch_version      (fetch_version),
+@@ -255,7 +256,8 @@ module srr
+     .fetch_older        (fetch_older),
      .fetch_grant        (fetch_grant),
      .fill_valid         (fill_valid),
 -    .fill_data          (fill_data)
@@ -152,14 +153,15 @@
    );
  
    bin_writer u_bin_writer (
-@@ -383,6 +385,7 @@
-       .slot_reserve (slot_reserve),
+@@ -386,6 +388,7 @@ module srr
        .slot_free    (slot_free),
        .next_lane    (next_lane),
+       .older_lane   (fetch_older[engine]),
 +      .prefetch_held_next (prefetch_held_next[engine]),
        .fill_valid   (fill_valid[engine]),
        .fill_data    (fill_data[engine]),
        .core_tdata   (core_tdata[engine]),
+new file mode 100644
 --- /dev/null
 +++ b/rtl/urgent_arbiter.sv
 @@ -0,0 +1,50 @@

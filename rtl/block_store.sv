@@ -16,6 +16,7 @@ module block_store
   output logic                                                  dict_write_grant,
   input  logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_valid,
   input  logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version,
+  input  logic [ENGINES-1:0]                                    fetch_older,
   output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant,
   output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
   output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
@@ -35,8 +36,7 @@ module block_store
   assign dict_read_bank = bank_of(dict_read_version);
   assign dict_write_bank = bank_of(dict_write_version);
 
-  // Engines send their versions in bank form, with the bank in bits [1:0]. The two lanes of an
-  // engine never wait on one bank, so each bank sees at most one request from each engine.
+  // Engines send their versions in bank form, with the bank in bits [1:0]
   localparam int PORTS = ENGINES * FETCH_LANES;
 
   logic [PORTS-1:0]                   port_valid;
@@ -57,18 +57,14 @@ module block_store
         assign equal[i][j] = (i == j) ? 1'b1 : equal[j][i];
       end
 
-      // The two lanes of an engine are in different banks
-      if (i != j && i / FETCH_LANES == j / FETCH_LANES) begin : g_lane
-        assign same_version[i][j] = 1'b0;
-      end else begin : g_port
-        assign same_version[i][j] = port_valid[j] & equal[i][j];
-      end
+      assign same_version[i][j] = port_valid[j] & equal[i][j];
     end
   end
 
   // Banks
   logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
   logic [BANKS-1:0][PORTS-1:0]      bank_port;
+  logic [BANKS-1:0][PORTS-1:0]      bank_pick;
   logic [BANKS-1:0]                 bank_write;
   logic [BANKS-1:0][BLOCK_BITS-1:0] bank_read_data;
   logic [BANKS-1:0][BLOCK_BITS-1:0] bank_data;
@@ -97,12 +93,24 @@ module block_store
       assign request[e] = |bank_port[b][e * FETCH_LANES +: FETCH_LANES];
     end
 
+    // An engine whose two fetches wait on this bank gets both in turn, the older first
+    logic [ENGINES-1:0] again;
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_pair
+      localparam int LOW = e * FETCH_LANES;
+
+      assign again[e] = &bank_port[b][LOW +: FETCH_LANES];
+      assign bank_pick[b][LOW] = bank_port[b][LOW] & ~(bank_port[b][LOW + 1] & fetch_older[e]);
+      assign bank_pick[b][LOW + 1] = bank_port[b][LOW + 1] & ~bank_pick[b][LOW];
+    end
+
     // Dictionary read, then engines, then dictionary write
-    table_arbiter u_arbiter (
+    bank_arbiter u_arbiter (
       .clk        (clk),
       .core_rst_n (core_rst_n),
       .scan_en    (scan_en),
       .hold       (dict_read_here),
+      .again      (again),
       .request    (request),
       .grant      (bank_grant[b])
     );
@@ -114,7 +122,7 @@ module block_store
     always_comb begin
       engine_address = '0;
       for (int i = 0; i < PORTS; i++) begin
-        engine_address = engine_address | (port_version[i][VERSION_BITS-1:2] & {8{bank_grant[b][i / FETCH_LANES] & bank_port[b][i]}});
+        engine_address = engine_address | (port_version[i][VERSION_BITS-1:2] & {8{bank_grant[b][i / FETCH_LANES] & bank_pick[b][i]}});
       end
     end
 
@@ -169,7 +177,7 @@ module block_store
     winner = '0;
     for (int i = 0; i < PORTS; i++) begin
       for (int b = 0; b < BANKS; b++) begin
-        winner[i] = winner[i] | (bank_grant[b][i / FETCH_LANES] & bank_port[b][i]);
+        winner[i] = winner[i] | (bank_grant[b][i / FETCH_LANES] & bank_pick[b][i]);
       end
     end
   end

@@ -17,6 +17,7 @@ module replay_out
   input  logic                                   slot_reserve,
   output logic                                   slot_free,
   output logic                                   next_lane,
+  output logic                                   older_lane,
   input  logic [FETCH_LANES-1:0]                 fill_valid,
   input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
   output logic [WORD_BITS-1:0]                   core_tdata,
@@ -191,6 +192,15 @@ module replay_out
   // Both answers come from registers, so no grant reaches them.
   assign slot_free = free | (held < USED_BITS'(PREFETCH_DEPTH));
   assign next_lane = |(reserve_slot & odd_slots);
+
+  // With both lanes waiting, the older fetch holds the slot two before the reserve pointer
+  logic [PREFETCH_DEPTH-1:0] older_slot;
+
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_older
+    assign older_slot[i] = reserve_slot[(i + 2) % PREFETCH_DEPTH];
+  end
+
+  assign older_lane = |(older_slot & odd_slots);
 
   // Block at the read slot
   logic                  block_ready;

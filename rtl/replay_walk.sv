@@ -490,10 +490,8 @@ module replay_walk
   assign stage_head = stage_version[stage_read];
 
   // Load the staged version into the port of the next slot's lane once the slot is free. A port
-  // is open when it is empty or granted in this cycle, and the other port must not wait on the
-  // same bank, so that each bank sees one request from the engine at most.
+  // is open when it is empty or granted in this cycle.
   logic [FETCH_LANES-1:0] lane_open;
-  logic [FETCH_LANES-1:0] bank_clear;
   logic [FETCH_LANES-1:0] fetch_load;
 
   for (genvar p = 0; p < FETCH_LANES; p++) begin : g_lane
@@ -501,8 +499,7 @@ module replay_walk
     logic [VERSION_BITS-1:0] version;
 
     assign lane_open[p] = ~fetch_valid[p] | fetch_grant[p];
-    assign bank_clear[p] = lane_open[p] | (fetch_version[p][1:0] != stage_head[1:0]);
-    assign fetch_load[p] = stage_full[stage_read] & slot_free & (next_lane == 1'(p)) & lane_open[p] & bank_clear[1 - p];
+    assign fetch_load[p] = stage_full[stage_read] & slot_free & (next_lane == 1'(p)) & lane_open[p];
 
     clock_gate u_gate (
       .clk         (clk),

@@ -138,6 +138,7 @@ module srr
   // Engine ports of the block store
   logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_valid;
   logic [ENGINES-1:0][FETCH_LANES-1:0][VERSION_BITS-1:0] fetch_version;
+  logic [ENGINES-1:0]                                    fetch_older;
   logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
   logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
   logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
@@ -251,6 +252,7 @@ module srr
     .dict_write_grant   (dict_write_grant),
     .fetch_valid        (fetch_valid),
     .fetch_version      (fetch_version),
+    .fetch_older        (fetch_older),
     .fetch_grant        (fetch_grant),
     .fill_valid         (fill_valid),
     .fill_data          (fill_data)
@@ -383,6 +385,7 @@ module srr
       .slot_reserve (slot_reserve),
       .slot_free    (slot_free),
       .next_lane    (next_lane),
+      .older_lane   (fetch_older[engine]),
       .fill_valid   (fill_valid[engine]),
       .fill_data    (fill_data[engine]),
       .core_tdata   (core_tdata[engine]),

@@ -5,7 +5,7 @@ endmodule
 module fakeram7_256x32 (output [31:0] rd_out, input [7:0] addr_in, input we_in, input [31:0] wd_in, input clk, input ce_in);
 endmodule
 EOT
-read_slang ../../rtl/srr_pkg.sv ../../rtl/srr.sv ../../rtl/capture.sv ../../rtl/dictionary.sv ../../rtl/dictionary_index_queue.sv ../../rtl/dictionary_store_queue.sv ../../rtl/block_store.sv ../../rtl/bin_writer.sv ../../rtl/replay_out.sv ../../rtl/replay_walk.sv ../../rtl/passthrough.sv ../../rtl/reset_ctrl.sv ../../rtl/status.sv ../../rtl/table_arbiter.sv ../../rtl/clock_gate.sv ../../rtl/sram_64x256.sv ../../rtl/sram_256x128.sv ../../rtl/sram_256x32.sv ../../rtl/models/fakeram7_64x256.sv ../models/asap7_clock_gates.sv --top srr --allow-use-before-declare
+read_slang ../../rtl/srr_pkg.sv ../../rtl/srr.sv ../../rtl/capture.sv ../../rtl/dictionary.sv ../../rtl/dictionary_index_queue.sv ../../rtl/dictionary_store_queue.sv ../../rtl/block_store.sv ../../rtl/bin_writer.sv ../../rtl/replay_out.sv ../../rtl/replay_walk.sv ../../rtl/passthrough.sv ../../rtl/reset_ctrl.sv ../../rtl/status.sv ../../rtl/table_arbiter.sv ../../rtl/bank_arbiter.sv ../../rtl/clock_gate.sv ../../rtl/sram_64x256.sv ../../rtl/sram_256x128.sv ../../rtl/sram_256x32.sv ../../rtl/models/fakeram7_64x256.sv ../models/asap7_clock_gates.sv --top srr --allow-use-before-declare
 hierarchy -top srr
 
 # Find every register that lookup_data reaches through logic alone

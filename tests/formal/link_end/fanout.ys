@@ -1,6 +1,6 @@
 # Link-pool fan-out in the block
 
-read_slang --keep-hierarchy --allow-use-before-declare ../../../rtl/srr_pkg.sv ../../../rtl/clock_gate.sv ../../../rtl/sram_64x256.sv ../../../rtl/sram_256x32.sv ../../../rtl/sram_256x128.sv ../../../rtl/table_arbiter.sv ../../../rtl/reset_ctrl.sv ../../../rtl/capture.sv ../../../rtl/dictionary_index_queue.sv ../../../rtl/dictionary_store_queue.sv ../../../rtl/dictionary.sv ../../../rtl/block_store.sv ../../../rtl/bin_writer.sv ../../../rtl/replay_walk.sv ../../../rtl/replay_out.sv ../../../rtl/status.sv ../../../rtl/passthrough.sv ../../../rtl/srr.sv ../../../rtl/models/fakeram7_64x256.sv ../../models/asap7_clock_gates.sv fakeram7_256x32.sv fakeram_256x128.sv --top srr
+read_slang --keep-hierarchy --allow-use-before-declare ../../../rtl/srr_pkg.sv ../../../rtl/clock_gate.sv ../../../rtl/sram_64x256.sv ../../../rtl/sram_256x32.sv ../../../rtl/sram_256x128.sv ../../../rtl/table_arbiter.sv ../../../rtl/bank_arbiter.sv ../../../rtl/reset_ctrl.sv ../../../rtl/capture.sv ../../../rtl/dictionary_index_queue.sv ../../../rtl/dictionary_store_queue.sv ../../../rtl/dictionary.sv ../../../rtl/block_store.sv ../../../rtl/bin_writer.sv ../../../rtl/replay_walk.sv ../../../rtl/replay_out.sv ../../../rtl/status.sv ../../../rtl/passthrough.sv ../../../rtl/srr.sv ../../../rtl/models/fakeram7_64x256.sv ../../models/asap7_clock_gates.sv fakeram7_256x32.sv fakeram_256x128.sv --top srr
 hierarchy -top srr
 
 # List the drivers and the loads of the link words and of the links
