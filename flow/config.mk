@@ -93,7 +93,7 @@ export SETUP_SLACK_MARGIN = 15
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Setup margin of the bank-grant paths in every repair, for the second ECO's urgent arbiter
-export ECO_GRANT_MARGIN = 120
+export ECO_GRANT_MARGIN = 180
 
 # Routing
 export MIN_ROUTING_LAYER = M2
