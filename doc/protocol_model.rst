@@ -335,9 +335,11 @@ Contents
    * - Walk stage
      - The head of the stage, in token order. The walk can refill it in the cycle in which it is loaded, so the second staged version adds no behaviour and is not kept.
    * - Fetch ports
-     - Lane 0 and lane 1, each with a version and a valid bit. The staged version is loaded into the port of the reserve pointer's lane when a slot is free after this cycle's free, the lane's port is empty or granted in this cycle, and the other port is empty, granted in this cycle or waiting on another bank.
+     - Lane 0 and lane 1, each with a version and a valid bit. The staged version is loaded into the port of the reserve pointer's lane when a slot is free after this cycle's free and the lane's port is empty or granted in this cycle. Both ports of an engine can wait on one bank.
    * - Bank arbiters
-     - One round robin per bank over the engines, with one grant per cycle. The grant serves every port of either engine that waits on the granted version. The pointer moves past the winner.
+     - One round robin per bank over the engines, with one grant per cycle. An engine requests when either of its ports waits on the bank. When both do, the older fetch is picked, the one whose slot lies two before the reserve pointer. The grant serves every port of either engine that waits on the granted version. The pointer moves past the winner, except that it stays once when the winner has both ports waiting on the bank. A flag of the bank records that the last grant kept the pointer, and a kept pointer moves at the next grant (``PAIR_LIMIT``), so an engine takes at most two grants of a bank in a row.
+   * - Urgent arbiters
+     - With ``URGENT_PRIORITY`` set, a second round robin per bank over the urgent engines goes first, with the same pick. Its pointer moves past every urgent grant, and the base pointer and its flag change only at the base arbiter's own grants.
    * - Return
      - Per lane, ``RETURN_EDGES`` return registers with the bank select. The bank's macro output and bank register carry the granted version, and two edges after the grant the lane's select picks the bank register and writes the block into the lane's next slot.
    * - Prefetch buffer
@@ -359,13 +361,15 @@ Checks
    * - Data
      - The bank register that a lane selects holds a read, and the block written equals the version that the slot's token asked for.
    * - Grants
-     - No lane takes two grants in one cycle, and no engine has two fetches waiting on one bank.
+     - No lane takes two grants in one cycle.
    * - Slots
      - A slot is never reserved or written while it holds a block.
    * - Progress
      - A fetch waits at most ``PORT_WAIT`` cycles (1) for its grant, and a staged version is loaded at once into an empty buffer. The head block of an engine is therefore filled at most 1 + 1 + 3 = 5 cycles after it is staged. No state is stuck.
 
 Because the clock rule is always enabled, the stuck check alone cannot find a fetch that waits forever. The wait bound is the check that does, and the run with a fixed arbiter pointer shows it.
+
+``PORT_WAIT`` stays 1 with the pairs. Bank 0 holds version 0 alone, so a fetch there is served by every grant of its bank and never waits. In bank 1 a fetch waits only while the grant goes to the bank's other version, which the other engine's older fetch holds. That engine's pair is then split with the older fetch first, so the waiting fetch is granted in the next cycle. The run with ``PORT_WAIT`` at 0 shows a wait of one cycle. The lanes of an engine can return out of slot order when its younger fetch shares a read that another engine's grant takes, and the order and slot checks cover it.
 
 Size and what it leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,9 +399,10 @@ The model leaves out these parts:
 
 - The dictionary's reads, which never overlap replay.
 - The walk itself, the tokens' words and the core-link register. The walk can stage any version in any cycle.
-- Depth 3 and the bank priority of the ECO revision with three versions. ``make model`` runs both with two versions only (``fetch_depth_3`` with ``PREFETCH_DEPTH`` 3, ``fetch_urgent`` with ``URGENT_PRIORITY`` set), since with three versions neither finished in 15 minutes. With two versions both lanes of an engine cannot return in one cycle, so rumur counts that cover as the one error of each run. ``model/murphi/run.sh`` fails either run on any other error, on an error trace or on another cover not hit. It was seen to fail with the reset's clearing of the filled bits taken out of the bank-priority run ("slot reserved while it holds a block").
+- Depth 3 and the bank priority of the ECO revision with three versions. ``make model`` runs both with two versions only (``fetch_depth_3`` with ``PREFETCH_DEPTH`` 3, ``fetch_urgent`` with ``URGENT_PRIORITY`` set), since with three versions neither finished in 15 minutes. With two versions no fetch waits, so both lanes of an engine cannot return in one cycle and two fetches of one engine cannot wait on one bank. Rumur counts these two covers as the only errors of each run. ``model/murphi/run.sh`` fails either run on any other error, on an error trace or on another cover not hit. It was seen to fail with the reset's clearing of the filled bits taken out of the bank-priority run ("slot reserved while it holds a block").
 - Any run that shows the lane-port condition of the load needed. At depth 2 a lane's port is always free when a slot is, because the lane's only slot is the one being reserved. At depth 3 with two versions, the model without the condition also ran to its end with no error (1,605,297 states in 216 s, by hand), so no run of the model covers that condition, and it rests on the plan's reasoning and the bench.
-- Returns out of order between the lanes. With two engines a fetch waits at most one cycle, which is never longer than the fetch loaded one cycle after it, so the lanes always return in slot order. Three engines are needed to reach it.
+- Any run that shows ``PAIR_LIMIT`` needed. At depth 2 an engine granted at a bank cannot load a new fetch while its other fetch still waits there, because both of its slots stay reserved, so the kept pointer always serves the pair's second fetch next and the flag changes nothing. ``model/murphi/run.sh`` therefore leaves it set, as it does the lane-port condition. At depth 3 the case can arise, but that run takes two versions, where no fetch waits. The limit rests on the plan's reasoning and is not checked by the model.
+- The lane pick and the pointer hold in the two-version runs. With two versions each bank holds one version, so every grant serves every fetch waiting on its bank and no fetch ever waits. Both runs give the same state counts as the model had before the bank pairs, and the cover of two fetches of one engine waiting on one bank is not reached in either. The bank priority of the ECO revision is therefore checked with the new pair rules only where no pair can form.
 - A liveness property. The wait bound already covers progress, and a first version of the model with a liveness property and a counter of the head block's wait ran for more than 27 minutes without finishing.
 
 Results
@@ -411,45 +416,41 @@ Results
      - Time
      - Result
    * - Full model, depth 2
-     - 742,254
-     - 165 s
+     - 1,001,326
+     - 348 s
      - no error
    * - Load without a free slot
-     - 305
+     - 913
      - 0 s
      - slot reserved while it holds a block
-   * - Load beside a port waiting on the same bank
-     - 10,374
-     - 1 s
-     - two fetches of one engine wait on one bank
    * - Arbiter pointer fixed
-     - 29,329
+     - 39,722
      - 2 s
      - fetch waits longer than ``PORT_WAIT`` cycles
    * - Reset keeping the filled bits
-     - 331,446
-     - 24 s
+     - 13,752
+     - 1 s
      - slot reserved while it holds a block
    * - Return after one edge
      - 913
      - 0 s
      - lane selects a bank register that holds no read
    * - Wait bound of zero cycles
-     - 2,204
+     - 2,010
      - 0 s
      - fetch waits longer than ``PORT_WAIT`` cycles
    * - Depth 3, two versions (``fetch_depth_3``)
      - 1,605,297
-     - 196 s
-     - no invariant failed; the two-lane return cover not reached
+     - 339 s
+     - no invariant failed, two covers not reached
    * - Bank priority, two versions (``fetch_urgent``)
      - 509,007
-     - 59 s
-     - no invariant failed; the two-lane return cover not reached
+     - 106 s
+     - no invariant failed, two covers not reached
 
-All rows come from one ``make model`` at four threads, on 0f3e92c with the two-version runs added to ``model/murphi/run.sh``, which took 15 minutes for the three models. The sizes of the counterexamples can change from run to run with the order of the threads.
+The rows come from one run of the fetch model alone at three threads (``MODEL_THREADS=3 model/murphi/run.sh build/murphi fetch``), beside a layout run, which took 14 minutes and ended with ``model: every check passed`` (run r28). The full model and the depth-3 run took more than five minutes there. The full model of the same size took 249 s at four threads in an earlier run on a quieter machine, and ``make model`` runs at four threads. The sizes of the counterexamples can change from run to run with the order of the threads.
 
-The model found no error against the plan.
+The model found no error in the bank-pair rules. It cannot show the pair limit needed.
 
 Decisions
 ~~~~~~~~~
@@ -457,7 +458,7 @@ Decisions
 Writing the model forced these decisions.
 
 - The plan's core reset clears the buffer's pointers. The model also clears every slot's filled bit. The run without it shows that a filled bit left from before the reset is reserved again, so the RTL clears the filled bits at a core reset, and the plan now says so.
-- An engine's request at a bank comes from at most one of its ports, and the arbiter rotates over engines, not ports.
+- An engine's request at a bank is either of its ports waiting there, and the arbiter rotates over engines, not ports. A pair of the engine's own fetches on one bank is split by the pick, older fetch first, and the pointer stays once for the second.
 - A port whose fetch shares its version with the other engine's granted fetch is served by that grant, and the pointer moves past the winner alone.
 
 Bench cases

@@ -17,8 +17,10 @@ const
   LOAD_NEEDS_FREE_SLOT: 1;
   -- Implied by a free slot at depth 2, so run.sh leaves it set
   LOAD_NEEDS_LANE_PORT: 1;
-  LOAD_NEEDS_OTHER_BANK: 1;
   ROTATE_POINTER: 1;
+  -- Keep the pointer for a pair once at most. No check fails without it at
+  -- this size, so run.sh leaves it set.
+  PAIR_LIMIT: 1;
   RESET_CLEARS_SLOTS: 1;
 
 type
@@ -69,6 +71,7 @@ var
 
   -- Bank arbiters and read data: macro output, then bank register
   pointer: array [bank_t] of engine_t;
+  stayed: array [bank_t] of boolean;
   urgent_pointer: array [bank_t] of engine_t;
   macro_out: array [bank_t] of version_t;
   bank_register: array [bank_t] of version_t;
@@ -148,6 +151,7 @@ procedure clear_arbiters();
 begin
   for b: bank_t do
     pointer[b] := 0;
+    stayed[b] := false;
     urgent_pointer[b] := 0;
   end;
 end;
@@ -189,7 +193,10 @@ var
   ready: array [engine_t] of boolean;
   push: array [engine_t] of 0..VERSIONS;
   requesting: array [engine_t] of boolean;
-  request_lane: array [engine_t] of lane_t;
+  waiting: array [lane_t] of boolean;
+  older: lane_t;
+  pick: array [engine_t] of lane_t;
+  again: array [engine_t] of boolean;
   urgent_now: array [engine_t] of boolean;
   winner_found: boolean;
   winner: engine_t;
@@ -205,7 +212,6 @@ var
   take: boolean;
   load: boolean;
   lane: lane_t;
-  other: lane_t;
 begin
   ready[0] := ready0;
   ready[1] := ready1;
@@ -220,15 +226,22 @@ begin
 
   -- Arbitrate each bank, one grant serving every port of its version
   for b: bank_t do
+
+    -- Pick a lane of each engine
     for e: engine_t do
-      requesting[e] := false;
       for l: lane_t do
-        if engine[e].port[l].valid & bank_of(engine[e].port[l].version) = b then
-          assert !requesting[e] "two fetches of one engine wait on one bank";
-          requesting[e] := true;
-          request_lane[e] := l;
-        end;
+        waiting[l] := engine[e].port[l].valid & bank_of(engine[e].port[l].version) = b;
       end;
+      requesting[e] := waiting[0] | waiting[1];
+
+      -- The older of two fetches holds the slot two before the reserve pointer
+      older := lane_of((engine[e].reserve + PREFETCH_DEPTH - 2) % PREFETCH_DEPTH);
+      if waiting[0] & !(waiting[1] & older = 1) then
+        pick[e] := 0;
+      else
+        pick[e] := 1;
+      end;
+      again[e] := waiting[0] & waiting[1] & (PAIR_LIMIT = 0 | !stayed[b]);
     end;
 
     winner_found := false;
@@ -252,15 +265,18 @@ begin
           winner := candidate;
         end;
       end;
-      if winner_found & ROTATE_POINTER = 1 then
+      if winner_found & ROTATE_POINTER = 1 & !again[winner] then
         pointer[b] := (winner + 1) % ENGINES;
+      end;
+      if winner_found then
+        stayed[b] := again[winner];
       end;
     end;
 
     grant_valid[b] := winner_found;
     undefine grant_version[b];
     if winner_found then
-      grant_version[b] := engine[winner].port[request_lane[winner]].version;
+      grant_version[b] := engine[winner].port[pick[winner]].version;
       for e: engine_t do
         for l: lane_t do
           if engine[e].port[l].valid & engine[e].port[l].version = grant_version[b] then
@@ -353,16 +369,11 @@ begin
 
     -- Load the staged version into the port of the next slot's lane
     lane := lane_of(engine[e].reserve);
-    other := 1 - lane;
     load := engine[e].staged_valid;
     if LOAD_NEEDS_FREE_SLOT = 1 & !(engine[e].reserved < PREFETCH_DEPTH | take) then
       load := false;
     end;
     if LOAD_NEEDS_LANE_PORT = 1 & engine[e].port[lane].valid & !granted[e][lane] then
-      load := false;
-    end;
-    if load & LOAD_NEEDS_OTHER_BANK = 1 & engine[e].port[other].valid & !granted[e][other]
-       & bank_of(engine[e].port[other].version) = bank_of(engine[e].staged) then
       load := false;
     end;
     assert load | engine[e].reserved > 0 | !engine[e].staged_valid
@@ -415,10 +426,9 @@ cover "both lanes of an engine return in one cycle"
     engine[e].returning[0][RETURN_EDGES].valid & engine[e].returning[1][RETURN_EDGES].valid
   end;
 
-cover "a staged version waits on the other port's bank"
+cover "two fetches of one engine wait on one bank"
   exists e: engine_t do
-    engine[e].staged_valid & engine[e].reserved < PREFETCH_DEPTH
-    & !engine[e].port[lane_of(engine[e].reserve)].valid
-    & engine[e].port[1 - lane_of(engine[e].reserve)].valid
-    & bank_of(engine[e].port[1 - lane_of(engine[e].reserve)].version) = bank_of(engine[e].staged)
+    engine[e].port[0].valid & engine[e].port[1].valid
+    & engine[e].port[0].version != engine[e].port[1].version
+    & bank_of(engine[e].port[0].version) = bank_of(engine[e].port[1].version)
   end;

@@ -46,8 +46,8 @@ variants[messages]="MARK_DIRTY_AT_HEADER EXCHANGE_CLEAN_SLOTS LIMIT_ALLOCATION C
 variants[pipeline]="FORWARD_INDEX_QUEUE FORWARD_STORE_QUEUE FORWARD_RECENT_BUCKET
   FORWARD_RECENT_VERSION READ_WINS_WRITE_BANK WRITE_OTHER_BANK OFFER_ALLOCATION STORE_QUEUE=1
   DRAIN_CYCLES=2"
-variants[fetch]="LOAD_NEEDS_FREE_SLOT LOAD_NEEDS_OTHER_BANK ROTATE_POINTER RESET_CLEARS_SLOTS
-  RETURN_EDGES=1 PORT_WAIT=0"
+variants[fetch]="LOAD_NEEDS_FREE_SLOT ROTATE_POINTER RESET_CLEARS_SLOTS RETURN_EDGES=1
+  PORT_WAIT=0"
 
 for model in $models; do
   echo "== $model: full model"
@@ -82,11 +82,11 @@ for model in $models; do
 done
 
 # Runs of the fetch model beyond its default size: prefetch depth 3, and the ECO revision's bank
-# priority. They take two versions, so that each ends within minutes. With two versions both lanes
-# of an engine cannot return in one cycle, so rumur counts that cover as an error: it must be the
-# only error of the run, with no error trace.
+# priority. They take two versions, so that each ends within minutes. With two versions each bank
+# holds one version and no fetch ever waits, so two covers cannot be reached and rumur counts each
+# as an error. They must be the only errors of the run, with no error trace.
 extra_runs=${MODEL_EXTRA_RUNS-"fetch_depth_3:VERSIONS=2,PREFETCH_DEPTH=3 fetch_urgent:VERSIONS=2,URGENT_PRIORITY=1"}
-unreachable='cover "both lanes of an engine return in one cycle" not hit'
+unreachable=("both lanes of an engine return in one cycle" "two fetches of one engine wait on one bank")
 case " $models " in *" fetch "*) ;; *) extra_runs="" ;; esac
 for run in $extra_runs; do
   name=${run%%:*}
@@ -104,9 +104,13 @@ for run in $extra_runs; do
   done
   build "$out/$name.m" "$name" || { failures=$((failures + 1)); continue; }
   check "$name"
-  if grep -q 'error trace' "$out/$name.log" || ! grep -q '1 error(s) found' "$out/$name.log" \
-      || ! grep -qF "$unreachable" "$out/$name.log" || [ "$(grep -c 'not hit' "$out/$name.log")" -ne 1 ]; then
-    echo "FAIL: $name has an error besides the unreachable cover"
+  expected=true
+  for cover in "${unreachable[@]}"; do
+    grep -qF "cover \"$cover\" not hit" "$out/$name.log" || expected=false
+  done
+  if grep -q 'error trace' "$out/$name.log" || ! grep -q "${#unreachable[@]} error(s) found" "$out/$name.log" \
+      || ! $expected || [ "$(grep -c 'not hit' "$out/$name.log")" -ne "${#unreachable[@]}" ]; then
+    echo "FAIL: $name has an error besides the unreachable covers"
     failures=$((failures + 1))
   fi
 done
