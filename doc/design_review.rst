@@ -195,3 +195,33 @@ The change of the replay fetch to two lanes, with slot reservation and returns o
      - low
      - Each statement is reworded in the plan and the interface, and the interface has a row for two fetches of one engine in one bank.
      - Plan, Replay fetch; interface, Where requests meet.
+
+Fetch pairs in one bank
+-----------------------
+
+The change that lets both fetches of an engine wait on one bank, granted in turn with the older first, was reviewed from the requirements, the plan with the change and the interface alone. The review worked through a pair with five other engines waiting, a pair on one version, a pair whose older fetch is granted while its lane takes another version of the bank, the order of returns on each lane, a dictionary read's hold, a core reset with a pair waiting, an urgent engine with a pair in one bank, depths 1, 2, 4 and 6, the timing of the new rules and the throughput figures, and found no fault in 10 of these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR28
+     - In the ECO revision, engine 0 runs empty with versions 7 (older) and 8 (younger) waiting in bank 2, and another urgent engine's grant of version 8 also serves engine 0's younger fetch. Engine 0 then holds a block on its way and is no longer urgent, so version 7 waits in the base round robin while four more urgent engines hold it, and the core sees 9 idle edges before the block it sends next. The same follows when the younger fetch is granted first at another bank.
+     - high
+     - None in the RTL, because the requirement makes an empty buffer the condition of the priority, and a buffer with a block on its way is not empty. The plan names the case outside its bound of 8 idle edges and gives no bound for it.
+     - Plan, Bank priority; ECO bench, every run with the wait check (longest wait 7 edges, run ``basic``), which does not reach the case; listed in the README's open items.
+   * - DR29
+     - In the ECO revision, urgent grants fall between the base arbiter's grants. The pointer then stayed after every base grant to an engine with two fetches in the bank, because that engine was never granted in the cycle before, so one engine could take all base grants of a bank for a whole token.
+     - medium
+     - The base arbiter keeps its pointer once at most: a register of the arbiter records that its last grant kept the pointer, and it is loaded at the arbiter's own grants only.
+     - No run shows the limit needed. The fetch model cannot form the case at its size (Replay protocol models, Fetch model), and the ECO bench passes with the limit.
+   * - DR30
+     - At an odd depth the lane of the next slot is not the older fetch's lane at the wrap (at depth 7, slots 5 and 6 wait and the next slot is 0), so the younger fetch was granted first and the older one waited up to a further turn.
+     - medium
+     - The older fetch is taken as the one whose slot is two before the reserve pointer, which equals the lane of the next slot at even depths.
+     - Bench ``review`` at depths 1, 2, 4, 6 and 7 (table in the plan).

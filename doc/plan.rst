@@ -3,7 +3,7 @@ Malaga-SRR plan
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's stream, stores one copy of every distinct version of the 32 state blocks, and records for each bin the chain of draws that touch it. During replay six engines walk those chains for the tiles that their shader cores request, and send each core only the state blocks that changed since the last draw that it saw. The block also carries the L2 read-return bus across itself in two register stages.
 
-It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 84,829 cells after synthesis of the RTL of 6cee221 (first estimated at about 85,000, run r24) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
+It is one flat block in ASAP7, closed at 851 ps (1.175 GHz) at the SS corner (0.63 V, 100 C), with 84,283 cells after synthesis of the RTL of d66a6b0 (first estimated at about 85,000, run r28) and 25 SRAM macros. This plan is the block's specification together with its floorplan and clocking. What is visible at the ports is specified in :doc:`interface`, and the protocol decisions that model checking settled are in :doc:`protocol_model`.
 
 Units
 -----
@@ -106,7 +106,7 @@ Throughput and latency
 
 A draw token with c changed blocks is 2c + 3 words, so an engine that sends one word per cycle needs c / (2c + 3) block reads per cycle, at most 0.48 for large c and 0.33 for c = 3, and 1 / (2c + 3) reference reads, at most 1/9. Six engines therefore need at most 2.9 of the four bank reads and 0.67 of the one reference-store read per cycle. Each bank grants one read per cycle, and one read serves every engine waiting on the same version.
 
-Each engine presents up to two fetches at once, to two different banks (see `Replay fetch`_). While all six engines have both lanes loaded in random pairs of banks, a bank has no request only when none of the six pairs covers it, with probability (1/2)^6, so the banks could serve up to 4 x 63/64 = 3.94 reads per cycle. A lane stays loaded only until its fetch is granted, however. When an engine's older fetch waits, its younger one can be granted once, and the engine then loads nothing until the older one is granted, because the next slot belongs to the older fetch's lane. Under saturation an engine therefore falls back towards one fetch outstanding, which gave 3.29 reads per cycle in release 1.0 (1 - (3/4)^6 of each bank), too close to 2.9 when all six engines start tokens of many blocks together. The rate is held by the two lanes, the start hold of `Replay fetch`_ and the buffer's depth together, and the six-engine case of the bench measures it (see the table in `Replay fetch`_).
+Each engine presents up to two fetches at once, in any banks (see `Replay fetch`_). While all six engines have both lanes loaded with versions of random banks, a bank has no request only when none of the twelve fetches lies in it, with probability (3/4)^12, so the banks could serve up to 4 x (1 - (3/4)^12) = 3.87 reads per cycle. A lane stays loaded only until its fetch is granted, however. When an engine's older fetch waits, its younger one can be granted once, and the engine then loads nothing until the older one is granted, because the next slot belongs to the older fetch's lane. Under saturation an engine therefore falls back towards one fetch outstanding, which gave 3.29 reads per cycle in release 1.0 (1 - (3/4)^6 of each bank), too close to 2.9 when all six engines start tokens of many blocks together. The rate is held by the two lanes, the start hold of `Replay fetch`_ and the buffer's depth together, and the six-engine case of the bench measures it (see the table in `Replay fetch`_).
 
 The request-to-first-word latency is set by registered stages: request (0), heads read (1), heads word (2), link read (3), link word (4), reference read (5), reference word (6), compare and token (7), token in the output register (8), so the first word is transferred at edge 9 with ``tready`` high. Arbiters grant in the cycle of the request, so an uncontended read adds no cycle.
 
@@ -118,41 +118,40 @@ Replay fetch
 The walk picks the changed blocks of a draw in ascending block order and stages their versions, in bank form, two ahead. It has two fetch ports, lane 0 and lane 1, each holding one version and its valid bit. The prefetch buffer's slots are reserved in token order by a reserve pointer, and slot i belongs to lane i mod 2. The walk loads the staged version into the port of the lane of the next slot, which reserves that slot, when all of these hold in the cycle:
 
 - a slot is free after this cycle's free (fewer than ``PREFETCH_DEPTH`` slots reserved, or a block leaves the buffer in this cycle),
-- the lane's port is empty or granted in this cycle,
-- the other port is empty, granted in this cycle, or waiting on another bank.
+- the lane's port is empty or granted in this cycle.
 
-The two ports of an engine therefore never wait on one bank, so each bank sees at most one request from each engine, and the bank arbiters are those of release 1.0. A version that shares the bank of the other port's fetch waits in the stage until that fetch is granted. Consecutive versions can share a bank (7 and 8 are both in bank 2), and then the second waits for the first. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
+Both ports of an engine can therefore wait on one bank, as consecutive blocks of a token often do (versions 7 and 8 are both in bank 2). Each bank's arbiter is a round robin over the engines, and an engine requests a bank while either of its ports waits on it. When the granted engine has both ports waiting there, its older fetch goes first, which is the one on the lane of the next slot to reserve. The pointer then stays on the engine for one more grant, so that its other port is served next, unless one of its ports was granted at this bank in the last cycle. An engine thus takes at most two grants of a bank in a row, and a run of one bank in a token is read at two blocks per turn of the round robin. Both rules read only registers (the ports' versions, the reserve pointer and the last cycle's grants), so no grant passes through them. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
 
-A bank's grant goes to one engine's port, and its read serves every port of every engine that waits on the same version. Since a version names one bank, no engine can take two grants for one version. An engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
+A bank's grant goes to one port, and its read serves every port of every engine that waits on the same version, the granted engine's other port included. A port holds one version, so a lane takes at most one grant in a cycle, and an engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
 
 A core reset clears both ports, both lanes' return registers, and the buffer's pointers, count and filled bits, so a fetch in flight is dropped. The walk has no version to fetch until a tile request has reached the reference read, so no fetch can be made in the first cycles after a core reset.
 
 Six engines that start their streams together still ask for more than the banks give for the first cycles, because each loads one fetch per cycle while it sends one block every two cycles: up to six requests per cycle against four banks, and a fetch can lose up to five grants at its bank. When no block word has been sent since the link's last cycle without a word, the output therefore holds a token's mask word until the buffer holds the token's first four blocks, or all of them when the token has fewer or the buffer is shallower. The four blocks give eight words of cover before the first block word, and from then on the engine asks for 0.48 reads per cycle. The first-word latency is unchanged, since the kind and field words are not held, and a token inside a running stream is never held. With a hold of three blocks, one block word of the ECO revision's six-engine case still came a cycle late, because its bank priority lets engines with empty buffers go first at the start.
 
-The six-engine rate depends on the buffer's depth as follows, from the bench's ``review`` run on RTL that differs only in ``PREFETCH_DEPTH``. The late words were counted in the six-engine case file, and the rate of the slowest engine is the ``workload`` run's figure. The count stopped at 400 for the two smallest depths.
+The six-engine rate depends on the buffer's depth as follows, from the bench's ``review`` and ``workload`` runs on RTL that differs only in ``PREFETCH_DEPTH`` (run r28). The late words were counted in the six-engine case file, up to 60.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - ``PREFETCH_DEPTH``
-     - Block words a cycle late, six-engine case
-     - Slowest engine, workload (words per cycle)
+     - Block words late, six-engine case
+     - Workload run
    * - 1
-     - more than 400
-     - 0.550
+     - more than 60
+     - fails, one engine alone sends 0.561 words per cycle
    * - 2
-     - more than 400
-     - 0.871
+     - more than 60
+     - fails, one engine alone sends 0.888 words per cycle
    * - 4
-     - 21
-     - 0.999
+     - more than 60
+     - fails, one engine of six sends 1,424 words in 1,426 cycles
    * - 6
-     - 0
-     - 1.000
+     - 2, in segment 38
+     - passes, 1.000 words per cycle
    * - 7
-     - 0
-     - 1.000
+     - 3, in segment 36
+     - passes, 1.000 words per cycle
 
 The depth is 6, the size that comes nearest the first estimate (see `Size estimate`_).
 
@@ -278,7 +277,7 @@ Two functional changes will come after netlist freeze as ECOs on the routed base
 - Cross-pass references: a dictionary hit is refused when its candidate version is no longer live, so that the driver can reclaim versions by moving ``base_version``. A compare of the candidate with ``base_version`` alone cannot decide this, because up to 1,023 versions are live around a ring of 1,024. The rule is therefore to refuse a hit when ``(candidate - base_version) mod 1024 >= (next - base_version) mod 1024``. It adds two 10-bit subtractions, a compare and a 10-bit register into the hit decision.
 - Bank arbitration: each bank arbiter grants first to an engine whose prefetch buffer is empty, which adds a priority level and six long nets in front of the grant.
 
-The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base, the one at global route included, therefore times these paths against a cycle 120 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 142.0 ps on them (run r24). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. They stand in the 12 um channel between link macros 4 and 5. The fill cells there would hold the second ECO's roughly 400 cells several times over, but the channel spreads the cells along it, and with them their wires (run r19, see ECO revision).
+The hit decision therefore keeps at least 60 ps of setup slack at the slow corner in its own path group. The bank-grant paths, also a group of their own, need more, because the urgent arbiter sits behind the two lanes' bank decode and in front of the sharing of reads and the slot reservation: on the first base of release 1.1 it cost them 101 to 184 ps (run r17). Every repair of the base, the one at global route included, therefore times these paths against a cycle 180 ps short and gives the full cycle back afterwards (``ECO_GRANT_MARGIN``, ``flow/eco_margin.tcl``), so that the written constraints and sign-off keep the clock alone, and the routed base keeps 182.9 ps on them (run r28). The arbiters in the crossbar's middle keep local placement density below 70% so that new gates fit there. They stand in the 12 um channel between link macros 4 and 5. The fill cells there would hold the second ECO's roughly 400 cells several times over, but the channel spreads the cells along it, and with them their wires (run r19, see ECO revision).
 
 ECO revision
 ------------
@@ -289,7 +288,7 @@ Sign-off then found that layout unequal to its RTL. The stage had masked five ne
 
 From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passed, but its comparison with the synthesized netlist failed in banks 0 and 2 (run r20). The floorplan's own repair, before the mark, had remapped two of the gates below each of three grants so that they formed their outputs from the grant's terms and no longer read the grant's net, and the mask on that net missed them. The stage now builds each such gate again from the base's synthesized netlist on the grant's net, checked by simulation against the layout's value, and removes the remapped gates. With that the layout is equal to both, and the ECO revision is signed off: setup +26.8 ps at SS, hold +9.6 ps at FF, 1,423 instances added or moved, 0.466% (run r21).
 
-The urgent round robin costs the bank-grant paths about 115 ps: they kept 137.7 ps in the base and 22.1 ps after the stage in release 1.1 (flow, run r21), and keep 142.0 ps in the base of d84fc02 and 27.1 ps after the stage of ddafcf2 (flow, runs r24 and r25). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
+The urgent round robin costs the bank-grant paths about 170 ps: they keep 182.9 ps in the base and 15.6 ps after the stage (flow, run r28). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1
@@ -324,11 +323,11 @@ An engine is urgent at a bank when it requests a version of that bank and its pr
 The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
 
 - An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. It stays urgent until one of its fetches is granted.
-- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine, and an engine has at most one request at a bank. That is at most five cycles, one grant a cycle.
+- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine, and an urgent engine's first grant ends its urgency, since its buffer then has a block on its way. That is at most five cycles, one grant a cycle.
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
 - A fetch granted in the cycle in which the buffer runs empty comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
-An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's other lane is granted first, its buffer is no longer empty, and the fetch it waits on goes on in the base round robin, which urgent engines hold. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 6 edges (run ``basic``). An engine that still holds blocks can wait longer for its next fetch while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait at five grants too; what the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's younger fetch is granted first, at another bank or by a read that another engine's grant serves, its buffer is no longer empty although the block it sends next still waits, and that fetch goes on in the base round robin, which urgent engines hold. The plan gives no bound for that wait. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 7 edges (run ``basic``). An engine that still holds the block it sends next can wait longer for later fetches while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait too, at eleven grants (two for each other engine and one for the engine's own other fetch). What the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
 Building the ECOs
 ~~~~~~~~~~~~~~~~~
@@ -347,7 +346,7 @@ Macros, pins, the clock tree and the outline stay as in the base, and ``eco/coun
 Size estimate
 -------------
 
-The first estimate of about 85,000 cells was a plan figure. With two fetch lanes the block synthesizes to 83,979 cells with 31,757 registers at ``PREFETCH_DEPTH`` 6 and to 86,589 cells at depth 7 (RTL of 132b481, run r14), so the depth is 6, the nearer to the estimate, and that is its planned size from here on. ``make unit-cells`` repeats the synthesis of ``make synth`` with each unit kept as a module and writes the cells of each unit to ``build/base/synth/units.rpt``. Each macro counts as one cell, and the registers are the flops alone, without the 543 clock gates.
+The first estimate of about 85,000 cells was a plan figure. The block synthesizes to 84,283 cells with 31,761 registers at ``PREFETCH_DEPTH`` 6 and to 86,668 cells at depth 7 (RTL of d66a6b0, run r28), so the depth is 6, the nearer to the estimate, and that is its planned size from here on. ``make unit-cells`` repeats the synthesis of ``make synth`` with each unit kept as a module and writes the cells of each unit to ``build/base/synth/units.rpt``. Each macro counts as one cell, and the registers are the flops alone, without the 543 clock gates.
 
 .. list-table::
    :header-rows: 1
