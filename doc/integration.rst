@@ -105,7 +105,7 @@ Signals route on M1 to M7 inside the block. M8 and M9 carry the power mesh, and 
 Scan chains
 -----------
 
-The block has 18 chains of SDFH flops, whose ``QN`` drives the next scan input, so every stage inverts. Chains 0 to 15 shift on ``clk`` and chains 16 and 17, the pass-through flops, on ``fabric_clk``. Hold ``scan_en`` high and shift at 100 MHz or slower. In the base revision, chains 0 to 15 hold 1,912 or 1,913 flops each and chains 16 and 17 hold 577 each. The ECO revision's new flops join the chains next to flops on their own clock leaves: its 40 new flops lengthen chain 4 to 1,935 flops, chain 5 to 1,918, chain 6 to 1,920 and chain 7 to 1,918, and the other chains keep the base's lengths (layout of ddafcf2, run r25).
+The block has 18 chains of SDFH flops, whose ``QN`` drives the next scan input, so every stage inverts. Chains 0 to 15 shift on ``clk`` and chains 16 and 17, the pass-through flops, on ``fabric_clk``. Hold ``scan_en`` high and shift at 100 MHz or slower. In the base revision, chains 0 to 15 hold 1,912 or 1,913 flops each and chains 16 and 17 hold 577 each. The ECO revision's new flops join the chains next to flops on their own clock leaves: they lengthen chain 4 to 1,924 flops, chain 5 to 1,925, chain 6 to 1,917 and chain 7 to 1,923, and the other chains keep the base's lengths (layout of 8bf6240, run r28).
 
 Revisions
 ---------
@@ -130,13 +130,13 @@ The two revisions have the same ports, pins, pin order, outline, macros and cloc
      - ECO revision
    * - Instances added or moved against the base
      - none
-     - 2,650 (0.864%): the new cells, fill around them, and logic cells of the base that the repair moved or resized; no register or clock-tree cell moved (r25)
+     - 195 (0.064%) by the first stage and 1,560 (0.513%) by the second: the new cells, fill around them, and logic cells of the base that the repair moved or resized; no register or clock-tree cell moved (r28)
    * - Setup at SS, hold at FF (sign-off)
-     - +32.6 ps, +9.5 ps (r25)
-     - +32.1 ps, +9.5 ps (r25)
+     - +8.2 ps, +9.5 ps (r28)
+     - +7.8 ps, +9.5 ps (r28)
    * - Static IR drop, VDD and VSS (sign-off)
-     - 1.92%, 1.94% (r25)
-     - 1.92%, 1.94% (r25)
+     - 1.92%, 1.94% (r28)
+     - 1.92%, 1.94% (r28)
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r25 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r28 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,12 @@ Runs
      - +10.05
      - n/a / 0
      - unchanged
+   * - :doc:`r28_fetch_pairs`
+     - d66a6b0 RTL, 8bf6240 flow, clean clones of 8bf6240 for both sign-offs
+     - both fetches of an engine on one bank; bank-grant margin 180 ps; ``make signoff`` and ``make signoff VARIANT=eco`` with ``--record``: SIGNOFF PASS, 28 and 29 checks, every project check passed
+     - base +8.2, ECO +7.8 (sign-off); flow final report +3.1 and +2.6
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +9.5 at FF for both (sign-off)
+     - 0 router violations
+     - 84,258 and 84,578 cells (sign-off's synthesis); ECO stages 195 and 1,560 instances added or moved

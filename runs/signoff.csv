@@ -1,33 +1,33 @@
 name,figure,value
 srr-base,bench_capture_blocks_per_cycle,1
 srr-base,bench_replay_beats_per_cycle,1
-srr-base,bench_samebank_beats_per_cycle,0.798
+srr-base,bench_samebank_beats_per_cycle,0.968
 srr-base,bench_tile_first_beat_cycles,9
-srr-base,cell_area_um2,22306.8
+srr-base,cell_area_um2,22192.8
 srr-base,core_area_um2,69449
 srr-base,die_area_um2,71758.9
 srr-base,excepted_endpoints,0
 srr-base,exceptions,2
-srr-base,hold_slack_ns,0.00949
+srr-base,hold_slack_ns,0.009461
 srr-base,period_ns,0.851
-srr-base,power_mw,156.992
-srr-base,setup_slack_ns,0.032558
-srr-base,synth_cells,84804
-srr-base,timed_endpoints,135054
-srr-base,wire_length_um,1.51861e+06
+srr-base,power_mw,155.879
+srr-base,setup_slack_ns,0.008166
+srr-base,synth_cells,84258
+srr-base,timed_endpoints,135070
+srr-base,wire_length_um,1.49446e+06
 srr-eco,bench_capture_blocks_per_cycle,1
 srr-eco,bench_replay_beats_per_cycle,1
-srr-eco,bench_samebank_beats_per_cycle,0.945
+srr-eco,bench_samebank_beats_per_cycle,0.956
 srr-eco,bench_tile_first_beat_cycles,9
-srr-eco,cell_area_um2,22402.2
+srr-eco,cell_area_um2,22262.5
 srr-eco,core_area_um2,69449
 srr-eco,die_area_um2,71758.9
 srr-eco,excepted_endpoints,0
 srr-eco,exceptions,2
-srr-eco,hold_slack_ns,0.00949
+srr-eco,hold_slack_ns,0.009461
 srr-eco,period_ns,0.851
-srr-eco,power_mw,157.158
-srr-eco,setup_slack_ns,0.032119
-srr-eco,synth_cells,84746
-srr-eco,timed_endpoints,135214
-srr-eco,wire_length_um,1.52943e+06
+srr-eco,power_mw,156.012
+srr-eco,setup_slack_ns,0.007836
+srr-eco,synth_cells,84578
+srr-eco,timed_endpoints,135230
+srr-eco,wire_length_um,1.50377e+06

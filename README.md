@@ -2,56 +2,59 @@
 
 Malaga-SRR is the state capture and replay unit of a tile-based mobile GPU. During binning it takes the command processor's AXI4-Stream, merges state writes into 32 state blocks of 256 bits, stores one copy of every distinct block version, and records for each of 256 bins the chain of draws that cover it. During replay six engines walk those chains for the tiles that the shader cores request, and send each core only the blocks that changed since the last draw it saw. The L2 read-return bus crosses the block from south to north in two register stages on the fabric clock.
 
-It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 84,829 cells after synthesis of the RTL of 6cee221 (first estimated at about 85,000) and 25 SRAM macros.
+It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 84,283 cells after synthesis of the RTL of d66a6b0 (first estimated at about 85,000) and 25 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture comes from `make picture` on the finished base layout of run r24 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
+The picture comes from `make picture` on the finished base layout of run r28 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
 
 ## Status
 
-Both revisions are laid out again on the RTL of 6cee221 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r25). The base took 56 minutes and the ECO revision 57, with 28 and 29 checks passed. The six-engine rate is missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after ddafcf2 change documents and the final report's hook, which leaves both layouts as they were (r27). What changed since release 1.1, and why:
+Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout of 8bf6240 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r28). The base took 52 minutes and the ECO revision 63, with 28 and 29 checks passed. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after 8bf6240 change documents and the fetch model only. What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
-- **Six engines on small tokens.** Three new segments of the six-engine case give each engine tokens that carry the changed blocks of three draws. Both revisions send block words late there (4 in the base, 7 in the ECO revision), because of the order of the bank grants that the requirements state (r23, r26). They are listed as known misses.
+- **Fetch pairs in one bank.** Both fetches of an engine may now wait on one block-store bank, and the bank grants them in turn, older first (d66a6b0). A run of one bank in a token was read one block per turn of the round robin before, which sent block words late when six engines replay tokens that carry the changed blocks of several draws. The late words of the six-engine case fell from 4 and 7 to 2 in each revision, and over 68 block sets from 212 to 79 and from 244 to 66 (r26, r28).
+- **Bank-grant margin.** The second ECO's urgent round robin costs about 170 ps with the pairs, so every repair of the base now holds the bank-grant paths 180 ps short of the cycle, in place of 120 ps (8bf6240, r28).
 - **Four-state run.** It now plays a real case with a core reset in mid-binning, on all six core links with back-pressure, and fails when it sees no traffic (r23).
-- **Layout.** The global-route repair keeps the second ECO's 120 ps margin on the bank-grant paths, and the routed repair refers the port budgets to the routed clock tree and holds data slews 10 ps under the limit (r24). The ECO repair does the same for slews.
-- **Specification.** The interface now states the capture hold's bound, the rate promise by depth and for tokens of one draw, and eight rules that it left open.
+- **Layout.** The routed repair refers the port budgets to the routed clock tree and holds data slews 10 ps under the limit (r24), and the final report reads the ports in the same way (r27). The ECO repair holds slews as well.
+- **Specification.** The interface now states the capture hold's bound, the rate promise by depth and for tokens of one draw, the fetch pairs, and eight rules that it left open.
 
 **Release 1.1** is commit f46fae4, and what was signed off there still holds for that commit (r20 to r22). **Release 1.0** is commit 6cbcaa1 (runs r09 to r13).
 
-| Target | Limit | Base revision (layout of d84fc02; r24, r25) | ECO revision (layout of ddafcf2 on that base; r25) |
+| Target | Limit | Base revision (layout of 8bf6240; r28) | ECO revision (on that base; r28) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +32.6 ps worst (sign-off) | +32.1 ps worst (sign-off); +4.2 ps in the flow against the tree build's port references |
-| Hold at FF and SS | 8 ps uncertainty | +9.5 ps worst at FF (sign-off) | +9.5 ps worst at FF (sign-off) |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 120 ps margin on the bank grants | `hit_decision` +112.1 ps, `bank_grant` +142.0 ps | +109.8 ps and +27.1 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 2,650 (0.864%), no register or clock-tree cell moved |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +8.2 ps worst (sign-off); +3.1 ps in the flow's final report | +7.8 ps worst (sign-off); +2.6 ps in the flow's final report |
+| Hold at FF and SS | 8 ps uncertainty | +9.5 ps worst at FF, +24.0 ps at SS (sign-off) | +9.5 ps at FF, +24.0 ps at SS (sign-off) |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 180 ps margin on the bank grants | `hit_decision` +94.4 ps, `bank_grant` +182.9 ps | +93.4 ps and +15.6 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 195 (0.064%) by the first stage and 1,560 (0.513%) by the second; sign-off's frozen check passed (6 of 6) |
 | Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's equiv and rtl checks, 6 of 6 each; the project's check proves the first stage against its RTL and the last through the revision's synthesized netlist (exit 0 each) |
-| Cells after synthesis | about 85,000 | 84,829 at `PREFETCH_DEPTH` 6 (84,804 in sign-off's synthesis), the depth nearest the estimate (86,589 at 7 for 132b481, r14) | 84,746 (sign-off's synthesis) |
+| Cells after synthesis | about 85,000 | 84,283 at `PREFETCH_DEPTH` 6 (84,258 in sign-off's synthesis), the depth nearest the estimate (86,668 at 7, r28) | 84,578 (sign-off's synthesis) |
 | SRAM macros | 25 | 25 | 25 |
-| Starting utilization | 56%, outline fixed at RTL freeze | 55.99% (floorplan check, within 0.5 points) | the base's outline |
+| Starting utilization | 56%, outline fixed at RTL freeze | 55.95% (floorplan check, within 0.5 points) | the base's outline |
 | Outline | 1.25 times as tall as wide; die 71,500 to 73,500 um2 | 1.252; 71,759 um2 | the base's outline |
-| SLVT share | at most 28% | 4.4% in the flow's final report | 4.8% in the flow's final report |
+| SLVT share | at most 28% | 3.8% in the flow's final report | 4.0% in the flow's final report |
 | Static IR drop | at most 3% per rail | 1.92% on VDD, 1.94% on VSS (estimate: SRAM power as the limits give it) | 1.92% and 1.94% |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 (metal traced to the pins of cells and SRAMs) | DRC 3 of 3, LVS 7 of 7 |
-| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; in the six-engine case 4 block words late in segment 38, listed (missed) | 1.000 on the workload; 7 block words late in segments 37 and 38, listed (missed) |
+| Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; in the six-engine case 2 block words late in segment 38, listed (missed) | 1.000 on the workload; the same 2 block words late, listed (missed) |
 | Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 |
 | Tile request to first word | at most 9 cycles | 9 | 9 |
-| Same-bank rate | reported, no goal | 0.798 | 0.945 |
-| Bench coverage | 90% of lines and branches | 99.43% of lines, 99.31% of branches | 99.44% and 99.32% |
-| Mutants | the limits' scores | 28 of 30 and 20 of 20; survivors 16 and 17 proven invisible at the ports | 28 of 30 and 20 of 20; the same two survivors (numbered 18 and 19 here), proven |
+| Same-bank rate | reported, no goal | 0.968 | 0.956 |
+| Bench coverage | 90% of lines and branches | 99.44% of lines, 99.32% of branches | 99.45% and 99.33% |
+| Mutants | the limits' scores | 26 of 30 and 20 of 20; survivors 17 and 18 proven invisible at the ports, survivors 4 and 11 open | 26 of 30 and 20 of 20; the same four survivors (numbered 5, 11, 19 and 20 here) |
 
 ## Open items
 
-- **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. While six engines replay, the base sends 4 block words 1 to 3 cycles late in segment 38 of the six-engine case and the ECO revision 7 in segments 37 and 38. The banks give reads enough, and the order of their grants is what limits the rate. The round robin that the requirements give the base serves an engine with a run of one bank once in each turn of the engines waiting there, and the second ECO's priority acts only once a buffer is empty. On copies of the RTL over 68 block sets, grants ordered by how soon each block is needed left 4 late words against 212, and a round robin over the twelve fetch ports, which lets both fetches of an engine wait on one bank, left 93 in the base and 84 in the ECO revision against 244 (r26). Neither was made. The first replaces the stated arbitration and needs the customer's decision, and the second changes the grant nets that the second ECO edits on the routed base. Five other changes of the fetch did not remove the misses, and `PREFETCH_DEPTH` 7 halves them (r23, r26). They stand in both known-miss lists and in `signoff/pending`.
-- **Port references in the ECO stages.** The ECO stages time the ports against the reference registers that the tree build chose, as the base's written constraints name them, while the routed repair, the flow's final report and sign-off choose them on the routed tree. The final report reads setup +24.42 ps in the base and +23.26 ps in the ECO revision, against +4.1 and +4.18 ps with the old references (r27), and sign-off +32.6 and +32.1 ps.
+- **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. Both revisions send 2 block words 2 cycles late in segment 38 of the six-engine case, and over 68 block sets on copies of the RTL 79 in the base and 66 in the ECO revision (r28). What remains comes from the order of the bank grants: the round robin that the requirements give the base, and the second ECO's priority, which acts only once a buffer is empty. Grants ordered by how soon each block is needed left 4 late words over the 68 sets (r26), but that replaces the stated arbitration and needs the customer's decision. The misses stand in both known-miss lists and in `signoff/pending`.
+- **Mutants 4 and 11.** Two mutants of the fetch pairs survive the bench: a lost share of one read between the two fetches of engine 4 (`same_version[105]` stuck at 0) and a bank-0 arbiter that never keeps its pointer for a pair (`stayed` stuck at 1). Both change only the timing of block words, and no case of the bench yet makes them late. They are numbered 5 and 11 in the ECO revision.
+- **ECO urgency with a pair.** When an empty engine's younger fetch is granted first, by a read that another engine's grant serves or at another bank, the engine is no longer urgent while the block it sends next still waits in the base round robin. The plan gives no bound for that wait (review DR28); the bench's longest wait was 7 edges.
+- **Port references in the ECO stages.** The ECO stages time the ports against the reference registers that the tree build chose, as the base's written constraints name them, while the routed repair, the flow's final report and sign-off choose them on the routed tree (r27).
 - **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair. The second ECO builds again any gate below a grant that the repair formed from the grant's own terms, and checks each by simulation (r21); this layout had none. A gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes, r21), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
 - **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
 - **Four-state run.** It plays one short case and compares no data, and engines 1 and 3 send only 2 to 4 words in it (r23).
 - **Protocol model.** `make model` runs the fetch model at depth 2 with three versions, and at depth 3 and with the bank priority with two versions only; with three versions those two did not finish in 15 minutes. No run of the model shows the lane-port condition of the load needed (doc/protocol_model.rst).
-- **Mutants 16 and 17** survive in both revisions and are proven unable to reach the ports (`make mutant-proof`, `make mutant-proof-link`).
+- **Mutants 17 and 18** (19 and 20 in the ECO revision) survive and are proven unable to reach the ports (`make mutant-proof`, `make mutant-proof-link`).
 
 ## Using the repository
 
