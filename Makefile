@@ -130,7 +130,7 @@ else
 PROOF_DIR = tests/formal
 endif
 
-# Proof that mutant 17 of the sign-off cannot reach the ports, in make signoff and outside CI
+# Proof that mutant 18 of the sign-off cannot reach the ports, in make signoff and outside CI
 .PHONY: mutant-proof-link
 mutant-proof-link: $(if $(PROOF_TREE),$(PROOF_TREE)/.copied)
 	THREADS=$(THREADS) $(PROOF_DIR)/link_end/run.sh $(BUILD_DIR:build/base=build)/formal/link_end

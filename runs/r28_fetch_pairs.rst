@@ -110,3 +110,8 @@ Each revision was built from an empty ``build/`` in a clean clone of 8bf6240 and
 Every project check passed: floorplan (starting utilization 55.95%), route (no router violation), the four-state run, the scan shift of 18 chains (longest 1,913 flops in the base and 1,925 in the ECO revision), the clock report, equivalence (exit 0) and the mutant proofs (5 of 5 and 13 of 13). Setup fell from +32.6 ps (r25) to +8.2 ps, because the wider bank-grant margin takes room from other paths: the base's worst path is now a clock-gating check in an engine's output.
 
 Two new mutants survive in both revisions, and the mutant score fell from 28 to 26 of 30, which the limits still take. Mutant 4 (``same_version[105]`` stuck at 0) loses the share of one read between engine 4's two fetches of one version, and mutant 11 (``stayed`` of bank 0 stuck at 1) never keeps bank 0's pointer for a pair. Both only move block words in time, and no case of the bench yet makes them late. They are listed as open, with the earlier survivors 17 and 18, which stay proven.
+
+Continuous integration
+----------------------
+
+A clean clone of 6e3dcd0, with nothing in its environment but ``PATH`` and ``FLOW_HOME``, passed ``.ci/run`` in 20 minutes 49 seconds (exit 0). Its mutant run drew the same survivors as sign-off (4, 11, 17 and 18).

@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished base layout of run r28 (ma
 
 ## Status
 
-Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout of 8bf6240 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r28). The base took 52 minutes and the ECO revision 63, with 28 and 29 checks passed. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after 8bf6240 change documents and the fetch model only. What changed since release 1.1, and why:
+Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout of 8bf6240 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r28). The base took 52 minutes and the ECO revision 63, with 28 and 29 checks passed. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after 8bf6240 change documents, a comment of the Makefile and the fetch model only. What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
 - **Fetch pairs in one bank.** Both fetches of an engine may now wait on one block-store bank, and the bank grants them in turn, older first (d66a6b0). A run of one bank in a token was read one block per turn of the round robin before, which sent block words late when six engines replay tokens that carry the changed blocks of several draws. The late words of the six-engine case fell from 4 and 7 to 2 in each revision, and over 68 block sets from 212 to 79 and from 244 to 66 (r26, r28).
@@ -51,7 +51,7 @@ Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240
 - **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair. The second ECO builds again any gate below a grant that the repair formed from the grant's own terms, and checks each by simulation (r21); this layout had none. A gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes, r21), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`). Sign-off's own equiv and rtl checks compare the layout directly and pass.
 - **Start hold.** The rate depends on holding a stream's first mask word until four blocks are buffered. With three, one ECO word of the six-engine case came late (r14). The first-word latency is unchanged.
-- **Mutant 3 case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
+- **Lost-share case.** Segments 34 to 36 of the six-engine case catch a lost share of a read only while the bank is exactly full, and a change of the arbiters' start order could make them fail on correct RTL (tb/README.rst, Limits of the bench).
 - **Four-state run.** It plays one short case and compares no data, and engines 1 and 3 send only 2 to 4 words in it (r23).
 - **Protocol model.** `make model` runs the fetch model at depth 2 with three versions, and at depth 3 and with the bank priority with two versions only; with three versions those two did not finish in 15 minutes. No run of the model shows the lane-port condition of the load needed (doc/protocol_model.rst).
 - **Mutants 17 and 18** (19 and 20 in the ECO revision) survive and are proven unable to reach the ports (`make mutant-proof`, `make mutant-proof-link`).
@@ -62,7 +62,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of 09dce39, release 1.1, passed in 21 minutes with nothing in its environment but `PATH` and `FLOW_HOME` (run r22), and one of 190cb26 in 21 minutes in the same way, while the ECO revision's sign-off shared the machine (exit 0, run r25). The commits after 190cb26 change the ECO stage's repair, which CI does not run, and documents. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
+It lints the RTL, runs the reference model's self-test, runs the testbench and its coverage on the RTL and the mutants through `signoff`, does the same for the ECO revision's RTL with its own cases, runs the four-state simulation, synthesizes and lays out the block at full size through detailed routing and the final report, checks the placed design with `signoff run --early`, holds it to the floorplan and scan targets, holds the routed layout to zero router violations and no negative slack that `signoff/pending` does not list, simulates a shift through every scan chain of the routed netlist and proves that netlist equal to the RTL. It also runs the proof of the state-store mutant on both revisions (`make mutant-proof`, which needs yosys, sby and yices). A clean run of 6cbcaa1 took 29 minutes at `THREADS=8` and used 4.2 GB of disk under `build/`, and one of 150533f, with nothing in its environment but `PATH`, took 14 minutes on an otherwise idle machine (run r13). A clean clone of 09dce39, release 1.1, passed in 21 minutes with nothing in its environment but `PATH` and `FLOW_HOME` (run r22), and one of 6e3dcd0 in 21 minutes in the same way (exit 0, run r28). The commits after 6e3dcd0 change documents and a comment of the Makefile only. `FLOW_HOME` defaults to `/opt/orfs/flow`. `.ci/run` stops at the start when less than 12 GB is free there, since a full disk would otherwise end the run half an hour in with a missing layout file.
 
 Other targets:
 
@@ -78,8 +78,8 @@ Other targets:
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each mode, in `build/base/views` and `build/eco/views` |
 | `make clock-report` | insertion delay and skew at the port registers, for each corner |
 | `make function` | testbench, coverage and mutants |
-| `make mutant-proof` | the proof that mutant 16 is equivalent at the ports, with a visible mutant as a control (about a minute) |
-| `make mutant-proof-link` | the proof that mutant 17 cannot reach the ports, with visible changes as controls (about 6 minutes with four jobs) |
+| `make mutant-proof` | the proof that mutant 17 is equivalent at the ports, with a visible mutant as a control (about a minute) |
+| `make mutant-proof-link` | the proof that mutant 18 cannot reach the ports, with visible changes as controls (about 6 minutes with four jobs) |
 | `make model` | the Murphi protocol models, outside CI (needs the `rumur` package; about 15 minutes at four threads) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make picture` | the layout picture (needs ImageMagick's `convert`) |
