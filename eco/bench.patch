@@ -98,7 +98,7 @@
        default: begin
          out_ready[stream] = 1'b1;
        end
-@@ -1747,13 +1792,36 @@
+@@ -1750,13 +1795,36 @@
        if (index > 0) begin
          core_reset(8);
        end
@@ -135,7 +135,7 @@
    // Each partial play starts from a reset, so that its expectations hold
    // up to the trigger.
    task automatic run_reset_core();
-@@ -1836,19 +1904,27 @@
+@@ -1847,19 +1915,27 @@
  
      // Cases and driver modes by test
      case (test)
@@ -152,7 +152,8 @@
        "review": begin
          case_paths = {"tests/cases/review.txt", "tests/cases/queues.txt", "tests/cases/tables.txt", "tests/cases/binrate.txt",
                        "tests/cases/lone_ends.txt", "tests/cases/engines.txt", "tests/cases/slots.txt",
-                       "tests/cases/tails.txt"};
+-                      "tests/cases/tails.txt"};
++                      "tests/cases/tails.txt", "tests/eco/cases/one_bank.txt"};
          ready_mode[STATUS] = READY_RANDOM;
          ready_percent[STATUS] = 60;
 +        wait_check = 1;
@@ -167,7 +168,7 @@
        "random": begin
          case_paths = {"tests/cases/random_1.txt", "tests/cases/random_2.txt", "tests/cases/random_3.txt"};
          input_gaps = GAPS_RANDOM;
-@@ -1873,6 +1949,8 @@
+@@ -1884,6 +1960,8 @@
          case_paths = {"tests/cases/basic.txt"};
          l2_phases = 1;
        end
@@ -176,7 +177,7 @@
        default: begin
          fail($sformatf("unknown test '%s'", test));
        end
-@@ -1916,6 +1994,11 @@
+@@ -1927,6 +2005,11 @@
  
      if (!failed) begin
        $display("%0d pass-through beats checked, %0d core resets, %0d fabric resets", beats_passed, core_resets, fabric_resets);

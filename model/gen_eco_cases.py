@@ -224,7 +224,57 @@ def case_bank_pairs(seed):
     return case
 
 
-ECO_CASES = [case_stale_versions, case_stale_reset, case_bank_priority, case_bank_pairs]
+def case_one_bank(seed):
+    """Every block holds a bank-0 version, and the engines fetch the same 80 versions at different
+    times while each always has a request waiting."""
+    case = EcoCase("one_bank", seed, "six engines fetching shared versions of bank 0 at different times")
+    case.config(0, 16, 16, 0, restart=True)
+    builder = case.new_pass(0)
+
+    # Allocate versions 0 to 319 into bin 255, which no engine requests
+    case.comment("versions 0 to 319 in ten draws of bin 255")
+    contents = []
+    for _ in range(10):
+        for block in range(BLOCKS):
+            data = case.tracked()
+            contents.append(data)
+            builder.write(block, data)
+        builder.draw((15, 15, 15, 15))
+
+    # Versions follow the order of the writes, so the pool is known before the pass runs
+    pool = [data for version, data in enumerate(contents) if bank_of(version) == 0]
+    expect(len(pool) == 80, f"one bank: pool of {len(pool)}")
+
+    # Give every block a bank-0 version in bin 254
+    for block in range(BLOCKS):
+        builder.write(block, pool[block % len(pool)])
+    builder.draw((14, 15, 14, 15))
+
+    # Random blocks and pool contents over bins 0 to 95
+    for _ in range(120):
+        for _ in range(case.rng.randint(3, 20)):
+            builder.write(case.rng.randrange(BLOCKS), case.rng.choice(pool))
+        bin_number = case.rng.randrange(96)
+        x, y = bin_number % 16, bin_number // 16
+        builder.draw((x, y, x, y))
+    active, _ = case.run(builder)
+
+    expect(all(version_of(case, data) == version for version, data in enumerate(contents)),
+           "one bank: versions out of write order")
+    expect(active.versions == len(contents), f"one bank: {active.versions} versions allocated")
+    expect(active.hits == active.lookups - len(contents), "one bank: a visible lookup missed")
+    expect(all(bank_of(version) == 0 for references in active.references[10:] for version in references),
+           "one bank: a version outside bank 0")
+
+    # Keep a request waiting at every engine
+    case.comment("40 requests for each engine, back to back")
+    requests = [(engine, case.rng.randrange(96)) for _ in range(40) for engine in range(ENGINES)]
+    case.tiles(requests)
+    case.wait()
+    return case
+
+
+ECO_CASES = [case_stale_versions, case_stale_reset, case_bank_priority, case_bank_pairs, case_one_bank]
 
 
 def main():
