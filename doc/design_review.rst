@@ -178,8 +178,8 @@ The change of the replay fetch to two lanes, with slot reservation and returns o
    * - DR24
      - The second ECO's urgency was first written for a buffer empty at its head. An engine with no block held and its head's fetch in flight was then not urgent, and one holding a later block while its head waits was urgent, so the rule departed from the requirement's empty buffer both ways.
      - medium
-     - An engine is urgent when no block is held and none is on its way, as the requirement states. The plan's wait bound of 3 and 8 idle edges is restated for an engine whose first grant is for its next block, and the case that it does not cover (its other lane granted first) is named.
-     - ECO bench, every run with the wait check (longest wait 6 edges, run ``basic``); plan, Bank priority.
+     - An engine is urgent when the block of its read slot is neither held nor on its way (DR28). Its head's fetch in flight ends its urgency. A later block held does not, because the core cannot take that block first, so for the core the buffer is empty.
+     - ECO bench, every run with the wait check; plan, Bank priority.
    * - DR25
      - The interface's rate at depths 1 and 2 is one word per cycle, but at depth 1 three cycles pass after every block and at depth 2 one in every five, even without contention.
      - medium
@@ -213,8 +213,8 @@ The change that lets both fetches of an engine wait on one bank, granted in turn
    * - DR28
      - In the ECO revision, engine 0 runs empty with versions 7 (older) and 8 (younger) waiting in bank 2, and another urgent engine's grant of version 8 also serves engine 0's younger fetch. Engine 0 then holds a block on its way and is no longer urgent, so version 7 waits in the base round robin while four more urgent engines hold it, and the core sees 9 idle edges before the block it sends next. The same follows when the younger fetch is granted first at another bank.
      - high
-     - None in the RTL, because the requirement makes an empty buffer the condition of the priority, and a buffer with a block on its way is not empty. The plan names the case outside its bound of 8 idle edges and gives no bound for it.
-     - Plan, Bank priority; ECO bench, every run with the wait check (longest wait 7 edges, run ``basic``), which does not reach the case; listed in the README's open items.
+     - The empty flag follows the block of the read slot alone, so the engine stays urgent until the fetch of the block it sends next is granted, whatever its other lane holds. At that fetch's bank the engine's grant always goes to it, since the older of two fetches in one bank goes first. The bound of 8 idle edges then holds without exception inside a draw token.
+     - ECO bench, ``samebank`` run with ``one_bank.txt``, in which every version lies in bank 0 and the engines share versions at different times (longest wait 7 edges, against up to 75 with the former flag, run r29); plan, Bank priority.
    * - DR29
      - In the ECO revision, urgent grants fall between the base arbiter's grants. The pointer then stayed after every base grant to an engine with two fetches in the bank, because that engine was never granted in the cycle before, so one engine could take all base grants of a bank for a whole token.
      - medium
@@ -225,3 +225,23 @@ The change that lets both fetches of an engine wait on one bank, granted in turn
      - medium
      - The older fetch is taken as the one whose slot is two before the reserve pointer, which equals the lane of the next slot at even depths.
      - Bench ``review`` at depths 1, 2, 4, 6 and 7 (table in the plan).
+   * - DR31
+     - The plan's Replay fetch still named the older of two fetches in one bank as the one on the lane of the next slot to reserve. At depth 7 with the reserve pointer at slot 0, slots 5 and 6 wait in one bank and that lane holds slot 6, so an urgent engine's grant would go to the younger fetch and its next block word could wait 9 to 14 idle edges.
+     - medium
+     - The plan named the rule of an earlier form. It now gives the rule that the RTL applies (DR30), the slot two before the reserve pointer, so the urgent grant goes to the read slot's fetch at every depth.
+     - As DR30; plan, Replay fetch.
+   * - DR32
+     - The plan's table of ECO registers described ``prefetch_busy`` as set by a grant in the first return register of the read slot's lane. With that flag an engine whose next block has moved on to the second return register would be urgent for a cycle, although its block is on its way.
+     - medium
+     - The table now gives the flag as the ECO builds it: the read slot's block held at the next edge, or a grant moving into the second return register of that slot's lane, both for the read slot as it stands at the next edge.
+     - Plan, Bank priority and its register table; ECO bench, every run with the wait check.
+   * - DR33
+     - The interface said that an engine with two fetches in one bank takes both grants of its turn back to back, and the plan that the base arbiter bounds every wait at eleven grants. In the ECO revision the urgent pointer moves past every urgent grant, so another urgent engine can come between the two, and a fetch of an engine that is not urgent can wait behind any number of urgent grants.
+     - low
+     - Both statements are limited to the base revision, or to cycles in which no engine is urgent at the bank. The engine's core is fed from its buffer meanwhile, and the engine is urgent once the buffer runs empty.
+     - Interface, Throughput and latency and Where requests meet; plan, Bank priority.
+   * - DR34
+     - Engine E holds the block of slot r + 1 while the fetch of its read slot r waits at a bank. Engine F holds no block, its read slot's grant is in flight and its next fetch waits at the same bank. E is urgent and F is not, although F's buffer holds nothing.
+     - low
+     - None. The plan reads the requirement's empty buffer as empty for the core: F's next block is on its way, while E's core waits on a block that is not, and E is the engine that the priority must serve.
+     - Plan, Bank priority.

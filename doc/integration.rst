@@ -120,7 +120,7 @@ The two revisions have the same ports, pins, pin order, outline, macros and cloc
    * - Cross-pass references
      - A dictionary hit on a version that predates the pass's ``base_version`` is refused and becomes a miss (see :doc:`interface`, Versions).
    * - Bank arbitration
-     - Each block-store bank grants first to an engine whose prefetch buffer is empty. Words and their order are unchanged, only their timing moves.
+     - Each block-store bank grants first to an engine whose prefetch buffer is empty for its core, with the block it sends next neither held nor on its way. Words and their order are unchanged, only their timing moves.
 
 .. list-table::
    :header-rows: 1

@@ -397,7 +397,7 @@ Without contention, the first word of a tile's response is transferred at most 9
 
 A draw token with c changed blocks is ``2c + 3`` words. At a ``PREFETCH_DEPTH`` of 6 or 7, when every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine sends one word in every cycle from its first block word to its last, across tile boundaries, provided that the changed blocks of each token were written by one draw, whose versions, allocated in ascending order as one lookup per block gives them, spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. A token that carries the changed blocks of several draws can hold consecutive blocks of one bank, and while six engines replay at once an engine can then send block words 1 to 3 cycles late. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
 
-Each engine can have two block fetches waiting at once, in any banks, and each bank's round-robin arbiter grants one version per cycle. An engine whose two fetches wait on one bank takes both grants of its turn one after the other, and at most two grants of a bank in a row. A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. In a stream that the core does not stall, the first block word follows the mask word at once. When the core holds ``tready`` low within the two words before a token's mask word, whether that mask word is held is free, and the first block word may follow it after idle cycles. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out. At a depth of 1 an engine fetches a block only once the one before it has left the buffer, so 3 idle cycles follow each block's two words even without contention, and bank conflicts add to them. Other depths are in the plan's table (Malaga-SRR plan, Replay fetch).
+Each engine can have two block fetches waiting at once, in any banks, and each bank's round-robin arbiter grants one version per cycle. An engine whose two fetches wait on one bank takes both grants of its turn one after the other, and at most two grants of a bank in a row. In the ECO revision this holds while no engine is urgent at the bank (see `Where requests meet`_). A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. In a stream that the core does not stall, the first block word follows the mask word at once. When the core holds ``tready`` low within the two words before a token's mask word, whether that mask word is held is free, and the first block word may follow it after idle cycles. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out. At a depth of 1 an engine fetches a block only once the one before it has left the buffer, so 3 idle cycles follow each block's two words even without contention, and bank conflicts add to them. Other depths are in the plan's table (Malaga-SRR plan, Replay fetch).
 
 The capture side compacts one dirty block per cycle.
 
@@ -411,9 +411,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more engines read the same block-store bank in one cycle
-     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves. In the ECO revision an engine whose prefetch buffer is empty, with no block held and none on its way, is granted before engines whose buffers hold blocks, so with its core ready it waits at most 8 idle edges for a block word inside a draw token when its first grant is for that block.
+     - A round-robin arbiter per bank grants one version per cycle. Every engine waiting on that same version is served by the one read. The order between engines is free. Each engine's words are unchanged, only their timing moves. In the ECO revision an engine whose prefetch buffer is empty for its core, with the block it sends next neither held nor on its way, is granted before the other engines, so with its core ready it waits at most 8 idle edges for a block word inside a draw token. Blocks that it holds for later slots do not count, because it cannot send them first.
    * - One engine has two fetches waiting, for versions in one bank
-     - Both wait, and the engine's turn of the round robin grants them one after the other before the pointer moves on. The order of the two is free. Two fetches of one version are served by one read. Only the timing of the engine's words depends on it.
+     - Both wait, and the engine's turn of the round robin grants them one after the other before the pointer moves on (in the ECO revision, while no engine is urgent at the bank). The order of the two is free. Two fetches of one version are served by one read. Only the timing of the engine's words depends on it.
    * - Two engines read the heads, link or reference tables in one cycle
      - Round-robin arbitration; order free, results unchanged.
    * - A bucket is read and written in one cycle (two blocks of one draw, or of consecutive draws, with one bucket)

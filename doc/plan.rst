@@ -120,7 +120,7 @@ The walk picks the changed blocks of a draw in ascending block order and stages 
 - a slot is free after this cycle's free (fewer than ``PREFETCH_DEPTH`` slots reserved, or a block leaves the buffer in this cycle),
 - the lane's port is empty or granted in this cycle.
 
-Both ports of an engine can therefore wait on one bank, as consecutive blocks of a token often do (versions 7 and 8 are both in bank 2). Each bank's arbiter is a round robin over the engines, and an engine requests a bank while either of its ports waits on it. When the granted engine has both ports waiting there, its older fetch goes first, which is the one on the lane of the next slot to reserve. The pointer then stays on the engine for one more grant, so that its other port is served next, unless one of its ports was granted at this bank in the last cycle. An engine thus takes at most two grants of a bank in a row, and a run of one bank in a token is read at two blocks per turn of the round robin. Both rules read only registers (the ports' versions, the reserve pointer and the last cycle's grants), so no grant passes through them. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
+Both ports of an engine can therefore wait on one bank, as consecutive blocks of a token often do (versions 7 and 8 are both in bank 2). Each bank's arbiter is a round robin over the engines, and an engine requests a bank while either of its ports waits on it. When the granted engine has both ports waiting there, its older fetch goes first, which is the one of the slot two before the reserve pointer (at an odd depth the lane of the next slot to reserve is not that one at the wrap). The pointer then stays on the engine for one more grant, so that its other port is served next. A register of the arbiter records that its last grant kept the pointer, and the pointer is kept only when it is clear, so an engine takes at most two grants of a bank in a row, and a run of one bank in a token is read at two blocks per turn of the round robin. Both rules read only registers (the ports' versions, the reserve pointer and the arbiter's flag), so no grant passes through them. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
 
 A bank's grant goes to one port, and its read serves every port of every engine that waits on the same version, the granted engine's other port included. A port holds one version, so a lane takes at most one grant in a cycle, and an engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
 
@@ -308,7 +308,11 @@ The urgent round robin costs the bank-grant paths about 170 ps: they keep 182.9 
    * - ``u_block_store.prefetch_busy``
      - 1 for each engine
      - 0
-     - a block held at the next edge, or a grant in either lane's first return register
+     - the read slot's block held at the next edge, or a grant in the second return register, at the next edge, of the lane of the read slot at the next edge
+   * - ``u_block_store.prefetch_lane``
+     - 1 for each engine
+     - 0
+     - the lane of the read slot at the next edge
 
 Cross-pass references
 ~~~~~~~~~~~~~~~~~~~~~
@@ -318,16 +322,17 @@ A candidate is live when it lies on the ring from ``pass_base_version`` up to, b
 Bank priority
 ~~~~~~~~~~~~~
 
-An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty, which means that no block is held and none is on its way (no slot filled, and no grant of either lane in the two cycles before its block returns). Both fetches of an urgent engine are urgent. The flag is formed beside the arbiters from a busy register per engine, loaded with the blocks held at the next edge and the lanes' second return registers, and from the lanes' first return registers, so that it comes from registers alone. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent at a bank, that bank's base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
+An engine is urgent at a bank when it requests a version of that bank and its prefetch buffer is empty for its core, which means that the block of its read slot, the block it sends next, is neither held nor on its way. Blocks of later slots do not count, because the engine cannot send them before that one. Only the read slot's lane can return the block, since each lane fills its own slots in order, so the block is on its way when that lane holds a grant in either of its two return registers. Both fetches of an urgent engine are urgent. The flag is formed beside the arbiters from registers alone. Two registers per engine are loaded with the read slot and its lane as they stand at the next edge: a busy flag, set when that slot's block is held or a grant moves into the second return register of that lane, and the lane itself. Beside the arbiters the engine is empty when the busy flag is clear and the first return register of the registered lane holds no grant. Each bank grants an urgent engine first, in a round robin of the urgent engines whose pointer moves past each urgent grant. While any engine is urgent at a bank, that bank's base arbiter is held, and otherwise it grants as in the base, with its pointer moving past its own grants only. The dictionary's read still goes before both.
 
 The longest wait of an engine for a block word, with its core ready, follows from the pipeline and the two round robins:
 
-- An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. It stays urgent until one of its fetches is granted.
-- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine, and an urgent engine's first grant ends its urgency, since its buffer then has a block on its way. That is at most five cycles, one grant a cycle.
+- An engine whose buffer runs empty while its next fetch waits is urgent from that cycle. It stays urgent until that fetch is granted, by its own grant or by a read that another engine's grant makes of the same version. A grant of its other fetch, at another bank or by a shared read, leaves it urgent.
+- At the bank of that fetch, a grant of the engine is always for it, because an engine whose two fetches wait on one bank is granted the older first, and the older one is the read slot's.
+- The urgent round robin serves every other urgent engine of the bank at most once before it, because its pointer moves past each grant and never past a waiting engine. That is at most five cycles, one grant a cycle.
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
 - A fetch granted in the cycle in which the buffer runs empty comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
-An urgent engine whose first grant is for the block it sends next therefore waits at most 3 idle edges when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The two lanes leave one case outside this bound: when the engine's younger fetch is granted first, at another bank or by a read that another engine's grant serves, its buffer is no longer empty although the block it sends next still waits, and that fetch goes on in the base round robin, which urgent engines hold. The plan gives no bound for that wait. The bench holds every block word to 8 idle edges in the runs with the wait check, and the longest wait seen was 7 edges (run ``basic``). An engine that still holds the block it sends next can wait longer for later fetches while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. The base arbiter bounds every wait too, at eleven grants (two for each other engine and one for the engine's own other fetch). What the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+An urgent engine therefore waits at most 3 idle edges for the block it sends next when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The bench holds every block word to 8 idle edges in the runs with the wait check. In ``one_bank.txt``, where every version lies in bank 0 and the engines fetch many of the same versions at different times, the longest wait is 7 edges, where an earlier flag that counted every block held or on its way let waits reach 75 edges (run r29). An engine that still holds the block it sends next can wait longer for later fetches while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. In the base revision the arbiter bounds every wait too, at eleven grants (two for each other engine and one for the engine's own other fetch). In the ECO revision a fetch of an engine that is not urgent can wait behind any number of urgent grants, and the pair of an urgent engine is not granted back to back, because the urgent pointer moves past every grant. The engine's core is fed from its buffer meanwhile, and once that runs empty the engine is urgent. What the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
 Building the ECOs
 ~~~~~~~~~~~~~~~~~

@@ -1,46 +1,53 @@
 --- a/rtl/block_store.sv
 +++ b/rtl/block_store.sv
-@@ -19,7 +19,8 @@ module block_store
+@@ -19,7 +19,9 @@ module block_store
    input  logic [ENGINES-1:0]                                    fetch_older,
    output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant,
    output logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid,
 -  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data
 +  output logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data,
-+  input  logic [ENGINES-1:0]                                    prefetch_held_next
++  input  logic [ENGINES-1:0]                                    read_held_next,
++  input  logic [ENGINES-1:0]                                    read_lane_next
  );
  
    localparam int BANKS = 4;
-@@ -61,6 +62,29 @@ module block_store
+@@ -61,6 +63,35 @@ module block_store
      end
    end
  
 +  logic [PORTS-1:0] granted;
 +  logic [PORTS-1:0] port_fill_valid;
 +
-+  // An engine's prefetch buffer is empty when it holds no block and none is on its way in either
-+  // lane. The blocks held at the next edge and the lanes' second return registers are registered
-+  // into a busy flag, so that the flag and the first return registers meet at the arbiters.
++  // An engine's prefetch buffer counts as empty when the block of its read slot is neither held
++  // nor on its way. Blocks of later slots do not count, because the engine cannot send them
++  // first. Only the read slot's lane can return that block, since each lane fills its slots in
++  // order. The block held at the next edge and that lane's second return register are registered
++  // into a busy flag, with the lane beside it, so that the flag meets the first return registers
++  // at the arbiters.
 +  logic [ENGINES-1:0] prefetch_busy;
++  logic [ENGINES-1:0] prefetch_lane;
 +  logic [ENGINES-1:0] prefetch_empty;
 +
 +  always_ff @(posedge clk) begin
 +    if (!core_rst_n) begin
 +      prefetch_busy <= '0;
++      prefetch_lane <= '0;
 +    end else begin
 +      for (int e = 0; e < ENGINES; e++) begin
-+        prefetch_busy[e] <= prefetch_held_next[e] | (|granted[e * FETCH_LANES +: FETCH_LANES]);
++        prefetch_busy[e] <= read_held_next[e] | granted[e * FETCH_LANES + 32'(read_lane_next[e])];
++        prefetch_lane[e] <= read_lane_next[e];
 +      end
 +    end
 +  end
 +
 +  for (genvar e = 0; e < ENGINES; e++) begin : g_empty
-+    assign prefetch_empty[e] = ~prefetch_busy[e] & ~|granted[e * FETCH_LANES +: FETCH_LANES];
++    assign prefetch_empty[e] = ~prefetch_busy[e] & ~granted[e * FETCH_LANES + 32'(prefetch_lane[e])];
 +  end
 +
    // Banks
    logic [BANKS-1:0][ENGINES-1:0]    bank_grant;
    logic [BANKS-1:0][PORTS-1:0]      bank_port;
-@@ -73,6 +97,9 @@ module block_store
+@@ -73,6 +104,9 @@ module block_store
      logic                  dict_read_here;
      logic                  dict_write_here;
      logic [ENGINES-1:0]    request;
@@ -50,7 +57,7 @@
      logic                  engine_read;
      logic [7:0]            engine_address;
      logic                  enable;
-@@ -104,17 +131,30 @@ module block_store
+@@ -104,17 +138,30 @@ module block_store
        assign bank_pick[b][LOW + 1] = bank_port[b][LOW + 1] & ~bank_pick[b][LOW];
      end
  
@@ -84,7 +91,7 @@
      assign engine_read = |request;
      assign bank_write[b] = dict_write_here & ~dict_read_here & ~engine_read;
      assign enable = dict_read_here | engine_read | dict_write_here;
-@@ -193,8 +233,6 @@ module block_store
+@@ -193,8 +240,6 @@ module block_store
  
    // Return crossbar of one path for each lane, two cycles after the grant, with the bank selects
    // held one-hot
@@ -95,69 +102,73 @@
    logic [PORTS-1:0][BLOCK_BITS-1:0] port_fill_data;
 --- a/rtl/replay_out.sv
 +++ b/rtl/replay_out.sv
-@@ -18,6 +18,7 @@ module replay_out
+@@ -18,6 +18,8 @@ module replay_out
    output logic                                   slot_free,
    output logic                                   next_lane,
    output logic                                   older_lane,
-+  output logic                                   prefetch_held_next,
++  output logic                                   read_held_next,
++  output logic                                   read_lane_next,
    input  logic [FETCH_LANES-1:0]                 fill_valid,
    input  logic [FETCH_LANES-1:0][BLOCK_BITS-1:0] fill_data,
    output logic [WORD_BITS-1:0]                   core_tdata,
-@@ -165,6 +166,12 @@ module replay_out
+@@ -165,6 +167,15 @@ module replay_out
    assign held_kept = held - USED_BITS'(free);
    assign held_taken = held_kept + USED_BITS'(1);
  
-+  // A block held in the buffer at the next edge
++  // Block of the read slot at the next edge, and its lane
 +  logic [PREFETCH_DEPTH-1:0] filled_next;
++  logic [PREFETCH_DEPTH-1:0] read_slot_next;
 +
 +  assign filled_next = (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
-+  assign prefetch_held_next = |filled_next;
++  assign read_slot_next = free ? ((read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1))) : read_slot;
++  assign read_held_next = |(filled_next & read_slot_next);
++  assign read_lane_next = |(read_slot_next & odd_slots);
 +
    // Each lane's fill pointer starts at its first slot
    localparam logic [PREFETCH_DEPTH-1:0] FIRST_FILLS = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH'(3) : PREFETCH_DEPTH'(1);
  
-@@ -183,7 +190,7 @@ module replay_out
-         read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
+@@ -179,11 +190,9 @@ module replay_out
+       if (slot_reserve) begin
+         reserve_slot <= (reserve_slot << 1) | (reserve_slot >> (PREFETCH_DEPTH - 1));
        end
+-      if (free) begin
+-        read_slot <= (read_slot << 1) | (read_slot >> (PREFETCH_DEPTH - 1));
+-      end
++      read_slot <= read_slot_next;
        fill_slot <= fill_slot_next;
 -      filled <= (filled | fill_enable) & ~(read_slot & {PREFETCH_DEPTH{free}});
 +      filled <= filled_next;
        held <= slot_reserve ? held_taken : held_kept;
      end
    end
-@@ -209,6 +216,7 @@ module replay_out
- 
-   assign block_ready = |(filled & read_slot);
- 
-+
-   always_comb begin
-     block_data = '0;
-     for (int i = 0; i < PREFETCH_DEPTH; i++) begin
 --- a/rtl/srr.sv
 +++ b/rtl/srr.sv
-@@ -142,6 +142,7 @@ module srr
+@@ -142,6 +142,8 @@ module srr
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fetch_grant;
    logic [ENGINES-1:0][FETCH_LANES-1:0]                   fill_valid;
    logic [ENGINES-1:0][FETCH_LANES-1:0][BLOCK_BITS-1:0]   fill_data;
-+  logic [ENGINES-1:0]                                    prefetch_held_next;
++  logic [ENGINES-1:0]                                    read_held_next;
++  logic [ENGINES-1:0]                                    read_lane_next;
  
    // Engine ports of the bin writer's tables
    logic [ENGINES-1:0]                   head_read_valid;
-@@ -255,7 +256,8 @@ module srr
+@@ -255,7 +257,9 @@ module srr
      .fetch_older        (fetch_older),
      .fetch_grant        (fetch_grant),
      .fill_valid         (fill_valid),
 -    .fill_data          (fill_data)
 +    .fill_data          (fill_data),
-+    .prefetch_held_next (prefetch_held_next)
++    .read_held_next     (read_held_next),
++    .read_lane_next     (read_lane_next)
    );
  
    bin_writer u_bin_writer (
-@@ -386,6 +388,7 @@ module srr
+@@ -386,6 +390,8 @@ module srr
        .slot_free    (slot_free),
        .next_lane    (next_lane),
        .older_lane   (fetch_older[engine]),
-+      .prefetch_held_next (prefetch_held_next[engine]),
++      .read_held_next (read_held_next[engine]),
++      .read_lane_next (read_lane_next[engine]),
        .fill_valid   (fill_valid[engine]),
        .fill_data    (fill_data[engine]),
        .core_tdata   (core_tdata[engine]),

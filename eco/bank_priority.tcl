@@ -136,10 +136,11 @@ proc root_above {net root_nets} {
   return {}
 }
 
-# Give each engine a busy flag in a register of its own: a block held at the next edge, from the
-# D pins of the buffer's filled bits, or a block in the lanes' second return registers at the
-# next edge, from their D pins. With the lanes' first return registers it gives the empty flag
-# beside the arbiters, from registers alone.
+# Give each engine a busy flag in a register of its own: the block of the read slot held at the
+# next edge, from the D pins of the buffer's filled and read-slot bits, or that block in its lane's
+# second return register at the next edge, from the register's D pin. Only the read slot's lane
+# can return that block, because each lane fills its slots in order. The lane goes into a register
+# beside the flag, so that the empty flag beside the arbiters comes from registers alone.
 set depth 6
 set lanes 2
 set empty {}
@@ -147,8 +148,10 @@ set busy_registers {}
 for {set engine 0} {$engine < $engines} {incr engine} {
   set out "g_engine\[$engine\].u_out"
   set held {}
+  set read {}
   for {set slot 0} {$slot < $depth} {incr slot} {
     lappend held [eco_pin_net [eco_register $out.filled\[$slot\]] D]
+    lappend read [eco_pin_net [eco_register $out.read_slot\[$slot\]] D]
   }
   set returning {}
   set granted {}
@@ -158,23 +161,41 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     lappend granted [eco_pin_net [eco_register u_block_store.granted\[$port\]] QN]
   }
   set prefix bank_priority_busy_${engine}
+
+  # Lane of the read slot at the next edge, in both polarities
+  set odd [eco_net ${prefix}_odd_net]
+  set even [eco_net ${prefix}_even_net]
+  eco_add ${prefix}_odd OR3x1_ASAP7_75t_R [list A [lindex $read 1] B [lindex $read 3] C [lindex $read 5] Y $odd]
+  eco_add ${prefix}_even NOR3x1_ASAP7_75t_R [list A [lindex $read 1] B [lindex $read 3] C [lindex $read 5] Y $even]
+
+  # Read slot's block held, in each half of the buffer, or returning in its lane
   set low [eco_net ${prefix}_low_net]
   set high [eco_net ${prefix}_high_net]
-  set idle [eco_net ${prefix}_idle_net]
+  set returns [eco_net ${prefix}_return_net]
   set busy [eco_net ${prefix}_net]
-  eco_add ${prefix}_low NOR3x1_ASAP7_75t_R [list A [lindex $held 0] B [lindex $held 1] C [lindex $held 2] Y $low]
-  eco_add ${prefix}_high NOR3x1_ASAP7_75t_R [list A [lindex $held 3] B [lindex $held 4] C [lindex $held 5] Y $high]
-  eco_add ${prefix}_idle NOR2x1_ASAP7_75t_R [list A [lindex $returning 0] B [lindex $returning 1] Y $idle]
-  eco_add $prefix NAND3x1_ASAP7_75t_R [list A $low B $high C $idle Y $busy]
-  set added [eco_add_registers [list [list "prefetch_busy\[$engine\]" DFFHQNx1_ASAP7_75t_L clk]] u_block_store.]
-  set flop [lindex [lindex $added 0] 0]
-  eco_connect $flop D $busy
+  eco_add ${prefix}_low AO222x2_ASAP7_75t_R [list A1 [lindex $held 0] A2 [lindex $read 0] \
+    B1 [lindex $held 1] B2 [lindex $read 1] C1 [lindex $held 2] C2 [lindex $read 2] Y $low]
+  eco_add ${prefix}_high AO222x2_ASAP7_75t_R [list A1 [lindex $held 3] A2 [lindex $read 3] \
+    B1 [lindex $held 4] B2 [lindex $read 4] C1 [lindex $held 5] C2 [lindex $read 5] Y $high]
+  eco_add ${prefix}_return AO22x1_ASAP7_75t_R [list A1 [lindex $returning 0] A2 $even \
+    B1 [lindex $returning 1] B2 $odd Y $returns]
+  eco_add $prefix OR3x1_ASAP7_75t_R [list A $low B $high C $returns Y $busy]
+
+  set added [eco_add_registers [list [list "prefetch_busy\[$engine\]" DFFHQNx1_ASAP7_75t_L clk] \
+    [list "prefetch_lane\[$engine\]" DFFHQNx1_ASAP7_75t_L clk]] u_block_store.]
+  set busy_flop [lindex [lindex $added 0] 0]
+  set lane_flop [lindex [lindex $added 1] 0]
+  eco_connect $busy_flop D $busy
+  eco_connect $lane_flop D $odd
   lappend busy_registers {*}$added
 
-  # Empty: not busy, and neither lane's first return register holding a grant
+  # Empty: not busy, and the read slot's lane not granted in the last cycle
+  set lane [eco_net ${prefix}_lane_net]
+  eco_add ${prefix}_lane INVx1_ASAP7_75t_R [list A [eco_pin_net $lane_flop QN] Y $lane]
   lappend empty [eco_net bank_priority_empty_${engine}_net]
-  eco_add bank_priority_empty_$engine AND3x2_ASAP7_75t_R [list \
-    A [eco_pin_net $flop QN] B [lindex $granted 0] C [lindex $granted 1] Y [lindex $empty end]]
+  eco_add bank_priority_empty_$engine OA221x2_ASAP7_75t_R [list \
+    A1 [lindex $granted 0] A2 $lane B1 [lindex $granted 1] B2 [eco_pin_net $lane_flop QN] \
+    C [eco_pin_net $busy_flop QN] Y [lindex $empty end]]
 }
 
 # Gates below a grant that the floorplan's repair of the base formed from the grant's own terms

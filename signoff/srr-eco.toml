@@ -10,6 +10,6 @@ gds = "build/eco/layout/results/asap7/srr/base/6_final.gds"
 [frozen]
 start = "build/base/layout/results/asap7/srr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_dictionary.live_span_q*", "u_block_store.g_bank*.u_urgent.first*", "u_block_store.prefetch_busy*"]
-reason = "the ECOs add logic on the routed base without a change of the ports, pins or outline, and their new flops (the live span, the urgent pointers and the busy flags) hang on existing clock leaves, so that no tree cell is added or moved"
+except = ["u_dictionary.live_span_q*", "u_block_store.g_bank*.u_urgent.first*", "u_block_store.prefetch_busy*", "u_block_store.prefetch_lane*"]
+reason = "the ECOs add logic on the routed base without a change of the ports, pins or outline, and their new flops (the live span, the urgent pointers, and the busy flags with their lanes) hang on existing clock leaves, so that no tree cell is added or moved"
 
