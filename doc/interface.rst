@@ -395,7 +395,7 @@ Throughput and latency
 
 Without contention, the first word of a tile's response is transferred at most 9 cycles after the request: if the request is transferred at edge 0 and the core holds ``tready`` high, the first word is transferred at edge 9 or earlier.
 
-A draw token with c changed blocks is ``2c + 3`` words. At a ``PREFETCH_DEPTH`` of 6 or 7, when every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine sends one word in every cycle from its first block word to its last, across tile boundaries, provided that the changed blocks of each token were written by one draw, whose versions, allocated in ascending order as one lookup per block gives them, spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. A token that carries the changed blocks of several draws can hold consecutive blocks of one bank, and while six engines replay at once an engine can then send block words 1 to 3 cycles late. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
+A draw token with c changed blocks is ``2c + 3`` words. At a ``PREFETCH_DEPTH`` of 6 or 7, when every draw that an engine sends changes at least 3 blocks, the core holds ``tready`` high and a request is always waiting, each engine must send one word in every cycle from its first block word to its last, across tile boundaries, provided that the versions that its draws fetch spread over the four block-store banks. The bank of version v is ``v[1:0] ^ v[3:2] ^ v[5:4] ^ v[7:6] ^ v[9:8]``. The block misses this rate when a token carries the changed blocks of several draws, even with versions allocated in ascending order as one lookup per block gives them. Such a token can hold consecutive blocks of one bank, and while six engines replay at once an engine can then send block words 1 to 3 cycles late. This is a known miss of both revisions. When many engines fetch versions that all lie in one bank, the rate falls to what one bank gives: four engines that each need a block every other cycle share one read per cycle.
 
 Each engine can have two block fetches waiting at once, in any banks, and each bank's round-robin arbiter grants one version per cycle. An engine whose two fetches wait on one bank takes both grants of its turn one after the other, and at most two grants of a bank in a row. In the ECO revision this holds while no engine is urgent at the bank (see `Where requests meet`_). A stream of block words starts when a token's first block word is sent and no block word has been sent since the last cycle in which the link sent no word. At such a start the token's mask word is held until the engine holds the token's first four blocks, or all of its blocks when it has fewer (or as many as the buffer takes, when ``PREFETCH_DEPTH`` is below 4). The kind and field words are not held, and a token that follows a block word without a gap is not held. In a stream that the core does not stall, the first block word follows the mask word at once. When the core holds ``tready`` low within the two words before a token's mask word, whether that mask word is held is free, and the first block word may follow it after idle cycles. Six engines that start tokens of many changed blocks at the same time, in versions spread over the banks, keep the rate above. The prefetch buffer's depth sets how much bank contention an engine rides out. At a depth of 1 an engine fetches a block only once the one before it has left the buffer, so 3 idle cycles follow each block's two words even without contention, and bank conflicts add to them. Other depths are in the plan's table (Malaga-SRR plan, Replay fetch).
 
