@@ -214,7 +214,7 @@ The change that lets both fetches of an engine wait on one bank, granted in turn
      - In the ECO revision, engine 0 runs empty with versions 7 (older) and 8 (younger) waiting in bank 2, and another urgent engine's grant of version 8 also serves engine 0's younger fetch. Engine 0 then holds a block on its way and is no longer urgent, so version 7 waits in the base round robin while four more urgent engines hold it, and the core sees 9 idle edges before the block it sends next. The same follows when the younger fetch is granted first at another bank.
      - high
      - The empty flag follows the block of the read slot alone, so the engine stays urgent until the fetch of the block it sends next is granted, whatever its other lane holds. At that fetch's bank the engine's grant always goes to it, since the older of two fetches in one bank goes first. The bound of 8 idle edges then holds without exception inside a draw token.
-     - ECO bench, ``samebank`` run with ``one_bank.txt``, in which every version lies in bank 0 and the engines share versions at different times (longest wait 7 edges, against up to 75 with the former flag, run r29); plan, Bank priority.
+     - ECO bench, ``review`` run with ``one_bank.txt``, in which every version lies in bank 0 and the engines share versions at different times (longest wait 7 edges, against up to 75 with the former flag, run r29); plan, Bank priority.
    * - DR29
      - In the ECO revision, urgent grants fall between the base arbiter's grants. The pointer then stayed after every base grant to an engine with two fetches in the bank, because that engine was never granted in the cycle before, so one engine could take all base grants of a bank for a whole token.
      - medium

@@ -288,7 +288,7 @@ Sign-off then found that layout unequal to its RTL. The stage had masked five ne
 
 From 2d1df0a the base keeps the 24 grant nets. Synthesis holds them, and the layout marks them against its repairs after the floorplan. The bank-grant margin also times the dictionary's candidate registers. On that base the second ECO closes in the flow at +18.9 ps, with 1,428 instances added or moved (run r20). Sign-off's comparison with the RTL passed, but its comparison with the synthesized netlist failed in banks 0 and 2 (run r20). The floorplan's own repair, before the mark, had remapped two of the gates below each of three grants so that they formed their outputs from the grant's terms and no longer read the grant's net, and the mask on that net missed them. The stage now builds each such gate again from the base's synthesized netlist on the grant's net, checked by simulation against the layout's value, and removes the remapped gates. With that the layout is equal to both, and the ECO revision is signed off: setup +26.8 ps at SS, hold +9.6 ps at FF, 1,423 instances added or moved, 0.466% (run r21).
 
-The urgent round robin costs the bank-grant paths about 170 ps: they keep 182.9 ps in the base and 15.6 ps after the stage (flow, run r28). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
+The urgent round robin costs the bank-grant paths about 170 ps: they keep 182.9 ps in the base and 12.7 ps after the stage (flow, run r29). Those paths run from the two lanes' bank decode, through the arbiters in their 12 um channel, into about 400 ps of the base's read sharing and slot count. Three other kinds of change each made the stage worse or left it as it was: another form of the patch logic, another placement order, and a wider bank-grant margin in the base (runs r17 to r19).
 
 .. list-table:: Registers that the ECOs add
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r28 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r29 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +268,12 @@ Runs
      - +9.5 at FF for both (sign-off)
      - 0 router violations
      - 84,258 and 84,578 cells (sign-off's synthesis); ECO stages 195 and 1,560 instances added or moved
+   * - :doc:`r29_read_slot_urgency`
+     - 47ecedd ECO patch and netlist stage, d8e07f7 for both sign-offs (base RTL and flow of r28)
+     - the second ECO's empty flag follows the read slot; a one-bank ECO case; a third fetch lane tried on copies, not kept; ``make signoff`` and ``make signoff VARIANT=eco`` with ``--record``: SIGNOFF PASS, 28 and 29 checks, every project check passed
+     - base +8.2, ECO +7.3 (sign-off); flow final report +3.1 and +1.9
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +9.5 at FF for the base, +9.5 for the ECO revision (sign-off)
+     - 0 router violations
+     - 84,258 and 84,678 cells (sign-off's synthesis); ECO stages 195 and 1,784 instances added or moved

@@ -17,17 +17,17 @@ srr-base,timed_endpoints,135070
 srr-base,wire_length_um,1.49446e+06
 srr-eco,bench_capture_blocks_per_cycle,1
 srr-eco,bench_replay_beats_per_cycle,1
-srr-eco,bench_samebank_beats_per_cycle,0.956
+srr-eco,bench_samebank_beats_per_cycle,0.989
 srr-eco,bench_tile_first_beat_cycles,9
-srr-eco,cell_area_um2,22262.5
+srr-eco,cell_area_um2,22271.2
 srr-eco,core_area_um2,69449
 srr-eco,die_area_um2,71758.9
 srr-eco,excepted_endpoints,0
 srr-eco,exceptions,2
 srr-eco,hold_slack_ns,0.009461
 srr-eco,period_ns,0.851
-srr-eco,power_mw,156.012
-srr-eco,setup_slack_ns,0.007836
-srr-eco,synth_cells,84578
-srr-eco,timed_endpoints,135230
-srr-eco,wire_length_um,1.50377e+06
+srr-eco,power_mw,156.047
+srr-eco,setup_slack_ns,0.007334
+srr-eco,synth_cells,84678
+srr-eco,timed_endpoints,135254
+srr-eco,wire_length_um,1.50588e+06

@@ -6,29 +6,30 @@ It is one flat ASAP7 block at 851 ps (1.175 GHz) at the SS corner, with 84,283 c
 
 ![Routed layout](doc/layout.png)
 
-The picture comes from `make picture` on the finished base layout of run r28 (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
+The picture comes from `make picture` on the finished base layout of run r28, which run r29 built again with the same figures (macros in green, standard cells in grey, with wires, supplies and filler cells left out). The pass-through bands lie along the south and north edges.
 
 ## Status
 
-Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240 and signed off: `make signoff` and `make signoff VARIANT=eco`, each from a clean checkout of 8bf6240 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS, and every project check passed (r28). The base took 52 minutes and the ECO revision 63, with 28 and 29 checks passed. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after 8bf6240 change documents, a comment of the Makefile and the fetch model only. What changed since release 1.1, and why:
+Both revisions are signed off on the layout of d8e07f7 (r29): the base on the RTL of d66a6b0 and the flow of 8bf6240, both unchanged since r28, and the ECO revision with the second ECO's patch and netlist stage of 47ecedd. `make signoff` and `make signoff VARIANT=eco`, each in a clean checkout of d8e07f7 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS with 28 and 29 checks, and every project check passed. The ECO revision's sign-off ran out of memory beside the base's on its first try and passed when the same command was run again in the same checkout. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after d8e07f7 change documents and the pending list only. What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
 - **Fetch pairs in one bank.** Both fetches of an engine may now wait on one block-store bank, and the bank grants them in turn, older first (d66a6b0). A run of one bank in a token was read one block per turn of the round robin before, which sent block words late when six engines replay tokens that carry the changed blocks of several draws. The late words of the six-engine case fell from 4 and 7 to 2 in each revision, and over 68 block sets from 212 to 79 and from 244 to 66 (r26, r28).
+- **ECO urgency by the read slot.** In the ECO revision an engine is now urgent while the block of its read slot, the block it sends next, is neither held nor on its way. The flag counted any block held or in flight before, so with both fetches in one bank an engine whose younger fetch was served first lost its priority, and in a one-bank replay of shared versions its core waited up to 75 idle edges where the plan's bound is 8. The ECO bench's `review` run now plays that case (`one_bank.txt`), and its longest wait is 7 edges. The ECO revision's same-bank rate rose from 0.956 to 0.989 (1574786, 47ecedd, r29).
 - **Bank-grant margin.** The second ECO's urgent round robin costs about 170 ps with the pairs, so every repair of the base now holds the bank-grant paths 180 ps short of the cycle, in place of 120 ps (8bf6240, r28).
 - **Four-state run.** It now plays a real case with a core reset in mid-binning, on all six core links with back-pressure, and fails when it sees no traffic (r23).
 - **Layout.** The routed repair refers the port budgets to the routed clock tree and holds data slews 10 ps under the limit (r24), and the final report reads the ports in the same way (r27). The ECO repair holds slews as well.
-- **Specification.** The interface now states the capture hold's bound, the rate promise by depth and for tokens of one draw, the fetch pairs, and eight rules that it left open.
+- **Specification.** The interface now states the capture hold's bound, the rate promise by depth, with the tokens that carry the changed blocks of several draws named as a miss, the fetch pairs, and eight rules that it left open.
 
 **Release 1.1** is commit f46fae4, and what was signed off there still holds for that commit (r20 to r22). **Release 1.0** is commit 6cbcaa1 (runs r09 to r13).
 
-| Target | Limit | Base revision (layout of 8bf6240; r28) | ECO revision (on that base; r28) |
+| Target | Limit | Base revision (layout of d8e07f7; r29) | ECO revision (on that base; r29) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +8.2 ps worst (sign-off); +3.1 ps in the flow's final report | +7.8 ps worst (sign-off); +2.6 ps in the flow's final report |
+| Core clock, setup at SS (0.63 V, 100 C) | 851 ps, 25 ps uncertainty, 5% OCV | +8.2 ps worst (sign-off); +3.1 ps in the flow's final report | +7.3 ps worst (sign-off); +1.9 ps in the flow's final report |
 | Hold at FF and SS | 8 ps uncertainty | +9.5 ps worst at FF, +24.0 ps at SS (sign-off) | +9.5 ps at FF, +24.0 ps at SS (sign-off) |
-| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 180 ps margin on the bank grants | `hit_decision` +94.4 ps, `bank_grant` +182.9 ps | +93.4 ps and +15.6 ps |
-| Instances added or moved by the ECOs | at most 1% of the base's | none | 195 (0.064%) by the first stage and 1,560 (0.513%) by the second; sign-off's frozen check passed (6 of 6) |
+| ECO path groups, setup at SS (flow) | base keeps 60 ps on the hit decision and the flow's 180 ps margin on the bank grants | `hit_decision` +94.4 ps, `bank_grant` +182.9 ps | +93.4 ps and +12.7 ps |
+| Instances added or moved by the ECOs | at most 1% of the base's | none | 195 (0.064%) by the first stage and 1,784 (0.587%) by the second; sign-off's frozen check passed (6 of 6) |
 | Equivalence | proven | routed netlist proven by sign-off (equiv, 6 of 6) and by the project's check (exit 0) | sign-off's equiv and rtl checks, 6 of 6 each; the project's check proves the first stage against its RTL and the last through the revision's synthesized netlist (exit 0 each) |
-| Cells after synthesis | about 85,000 | 84,283 at `PREFETCH_DEPTH` 6 (84,258 in sign-off's synthesis), the depth nearest the estimate (86,668 at 7, r28) | 84,578 (sign-off's synthesis) |
+| Cells after synthesis | about 85,000 | 84,283 at `PREFETCH_DEPTH` 6 (84,258 in sign-off's synthesis), the depth nearest the estimate (86,668 at 7, r28) | 84,678 (sign-off's synthesis) |
 | SRAM macros | 25 | 25 | 25 |
 | Starting utilization | 56%, outline fixed at RTL freeze | 55.95% (floorplan check, within 0.5 points) | the base's outline |
 | Outline | 1.25 times as tall as wide; die 71,500 to 73,500 um2 | 1.252; 71,759 um2 | the base's outline |
@@ -38,15 +39,15 @@ Both revisions are laid out again on the RTL of d66a6b0 with the flow of 8bf6240
 | Replay rate, slowest engine | at least 1.0 word per cycle | 1.000 on the workload; in the six-engine case 2 block words late in segment 38, listed (missed) | 1.000 on the workload; the same 2 block words late, listed (missed) |
 | Capture rate | at least 1.0 block per cycle | 1.000 | 1.000 |
 | Tile request to first word | at most 9 cycles | 9 | 9 |
-| Same-bank rate | reported, no goal | 0.968 | 0.956 |
+| Empty engine's wait for a block word (ECO bench) | at most 8 idle edges (interface, Where requests meet) | not a rule of the base | at most 7 in every run with the wait check; 7 on every core in `one_bank.txt` (sign-off's bench) |
+| Same-bank rate | reported, no goal | 0.968 | 0.989 |
 | Bench coverage | 90% of lines and branches | 99.44% of lines, 99.32% of branches | 99.45% and 99.33% |
-| Mutants | the limits' scores | 26 of 30 and 20 of 20; survivors 17 and 18 proven invisible at the ports, survivors 4 and 11 open | 26 of 30 and 20 of 20; the same four survivors (numbered 5, 11, 19 and 20 here) |
+| Mutants | the limits' scores | 26 of 30 and 20 of 20; survivors 17 and 18 proven invisible at the ports, survivors 4 and 11 open | 26 of 30 and 20 of 20; the same four survivors (numbered 4, 11, 19 and 20 here) |
 
 ## Open items
 
-- **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. Both revisions send 2 block words 2 cycles late in segment 38 of the six-engine case, and over 68 block sets on copies of the RTL 79 in the base and 66 in the ECO revision (r28). What remains comes from the order of the bank grants: the round robin that the requirements give the base, and the second ECO's priority, which acts only once a buffer is empty. Grants ordered by how soon each block is needed left 4 late words over the 68 sets (r26), but that replaces the stated arbitration and needs the customer's decision. The misses stand in both known-miss lists and in `signoff/pending`.
-- **Mutants 4 and 11.** Two mutants of the fetch pairs survive the bench: a lost share of one read between the two fetches of engine 4 (`same_version[105]` stuck at 0) and a bank-0 arbiter that never keeps its pointer for a pair (`stayed` stuck at 1). Both change only the timing of block words, and no case of the bench yet makes them late. They are numbered 5 and 11 in the ECO revision.
-- **ECO urgency with a pair.** When an empty engine's younger fetch is granted first, by a read that another engine's grant serves or at another bank, the engine is no longer urgent while the block it sends next still waits in the base round robin. The plan gives no bound for that wait (review DR28); the bench's longest wait was 7 edges.
+- **Six-engine rate on tokens of several draws.** When a token carries the changed blocks of several draws, its consecutive blocks can lie in one block-store bank. Both revisions send 2 block words 2 cycles late in segment 38 of the six-engine case, and over 68 block sets on copies of the RTL 79 in the base and 66 in the ECO revision (r28, and 66 again after the ECO change of r29). What remains comes from the order of the bank grants: the round robin that the requirements give the base, and the second ECO's priority, which acts only once a buffer is empty. Grants ordered by how soon each block is needed left 4 late words over the 68 sets (r26), but that replaces the stated arbitration and needs the customer's decision. Three changes of the fetch within the stated arbitration have missed the target: a round robin over the fetch ports (93 and 84 late words, r26), the fetch pairs as built (r28), and a third fetch lane per engine, tried on copies, which left 54 late words in the base for about 10% more cells (r29). The misses stand in both known-miss lists and in `signoff/pending`.
+- **Mutants 4 and 11.** Two mutants of the fetch pairs survive the bench: a lost share of one read between the two fetches of engine 4 (`same_version[105]` stuck at 0) and a bank-0 arbiter that never keeps its pointer for a pair (`stayed` stuck at 1). Both change only the timing of block words, and no case of the bench yet makes them late. They keep the numbers 4 and 11 in the ECO revision.
 - **Port references in the ECO stages.** The ECO stages time the ports against the reference registers that the tree build chose, as the base's written constraints name them, while the routed repair, the flow's final report and sign-off choose them on the routed tree (r27).
 - **Grant gates remapped by the floorplan's repair.** The base marks its 24 grant nets only after the floorplan's repair. The second ECO builds again any gate below a grant that the repair formed from the grant's own terms, and checks each by simulation (r21); this layout had none. A gate that it could not rebuild within three levels of the synthesized netlist stops the stage with a message.
 - **Direct equivalence of the ECO layout.** The equivalence checker gave no answer on the ECO revision's routed netlist against its RTL (exit 2 after 15 minutes, r21), so the project's check proves it through the revision's synthesized netlist in two steps (`equivalence-eco`). Sign-off's own equiv and rtl checks compare the layout directly and pass.
