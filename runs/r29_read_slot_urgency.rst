@@ -129,3 +129,8 @@ Each revision was built from an empty ``build/`` in a clean clone of d8e07f7 and
 The base's figures equal r28's. The ECO revision's worst setup path is the base's, the clock-gating check in engine 1's output (head mask to the skid's gate). The ECO bench's longest waits were 7 edges in ``review`` (every core) and ``basic``, 3 in ``samebank`` and 0 in ``workload``, and both revisions listed the same two known misses of segment 38. The ECO revision's survivors are mutants 4, 11, 19 and 20, the same faults as the base's 4, 11, 17 and 18.
 
 Every project check passed: floorplan (starting utilization 55.95%), route (no router violation, ECO setup +1.93 ps and hold +10.04 ps in the final report), the four-state run, the scan shift of 18 chains (longest 1,913 flops in the base and 1,929 in the ECO revision), the clock report, equivalence (exit 0; in the ECO revision the first stage against its RTL and the last through the revision's synthesized netlist) and the mutant proofs (5 of 5 and 13 of 13).
+
+Continuous integration
+----------------------
+
+A clean clone of 1b0a425, with nothing in its environment but ``PATH`` and ``FLOW_HOME``, passed ``.ci/run`` in 22 minutes 22 seconds (exit 0), after both sign-offs had ended. Its mutant runs drew the same survivors as sign-off (4, 11, 17 and 18 in the base; 4, 11, 19 and 20 in the ECO revision).
