@@ -195,12 +195,21 @@ module replay_out
 
   // With both lanes waiting, the older fetch holds the slot two before the reserve pointer
   logic [PREFETCH_DEPTH-1:0] older_slot;
+  logic                      wrap_older;
 
   for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_older
     assign older_slot[i] = reserve_slot[(i + 2) % PREFETCH_DEPTH];
   end
 
-  assign older_lane = |(older_slot & odd_slots);
+  // At an odd depth the last slot and slot 0 both fill from lane 0, so slot 0 loads only once the
+  // last slot's fetch is granted. With the pointer at slot 1 the older fetch is then lane 1's.
+  if (PREFETCH_DEPTH % 2 == 1 && PREFETCH_DEPTH > 1) begin : g_odd_wrap
+    assign wrap_older = reserve_slot[1];
+  end else begin : g_even_wrap
+    assign wrap_older = 1'b0;
+  end
+
+  assign older_lane = |(older_slot & odd_slots) | wrap_older;
 
   // Block at the read slot
   logic                  block_ready;
