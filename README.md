@@ -10,7 +10,7 @@ The picture comes from `make picture` on the finished base layout of run r28, wh
 
 ## Status
 
-Both revisions are signed off on the layout of d8e07f7 (r29): the base on the RTL of d66a6b0 and the flow of 8bf6240, both unchanged since r28, and the ECO revision with the second ECO's patch and netlist stage of 47ecedd. `make signoff` and `make signoff VARIANT=eco`, each in a clean checkout of d8e07f7 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS with 28 and 29 checks, and every project check passed. The ECO revision's sign-off ran out of memory beside the base's on its first try and passed when the same command was run again in the same checkout. The six-engine rate is still missed on tokens that carry the changed blocks of several draws, as listed in `signoff/pending` and below, so no run with the release bars (`--release`) was made. The commits after d8e07f7 change documents, the pending list and the sign-off figures of `runs/signoff.csv` only. What changed since release 1.1, and why:
+The design is not signed off, because the six-engine replay rate is missed on tokens that carry the changed blocks of several draws (listed in `signoff/pending` and below). Both revisions are laid out on d8e07f7 (r29): the base on the RTL of d66a6b0 and the flow of 8bf6240, both unchanged since r28, and the ECO revision with the second ECO's patch and netlist stage of 47ecedd. `make signoff` and `make signoff VARIANT=eco`, each in a clean checkout of d8e07f7 with `SIGNOFF_FLAGS=--record`, ended in SIGNOFF PASS with 28 and 29 checks, where the rate check passes the miss only through its known-miss lists, and every project check passed. The ECO revision's sign-off ran out of memory beside the base's on its first try and passed when the same command was run again in the same checkout. No run with the release bars (`--release`) was made. The commits after d8e07f7 change documents, the pending list and the sign-off figures of `runs/signoff.csv` only, except 08f52be, which mends the pick of the older fetch at an odd prefetch depth and leaves depth 6 unchanged. No sign-off has run on it yet. What changed since release 1.1, and why:
 
 - **One-cycle core reset.** A core reset one cycle long left a word held in the input port, and the first packet after the reset was dropped (a lost configuration, or a pass whose completion never came). The port's valid flop now resets with the core (6cee221, r23).
 - **Fetch pairs in one bank.** Both fetches of an engine may now wait on one block-store bank, and the bank grants them in turn, older first (d66a6b0). A run of one bank in a token was read one block per turn of the round robin before, which sent block words late when six engines replay tokens that carry the changed blocks of several draws. The late words of the six-engine case fell from 4 and 7 to 2 in each revision, and over 68 block sets from 212 to 79 and from 244 to 66 (r26, r28).
