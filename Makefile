@@ -63,6 +63,33 @@ $(BUILD_DIR)/design.json: design.json $(BUILD_DIR)/rtl/.patched $(BUILD_DIR)/tb/
 
 BENCH_INPUTS = $(BUILD_DIR)/design.json $(BUILD_DIR)/tb/srr_tb.sv
 
+# Copies of the ECO RTL at the other prefetch depths that the requirements accept, each with a
+# design description whose bench plays one_bank.txt alone
+BENCH_DEPTHS ?= 1 2 3 4 5 7
+BENCH_DEPTH_RUNS = $(BENCH_DEPTHS:%=bench-depth%)
+
+$(BUILD_DIR)/depth%/design.json: $(BUILD_DIR)/design.json $(BUILD_DIR)/rtl/.patched
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(BUILD_DIR)/rtl/*.sv $(@D)/rtl/
+	grep -q '^  parameter int PREFETCH_DEPTH = 6;$$' $(@D)/rtl/srr_pkg.sv \
+	  || (echo "$(@D)/rtl/srr_pkg.sv: no PREFETCH_DEPTH of 6 to change"; exit 1)
+	sed -i 's/^  parameter int PREFETCH_DEPTH = 6;$$/  parameter int PREFETCH_DEPTH = $*;/' $(@D)/rtl/srr_pkg.sv
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[2])); \
+	  design["files"] = [name.replace(sys.argv[3], sys.argv[4], 1) for name in design["files"]]; \
+	  design["bench"]["plusargs"] = ["+test=one_bank"]; json.dump(design, open(sys.argv[1], "w"), indent=1)' \
+	  $@ $< $(BUILD_DIR)/rtl/ $(@D)/rtl/
+
+# Bench of one_bank.txt at each depth, and all of them in turn
+.PHONY: bench-depths $(BENCH_DEPTH_RUNS)
+$(BENCH_DEPTH_RUNS): bench-depth%: $(BUILD_DIR)/depth%/design.json
+	$(SIGNOFF) run $(CONFIG) -D variant=depth -D depth=$* --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/depth$*
+
+bench-depths:
+	status=0; for run in $(BENCH_DEPTH_RUNS); do \
+	  $(MAKE) --no-print-directory VARIANT=eco $$run || status=1; \
+	done; exit $$status
+
 # Lay out the base first when the ECO revision starts from a build without it
 ifeq ($(ECO_BASE),build/base)
 $(addprefix build/base/layout/results/asap7/srr/base/,1_2_yosys.v 6_final.odb 6_final.def 6_final.sdc 5_route.sdc scan_chains.txt) &:
@@ -205,7 +232,7 @@ ci: lint model-test bench bench-eco mutants mutant-proof xcheck early check-floo
 
 .PHONY: bench-eco
 bench-eco:
-	status=0; for target in lint model-test bench mutants mutant-proof; do \
+	status=0; for target in lint model-test bench bench-depths mutants mutant-proof; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$target || status=1; \
 	done; exit $$status
 
@@ -217,7 +244,7 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_INPUTS = $(LAYOUT_RESULTS)/6_final.gds $(if $(filter eco,$(VARIANT)),eco $(BENCH_INPUTS))
 SIGNOFF_CHECKS = $(if $(filter eco,$(VARIANT)),check-route xcheck scan-sim clock-report equivalence-cross-pass equivalence-eco \
-  mutant-proof mutant-proof-link,\
+  mutant-proof mutant-proof-link bench-depths,\
   check-floorplan check-route xcheck scan-sim clock-report equivalence mutant-proof mutant-proof-link)
 
 signoff: $(SIGNOFF_INPUTS)

@@ -168,16 +168,20 @@
        "random": begin
          case_paths = {"tests/cases/random_1.txt", "tests/cases/random_2.txt", "tests/cases/random_3.txt"};
          input_gaps = GAPS_RANDOM;
-@@ -1884,6 +1960,8 @@
+@@ -1884,6 +1960,12 @@
          case_paths = {"tests/cases/basic.txt"};
          l2_phases = 1;
        end
 +      "stale_versions": case_paths = {"tests/eco/cases/stale_versions.txt", "tests/eco/cases/stale_reset.txt"};
 +      "bank_priority": case_paths = {PRIORITY_PATH};
++      "one_bank": begin
++        case_paths = {"tests/eco/cases/one_bank.txt"};
++        wait_check = 1;
++      end
        default: begin
          fail($sformatf("unknown test '%s'", test));
        end
-@@ -1927,6 +2005,11 @@
+@@ -1927,6 +2009,11 @@
  
      if (!failed) begin
        $display("%0d pass-through beats checked, %0d core resets, %0d fabric resets", beats_passed, core_resets, fabric_resets);

@@ -7,6 +7,8 @@ patience = 6
 
 [vars]
 variant = "base"
+# Prefetch depth of the depth variant
+depth = "7"
 
 # Functional and scan-shift modes
 [[mode]]
