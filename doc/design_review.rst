@@ -223,12 +223,12 @@ The change that lets both fetches of an engine wait on one bank, granted in turn
    * - DR30
      - At an odd depth the lane of the next slot is not the older fetch's lane at the wrap (at depth 7, slots 5 and 6 wait and the next slot is 0), so the younger fetch was granted first and the older one waited up to a further turn.
      - medium
-     - The older fetch is taken as the one whose slot is two before the reserve pointer, which equals the lane of the next slot at even depths.
-     - Bench ``review`` at depths 1, 2, 4, 6 and 7 (table in the plan).
+     - The older fetch is taken as the one whose slot is two before the reserve pointer, which equals the lane of the next slot at even depths. With the pointer at slot 1 the slot two before it is the last slot, whose fetch is granted before slot 0's is loaded, so at an odd depth the older fetch is then lane 1's, the slot before the last.
+     - Bench ``review`` at depths 1, 2, 4, 6 and 7 (table in the plan). ECO bench, ``one_bank.txt`` at every depth but 6, which waited up to 13 idle edges at depths 3, 5 and 7 with the pointer rule alone.
    * - DR31
      - The plan's Replay fetch still named the older of two fetches in one bank as the one on the lane of the next slot to reserve. At depth 7 with the reserve pointer at slot 0, slots 5 and 6 wait in one bank and that lane holds slot 6, so an urgent engine's grant would go to the younger fetch and its next block word could wait 9 to 14 idle edges.
      - medium
-     - The plan named the rule of an earlier form. It now gives the rule that the RTL applies (DR30), the slot two before the reserve pointer, so the urgent grant goes to the read slot's fetch at every depth.
+     - The plan named the rule of an earlier form. It now gives the rule that the RTL applies (DR30), so the urgent grant goes to the read slot's fetch at every depth.
      - As DR30; plan, Replay fetch.
    * - DR32
      - The plan's table of ECO registers described ``prefetch_busy`` as set by a grant in the first return register of the read slot's lane. With that flag an engine whose next block has moved on to the second return register would be urgent for a cycle, although its block is on its way.

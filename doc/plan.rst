@@ -120,7 +120,7 @@ The walk picks the changed blocks of a draw in ascending block order and stages 
 - a slot is free after this cycle's free (fewer than ``PREFETCH_DEPTH`` slots reserved, or a block leaves the buffer in this cycle),
 - the lane's port is empty or granted in this cycle.
 
-Both ports of an engine can therefore wait on one bank, as consecutive blocks of a token often do (versions 7 and 8 are both in bank 2). Each bank's arbiter is a round robin over the engines, and an engine requests a bank while either of its ports waits on it. When the granted engine has both ports waiting there, its older fetch goes first, which is the one of the slot two before the reserve pointer (at an odd depth the lane of the next slot to reserve is not that one at the wrap). The pointer then stays on the engine for one more grant, so that its other port is served next. A register of the arbiter records that its last grant kept the pointer, and the pointer is kept only when it is clear, so an engine takes at most two grants of a bank in a row, and a run of one bank in a token is read at two blocks per turn of the round robin. Both rules read only registers (the ports' versions, the reserve pointer and the arbiter's flag), so no grant passes through them. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
+Both ports of an engine can therefore wait on one bank, as consecutive blocks of a token often do (versions 7 and 8 are both in bank 2). Each bank's arbiter is a round robin over the engines, and an engine requests a bank while either of its ports waits on it. When the granted engine has both ports waiting there, its older fetch goes first. That is the fetch of the slot two before the reserve pointer, except at an odd depth with the pointer at slot 1. The last slot and slot 0 both belong to lane 0 there, so slot 0's version is loaded only once the last slot's fetch is granted, and the older fetch is lane 1's. The pointer then stays on the engine for one more grant, so that its other port is served next. A register of the arbiter records that its last grant kept the pointer, and the pointer is kept only when it is clear, so an engine takes at most two grants of a bank in a row, and a run of one bank in a token is read at two blocks per turn of the round robin. Both rules read only registers (the ports' versions, the reserve pointer and the arbiter's flag), so no grant passes through them. With an odd depth the last slot and slot 0 both belong to lane 0, so at the wrap the version for slot 0 waits until lane 0's fetch is granted, which serializes two fetches once per turn of the buffer. The depth of 6 has no such wrap. At depth 1 only lane 0 is used.
 
 A bank's grant goes to one port, and its read serves every port of every engine that waits on the same version, the granted engine's other port included. A port holds one version, so a lane takes at most one grant in a cycle, and an engine can take two grants in one cycle, one on each lane. Each lane has its own return path: two edges after the grant, the lane's bank select picks the bank register, and the block is written into the lane's next slot. A lane's fetches are granted in the order of its slots because its port holds one fetch at a time, and their returns come back in that order after a fixed latency, so each lane's fill pointer steps through the lane's slots in turn. The two lanes can return out of order with each other, and the buffer is read in slot order, a slot being sent only once it is filled. The block store's return crossbar is thus two 256-bit paths to each engine, 12 in all.
 
@@ -332,7 +332,7 @@ The longest wait of an engine for a block word, with its core ready, follows fro
 - Replay never overlaps a dictionary read: a header is taken only when every engine is idle, and a pass completes only after the dictionary's queues have drained. The dictionary's priority therefore costs an engine no cycle during replay.
 - A fetch granted in the cycle in which the buffer runs empty comes back on its lane two edges after the grant, is written into its slot at the third edge and reaches the output register at the fourth, so the core sees 3 idle edges between the previous word and the block word.
 
-An urgent engine therefore waits at most 3 idle edges for the block it sends next when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The bench holds every block word to 8 idle edges in the runs with the wait check. In ``one_bank.txt``, where every version lies in bank 0 and the engines fetch many of the same versions at different times, the longest wait is 7 edges, where an earlier flag that counted every block held or on its way let waits reach 75 edges (run r29). An engine that still holds the block it sends next can wait longer for later fetches while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. In the base revision the arbiter bounds every wait too, at eleven grants (two for each other engine and one for the engine's own other fetch). In the ECO revision a fetch of an engine that is not urgent can wait behind any number of urgent grants, and the pair of an urgent engine is not granted back to back, because the urgent pointer moves past every grant. The engine's core is fed from its buffer meanwhile, and once that runs empty the engine is urgent. What the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
+An urgent engine therefore waits at most 3 idle edges for the block it sends next when no other engine of its bank is urgent, and at most 3 + 5 = 8 in any case. The bench holds every block word to 8 idle edges in the runs with the wait check. In ``one_bank.txt``, where every version lies in bank 0 and the engines fetch many of the same versions at different times, the longest wait is 7 edges, where an earlier flag that counted every block held or on its way let waits reach 75 edges (run r29). The ECO bench plays the same case at depths 1 to 5 and 7 too (``make VARIANT=eco bench-depths``), where the longest wait is also 7 edges. An engine that still holds the block it sends next can wait longer for later fetches while other engines are urgent, but its core is fed from its buffer meanwhile, and once the buffer runs empty the same bound holds. In the base revision the arbiter bounds every wait too, at eleven grants (two for each other engine and one for the engine's own other fetch). In the ECO revision a fetch of an engine that is not urgent can wait behind any number of urgent grants, and the pair of an urgent engine is not granted back to back, because the urgent pointer moves past every grant. The engine's core is fed from its buffer meanwhile, and once that runs empty the engine is urgent. What the ECO changes is that an empty engine no longer waits behind engines that hold blocks. The bound assumes that the engine's next fetch is waiting when its buffer runs empty, as it is inside a draw token, whose versions the walk loads ahead. In a stream that the core does not stall, the first block word follows its mask word at once, because the mask word is held until the first blocks are in the buffer (see `Replay fetch`_), so the hold adds no wait before a block word. The bench asserts both figures (tb/README.rst, Runs of the ECO revision).
 
 Building the ECOs
 ~~~~~~~~~~~~~~~~~

@@ -337,7 +337,7 @@ Contents
    * - Fetch ports
      - Lane 0 and lane 1, each with a version and a valid bit. The staged version is loaded into the port of the reserve pointer's lane when a slot is free after this cycle's free and the lane's port is empty or granted in this cycle. Both ports of an engine can wait on one bank.
    * - Bank arbiters
-     - One round robin per bank over the engines, with one grant per cycle. An engine requests when either of its ports waits on the bank. When both do, the older fetch is picked, the one whose slot lies two before the reserve pointer. The grant serves every port of either engine that waits on the granted version. The pointer moves past the winner, except that it stays once when the winner has both ports waiting on the bank. A flag of the bank records that the last grant kept the pointer, and a kept pointer moves at the next grant (``PAIR_LIMIT``), so an engine takes at most two grants of a bank in a row.
+     - One round robin per bank over the engines, with one grant per cycle. An engine requests when either of its ports waits on the bank. When both do, the older fetch is picked, the one whose slot lies two before the reserve pointer. At an odd depth slot 0 and the last slot share lane 0, so with the pointer at slot 1 the older fetch is lane 1's. The grant serves every port of either engine that waits on the granted version. The pointer moves past the winner, except that it stays once when the winner has both ports waiting on the bank. A flag of the bank records that the last grant kept the pointer, and a kept pointer moves at the next grant (``PAIR_LIMIT``), so an engine takes at most two grants of a bank in a row.
    * - Urgent arbiters
      - With ``URGENT_PRIORITY`` set, a second round robin per bank over the urgent engines goes first, with the same pick. Its pointer moves past every urgent grant, and the base pointer and its flag change only at the base arbiter's own grants.
    * - Return
@@ -402,7 +402,7 @@ The model leaves out these parts:
 - Depth 3 and the bank priority of the ECO revision with three versions. ``make model`` runs both with two versions only (``fetch_depth_3`` with ``PREFETCH_DEPTH`` 3, ``fetch_urgent`` with ``URGENT_PRIORITY`` set), since with three versions neither finished in 15 minutes. With two versions no fetch waits, so both lanes of an engine cannot return in one cycle and two fetches of one engine cannot wait on one bank. Rumur counts these two covers as the only errors of each run. ``model/murphi/run.sh`` fails either run on any other error, on an error trace or on another cover not hit. It was seen to fail with the reset's clearing of the filled bits taken out of the bank-priority run ("slot reserved while it holds a block").
 - Any run that shows the lane-port condition of the load needed. At depth 2 a lane's port is always free when a slot is, because the lane's only slot is the one being reserved. At depth 3 with two versions, the model without the condition also ran to its end with no error (1,605,297 states in 216 s, by hand), so no run of the model covers that condition, and it rests on the plan's reasoning and the bench.
 - Any run that shows ``PAIR_LIMIT`` needed. At depth 2 an engine granted at a bank cannot load a new fetch while its other fetch still waits there, because both of its slots stay reserved, so the kept pointer always serves the pair's second fetch next and the flag changes nothing. ``model/murphi/run.sh`` therefore leaves it set, as it does the lane-port condition. At depth 3 the case can arise, but that run takes two versions, where no fetch waits. The limit rests on the plan's reasoning and is not checked by the model.
-- The lane pick and the pointer hold in the two-version runs. With two versions each bank holds one version, so every grant serves every fetch waiting on its bank and no fetch ever waits. Both runs give the same state counts as the model had before the bank pairs, and the cover of two fetches of one engine waiting on one bank is not reached in either. The bank priority of the ECO revision is therefore checked with the new pair rules only where no pair can form.
+- The lane pick and the pointer hold in the two-version runs. With two versions each bank holds one version, so every grant serves every fetch waiting on its bank and no fetch ever waits. Both runs give the same state counts as the model had before the bank pairs, and the cover of two fetches of one engine waiting on one bank is not reached in either. The bank priority of the ECO revision is therefore checked with the new pair rules only where no pair can form, and no run reaches the pick of the older fetch at the wrap of an odd depth. The ECO bench's runs at other depths (``make VARIANT=eco bench-depths``) cover that pick.
 - A liveness property. The wait bound already covers progress, and a first version of the model with a liveness property and a counter of the head block's wait ran for more than 27 minutes without finishing.
 
 Results

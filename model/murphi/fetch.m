@@ -234,8 +234,13 @@ begin
       end;
       requesting[e] := waiting[0] | waiting[1];
 
-      -- The older of two fetches holds the slot two before the reserve pointer
+      -- The older of two fetches holds the slot two before the reserve pointer.
+      -- At an odd depth slot 0 and the last slot share lane 0, so with the
+      -- pointer at slot 1 the older fetch is lane 1's.
       older := lane_of((engine[e].reserve + PREFETCH_DEPTH - 2) % PREFETCH_DEPTH);
+      if PREFETCH_DEPTH % 2 = 1 & PREFETCH_DEPTH > 1 & engine[e].reserve = 1 then
+        older := 1;
+      end;
       if waiting[0] & !(waiting[1] & older = 1) then
         pick[e] := 0;
       else
