@@ -130,13 +130,13 @@ The two revisions have the same ports, pins, pin order, outline, macros and cloc
      - ECO revision
    * - Instances added or moved against the base
      - none
-     - 195 (0.064%) by the first stage and 1,784 (0.587%) by the second: the new cells, fill around them, and logic cells of the base that the repair moved or resized; no register or clock-tree cell moved (r29)
+     - 195 (0.064%) by the first stage and 1,784 (0.587%) by the second: the new cells, fill around them, and logic cells of the base that the repair moved or resized; no register or clock-tree cell moved (r30)
    * - Setup at SS, hold at FF (sign-off)
-     - +8.2 ps, +9.5 ps (r29)
-     - +7.3 ps, +9.5 ps (r29)
+     - +8.2 ps, +9.5 ps (r30)
+     - +7.3 ps, +9.5 ps (r30)
    * - Static IR drop, VDD and VSS (sign-off)
-     - 1.92%, 1.94% (r29)
-     - 1.92%, 1.94% (r29)
+     - 1.92%, 1.94% (r30)
+     - 1.92%, 1.94% (r30)
 
 Hand-off views
 --------------

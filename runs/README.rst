@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r29 for both revisions); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
+``signoff.csv`` holds the main figures of the last whole sign-off, as ``signoff run --record`` wrote them (run r30 for both revisions, with the same figures as r29); the record check compares later runs with it. Each row of the table is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 25 ps setup uncertainty and 5% derates; before the clock tree it is taken with ideal clocks and placement parasitics. Cell counts are after synthesis with scan-ready flops and clock gates. The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -275,5 +275,14 @@ Runs
      - n/a (sign-off setup worst over both clocks)
      - 0
      - +9.5 at FF for the base, +9.5 for the ECO revision (sign-off)
+     - 0 router violations
+     - 84,258 and 84,678 cells (sign-off's synthesis); ECO stages 195 and 1,784 instances added or moved
+   * - :doc:`r30_older_fetch_odd_depth`
+     - 08f52be RTL, 3db8fa3 bench, 425ffe9 for both sign-offs
+     - the older fetch at an odd depth's wrap is lane 1's; the ECO bench's ``one_bank`` run at depths 1 to 5 and 7; ``make signoff`` and ``make signoff VARIANT=eco`` with ``--record``: SIGNOFF PASS, 28 and 29 checks, every project check passed
+     - base +8.2, ECO +7.3 (sign-off); flow final report +3.1 and +1.9
+     - n/a (sign-off setup worst over both clocks)
+     - 0
+     - +9.5 at FF for both revisions (sign-off)
      - 0 router violations
      - 84,258 and 84,678 cells (sign-off's synthesis); ECO stages 195 and 1,784 instances added or moved
