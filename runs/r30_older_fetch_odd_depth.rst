@@ -81,6 +81,11 @@ Synthesis gave 84,283 cells as before, and every flow figure equals r29's: in th
 
 The survivors are mutants 4, 11, 17 and 18 in the base and 4, 11, 19 and 20 in the ECO revision, as in r29. The ECO bench's ``review`` run waited at most 7 edges on every core. Every project check passed: floorplan, route (no router violation), the four-state run, the scan shift, the clock report, equivalence (exit 0 in each step), the mutant proofs (5 of 5 and 13 of 13) and, in the ECO revision, the depth runs (6 of 6).
 
+Continuous integration
+----------------------
+
+A clean clone of 80e72c0, with nothing in its environment but ``PATH`` and ``FLOW_HOME``, passed ``.ci/run`` in 22 minutes 15 seconds (exit 0), after both sign-offs had ended. It ran the six depth runs, and its mutant runs drew the same survivors as sign-off (4, 11, 17 and 18 in the base; 4, 11, 19 and 20 in the ECO revision).
+
 What stays open
 ---------------
 
